@@ -1,0 +1,122 @@
+===========================
+Okahandja-PSE design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. The first seven cases below are that review's
+findings. The last five came up while the micro-architecture was worked out.
+Each case is fixed in the block specification or the interface document, and
+each names the bench run (by its ``+test`` plusarg) or the check that covers
+it. Runs marked netlist are repeated on the synthesized and routed netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A node without a record keeps an old or random cost word. Quadrant 0
+       leaves J = 1,000 in an 8x8 of set A, quadrant 2 sends nothing for it,
+       and its 16x16 parent picks QT on the stale value. After power-up the
+       word is random. A parent with no candidate wrote an undefined cost,
+       and the last decision word never filled.
+     - high
+     - Visited bits per set, kept until the reduction ends. An unvisited node
+       reads as cost 2^34 - 1 and mode 4095, and a candidate at 2^34 - 1
+       is excluded. A parent with no candidate writes 2^34 - 1, no split and
+       mode 4095. The last decision word is written with its unused slots
+       zero.
+     - ``+test=sparse`` after a quadrant that used the same set, netlist,
+       from random and from all-ones memories
+   * - The set changed on both lanes' ``last`` while the last run was still
+       five to eight cycles up the pipeline, so a late write could land in a
+       set under reduction. Quadrants were counted, so one missing or early
+       ``last``, or a core reset alone, shifted all later quadrants.
+     - high
+     - An end-of-quadrant token follows each lane's last record, and the set
+       changes once both tokens have passed the last bank write. The quadrant
+       and parity fields are checked, mismatches are counted as errors, and
+       the lanes realign after a core reset.
+     - ``+test=sequencing`` (last record on the final cycle of a full-rate
+       quadrant, missing and early ``last``, wrong quadrant),
+       ``+test=resets``
+   * - A commit copied the live shadow at the next pass start. Software that
+       committed pass n + 1 and then wrote lambda for pass n + 2 got a mix of
+       both in pass n + 1, most easily while ``cu_ready`` held the pipeline.
+     - high
+     - The commit copies the shadow at once into a pending set, which the
+       next pass start loads. Shadow writes after the commit touch only the
+       shadow.
+     - ``+test=registers`` (lambda for the next pass written right after a
+       commit), ``+test=backpressure``
+   * - A reset on one side cleared crossing data that the other side was
+       still sampling. A core reset just after the acknowledge cleared the
+       read data, and a configuration reset could clear the held address as
+       the core sampled it.
+     - medium
+     - Held fields have no reset, and each reset clears only its side of
+       the handshake. The interface gives the outcome for a reset in each
+       phase of a transfer, and each reset's minimum length.
+     - ``+test=resets`` (each reset alone and together at its minimum length,
+       in each cycle of a read and a write, and an access in the first cycle
+       after it ends)
+   * - The CU word's 2-bit QT depth in the CTU cannot hold 4, the depth of an
+       8x8 CU reached by QT, so it wrapped to 0.
+     - medium
+     - The field is the QT depth within the quadrant, 0 for 64x64 to 3 for
+       8x8.
+     - ``+test=extremes`` (8x8 QT leaves, checked field by field against the
+       reference model)
+   * - Two clusters that each cover all 450 nodes need 1,125 bank-pair cycles
+       of the 1,000 in a quadrant, about 2,290 cycles a pass against 2,000.
+     - high
+     - A 32-entry merge cache joins both lanes' runs of a node before the
+       banks. The interface states the record order that keeps two records a
+       cycle with no back-pressure. Other orders give the same result more
+       slowly.
+     - ``+test=workload`` (at most 2,000 cycles a pass, netlist),
+       ``+test=unordered`` (reports its figure)
+   * - IR drop was to be fed at bump points that the specification does not
+       give. Scaled from point feeds, the macro row's 2 W/mm2 would read
+       about 3.5%.
+     - medium
+     - The 3% is the block's share, measured from its M9 pins along each
+       M9 strap. The M8 and M9 pitch over the macro row is chosen for about
+       2 W/mm2.
+     - sign-off run, IR-drop check per rail
+   * - The node table allowed a binary split of a ternary middle part in the
+       same direction, a partition that VVC cannot code.
+     - high
+     - Made illegal in the node table, which now has 642 edges.
+     - ``+test=extremes``, and the reference model comparison in all runs
+   * - A parent without a record had its written-back cost masked by its
+       visited bit at the next height, so each split of the height above that
+       contains that parent was excluded.
+     - high
+     - Reads of children that are parents carry the schedule's ``trusted``
+       flag and are used unmasked.
+     - ``+test=sparse``, netlist write-back check (each such read after the
+       child's write-back)
+   * - After a core reset the two lanes could stay one pass apart and merge
+       the records of different passes.
+     - high
+     - Each record carries its pass parity, and after a core reset each lane
+       realigns on a pass start that both lanes share.
+     - ``+test=resets`` (core reset in mid-pass with the upstream still
+       sending)
+   * - A shadow write held while a commit was pending could hang the register
+       port when no pass followed.
+     - high
+     - The pending set takes the commit at once, so the port is never held.
+     - ``+test=registers``
+   * - The ready signals had no timing budget.
+     - medium
+     - ``candN_ready`` output 450 ps and ``cu_ready`` input 400 ps are in the
+       constraints and the interface, to be agreed with the neighbors.
+     - sign-off run (port budgets)
+
+The review also corrected two figures without a fault. The reduction's list
+schedule takes about 350 cycles (347 for P = 4), not 430, and the longest
+crossbar route is about 190 um, not 120, which still fits its stage.

@@ -1,0 +1,702 @@
+=======================
+Okahandja-PSE interface
+=======================
+
+This document gives everything that can be seen at the ports and registers of
+``pse_top``. Two candidate lanes bring cost records in, the CU stream takes the
+chosen coding units out, and a register port on a separate clock loads the
+parameters of each pass. The block's internal design is described in the
+*Okahandja-PSE block specification*, which also defines the tree and the node
+table that the node numbers below refer to.
+
+Ports
+=====
+
+A budget is the share of the cycle that the neighbor uses outside the pin, at
+the SS corner in mode ``func``. It is an input delay for an input and an output
+delay for an output. The ready budgets are ours and are still to be agreed with
+the neighbors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 14 36
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - use
+   * - ``cand0_valid``, ``cand1_valid``
+     - in
+     - 1
+     - ``clk``
+     - 450 ps
+     - a record is offered
+   * - ``cand0_ready``, ``cand1_ready``
+     - out
+     - 1
+     - ``clk``
+     - 450 ps
+     - the lane takes the record at this edge
+   * - ``cand0_last``, ``cand1_last``
+     - in
+     - 1
+     - ``clk``
+     - 450 ps
+     - the lane's last record of a quadrant
+   * - ``cand0_data``, ``cand1_data``
+     - in
+     - 72
+     - ``clk``
+     - 450 ps
+     - candidate record
+   * - ``cu_valid``
+     - out
+     - 1
+     - ``clk``
+     - 400 ps
+     - a CU word is offered
+   * - ``cu_ready``
+     - in
+     - 1
+     - ``clk``
+     - 400 ps
+     - the neighbor takes the CU word
+   * - ``cu_data``
+     - out
+     - 32
+     - ``clk``
+     - 400 ps
+     - CU word
+   * - ``reg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 2.0 ns
+     - transfer requested, held until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 2.0 ns
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - 2.0 ns
+     - register index
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - 2.0 ns
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - 2.0 ns
+     - transfer complete, high for one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - 2.0 ns
+     - read data, valid with ``reg_ack`` of a read
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.0 ns in ``func``
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     -
+     - configuration clock, 4.0 ns in ``func``, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - asynchronous
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - asynchronous
+     - configuration reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - static in ``func``
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static in ``func``
+     - test mode
+   * - ``scan_in``
+     - in
+     - 8
+     - see Test
+     - shift only
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - see Test
+     - shift only
+     - scan chain outputs
+
+Both streams use the usual valid/ready rule. A transfer happens at each
+rising edge of ``clk`` at which valid and ready are both high. A sender that
+raises valid must hold it, with its data and ``last``, until the transfer. The
+block holds ``cu_valid`` and ``cu_data`` in the same way, and ``cu_ready`` may
+be low in any cycle.
+
+Candidate records
+=================
+
+Record format
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 71:40
+     - sse
+     - distortion, unsigned
+   * - 39:24
+     - rate
+     - rate in 1/16 bit, unsigned
+   * - 23:22
+     - quadrant
+     - 64x64 quadrant of the CTU in z-order (0 top left, 1 top right, 2 bottom
+       left, 3 bottom right)
+   * - 21
+     - parity
+     - pass parity, flips from one CTU pass to the next
+   * - 20:12
+     - node
+     - node index in the quadrant, 0 to 449
+   * - 11:0
+     - mode
+     - mode index, 0 to 4094 (4095 is reserved)
+
+A node is numbered by its place in this order: QT depth (0 for the 64x64 node,
+3 for 8x8), then the z-order position of its QT node at that depth, then its
+MTT depth, then larger area first, then wider first, then y, then x. Node 0 is
+the 64x64 quadrant root. Nodes 1, 2 and 3 are its 64x32 blocks at
+y = 0, 16 and 32 (node 2 is the middle part of the TH split), and node 449 is
+the last 8x8 QT leaf. The node table lists each node with its geometry and
+splits, and ``python3 scripts/node_table.py`` regenerates it.
+
+Cost of a record
+----------------
+
+Each record's cost is
+
+.. code-block:: text
+
+   J = sse + ((lambda * rate + 512) >> 10)
+
+where lambda is the pass's unsigned Q12.6 value (18 bits), so the product has
+ten fraction bits and is rounded to an integer. J is 34 bits wide and
+saturates at 2^34 - 1, which these widths cannot actually reach. For example
+sse = 1000 and rate = 160 (10 bits) at lambda = 0x40 (1.0) give J = 1010.
+
+Records are compared by the key ``{J, mode}``. The lower J wins, and on equal J
+the lower mode index wins. A node's result therefore does not depend on the
+order or the lane in which its records arrive.
+
+Quadrant and pass sequencing
+----------------------------
+
+Each lane keeps an expected quadrant E = {parity, quadrant}. The quadrant
+after {p, q} is {p, q + 1}, and after {p, 3} it is {not p, 0}. A record
+offered while ready is high is always taken off the port, and the table
+gives what it then does. A record counts at most one error, in the ``ERRORS0`` or
+``ERRORS1`` register of its lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - record
+     - outcome
+     - error
+   * - {parity, quadrant} equals E
+     - used in E
+     - no
+   * - {parity, quadrant} is the quadrant after E
+     - ends E as if ``last`` had come, then is used as the first record of
+       the next quadrant
+     - yes
+   * - any other {parity, quadrant}
+     - dropped
+     - yes
+   * - mode 4095 with ``last`` = 1
+     - carries no cost, its ``last`` ends the quadrant (the node field is
+       ignored)
+     - no
+   * - mode 4095 with ``last`` = 0
+     - carries no cost
+     - yes
+   * - mode below 4095 and node 450 or more
+     - carries no cost, its ``last`` still ends the quadrant
+     - yes
+
+``last`` on a used record ends E, and the lane expects the next quadrant. A lane
+that has nothing more for a quadrant sends a mode-4095 record with ``last`` = 1.
+A missing ``last`` costs one error, and the quadrant ends at the first record
+of the next quadrant. After an early ``last`` the remaining records of that
+quadrant are dropped with one error each.
+
+The two lanes may be in different quadrants at once, for example lane 0
+starting quadrant q + 1 while lane 1 finishes q. A lane cannot get more than
+one quadrant ahead of the other, because quadrants q and q + 2 share one cost
+set. It stalls (ready low) until that set has finished its reduction.
+
+A pass starts when either lane uses the first record of a new parity. At that
+edge the pass context of that parity is loaded (see Commit rule).
+
+Realignment after a core reset
+------------------------------
+
+After a core reset neither lane knows where the upstream stands, so each lane
+realigns on a pass start before it uses any record. While realigning, a lane
+takes each record, drops it and remembers its parity. It counts no errors and
+its ``STATUS`` bit is set. A quadrant-0 record whose parity differs from the
+previous record seen on that lane is a pass start of that parity. The first
+record after the reset does not count as a pass start.
+
+A lane that meets a pass start of parity x holds that record and stops taking
+records (ready goes low). Then one of these happens:
+
+#. The other lane holds a pass start of parity x too. Both lanes begin with
+   E = {x, 0}, using their held records, once the cost set of quadrant 0 is
+   free.
+#. The other lane holds nothing and the last record that it dropped had parity
+   x. That lane is already inside the pass, so this lane drops its held record
+   and goes on searching. The lanes meet at the next pass start.
+#. The other lane holds a pass start of the other parity. The lanes are a
+   whole pass apart, which only an upstream fault can cause. Lane 0 drops its
+   held record and goes on searching, so the lanes cannot wait on each other.
+#. Otherwise the lane waits.
+
+For example, the upstream is in quadrant 2 of a pass of parity 1 when the
+reset ends. Both lanes drop the rest of that pass, hold the first quadrant-0
+record of parity 0, and begin there together.
+
+Order and throughput
+--------------------
+
+The order of records does not change the result. It does change the rate. The
+lanes take two records per cycle with ready held high, apart from the
+realignment after a reset, when all of these hold:
+
+#. On each lane the records of one node are contiguous.
+#. The lanes walk the nodes of a quadrant in ascending node index at most 16
+   nodes apart (two clusters that each try their modes on all nodes), or
+   no node has records on both lanes.
+#. A lane starts quadrant q + 2 no earlier than 400 cycles after both lanes
+   have ended quadrant q, so that the reduction of q has freed its cost set.
+#. ``cu_ready`` is high.
+
+The sustained workload is 4,000 records a pass, 500 on each lane in each
+quadrant, in the two-cluster order, where a lane starts quadrant q + 2 about
+500 cycles after quadrant q ends. It must take at most 2,000 cycles a pass
+(the bench figure ``cycles_per_pass``). In any other order the result is the
+same and the lanes may see back-pressure. The bench reports that figure too.
+
+Results
+=======
+
+Best cost of a node
+-------------------
+
+Each node with a record keeps the least key of its records, so its cost is
+that J and its mode that mode. A node without a record has no cost (2^34 - 1)
+and mode 4095.
+
+The block then works up the tree and decides the parents. The tree's splits,
+children and coding order are those of the node table. A parent has up to six
+candidates, where wflag[i] is the weighted split-flag cost of the pass context
+(see Registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - candidate
+     - cost
+     - present when
+   * - no split
+     - own cost + wflag[0]
+     - the parent has a record
+   * - QT, BH, BV, TH, TV
+     - sum of the costs of the split's children + wflag[s]
+     - the split is legal for the parent and enabled in ``SPLIT_MASK``
+
+Sums saturate at 2^34 - 1. A candidate is excluded when one of its operands is
+2^34 - 1 or its total is 2^34 - 1, so a child without a cost removes each split
+that contains it. The least candidate wins. Ties go to no split, then QT, BH,
+BV, TH and TV in that order. The parent's cost becomes the winning total. A
+parent with no candidate gets no cost (2^34 - 1) and no split.
+
+CU stream
+---------
+
+For each quadrant the block walks the decided tree from the 64x64 root in
+coding order (QT children in z-order, BH top to bottom, BV left to right, TH
+and TV parts in order) and sends one CU word for each node whose decision is
+no split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 11:0
+     - mode index, 4095 when the node had no record
+   * - 15:12
+     - x in the CTU in 8-pixel units (the quadrant adds 8 for quadrants 1 and
+       3)
+   * - 19:16
+     - y in the CTU in 8-pixel units (the quadrant adds 8 for quadrants 2 and
+       3)
+   * - 21:20
+     - log2 width - 3
+   * - 23:22
+     - log2 height - 3
+   * - 25:24
+     - QT depth in the quadrant (0 for 64x64, 3 for 8x8)
+   * - 27:26
+     - MTT depth
+   * - 28
+     - last CU of the quadrant
+   * - 29
+     - last CU of the pass (the last CU of quadrant 3, which also has bit 28)
+   * - 30
+     - the node had no record
+   * - 31
+     - zero
+
+Quadrants come out in order 0 to 3 and passes in order. A quadrant has
+between 1 and 64 CUs. A quadrant without any record gives one CU, the 64x64
+root with mode 4095 and bit 30 set. As an example, the root of quadrant 1
+coded whole with mode 17 gives ``0x10F08011``.
+
+Registers
+=========
+
+The register port addresses 32-bit registers by index. Bits that a register
+does not define read as zero and ignore writes. All transfers are
+acknowledged, including those to unmapped indexes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 10 52
+
+   * - index
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``LAMBDA``
+     - RW
+     - 0x00040
+     - [17:0] shadow lambda, unsigned Q12.6 (reset value 1.0)
+   * - 0x001
+     - ``SPLIT_MASK``
+     - RW
+     - 0x1F
+     - [4:0] shadow split enables {TV, TH, BV, BH, QT}
+   * - 0x002 to 0x007
+     - ``FLAG_RATE0`` to ``FLAG_RATE5``
+     - RW
+     - 0
+     - [15:0] shadow split-flag rate in 1/16 bit, for no split, QT, BH, BV,
+       TH and TV in that order
+   * - 0x008
+     - ``COMMIT``
+     - RW
+     - 0
+     - write with bit 0 = 1 commits the shadow set (bit 0 = 0 does nothing).
+       Read: [0] commit pending
+   * - 0x009
+     - ``STATUS``
+     - R, W1C bit 1
+     - 0
+     - [0] commit pending, [1] a commit replaced a pending one (sticky, cleared
+       by writing 1 to bit 1), [2] lane 0 realigning, [3] lane 1 realigning
+   * - 0x00A
+     - ``ERRORS0``
+     - R, W clears
+     - 0
+     - [15:0] record errors of lane 0, saturating at 0xFFFF
+   * - 0x00B
+     - ``ERRORS1``
+     - R, W clears
+     - 0
+     - [15:0] record errors of lane 1, saturating at 0xFFFF
+   * - 0x00C
+     - ``PASSES``
+     - R
+     - 0
+     - [15:0] passes whose last CU has been queued for the CU stream, wrapping
+   * - others
+     -
+     - R, W ignored
+     -
+     - read as zero
+
+Any write to ``ERRORS0`` or ``ERRORS1`` clears it, whatever the data. ``PASSES``
+counts a pass when its last CU enters the 8-entry output queue. While
+``cu_ready`` is low it can therefore count passes whose last CUs have not yet
+left the port. After a core reset
+``STATUS`` bits 2 and 3 read 1 until the lanes have realigned.
+
+Commit rule
+-----------
+
+Writes go to the shadow set and take effect only through a commit. A commit
+copies the shadow set at once into a pending set. At the next pass start the
+context of the new pass's parity is loaded from the pending set, and the commit
+is no longer pending. A pass that starts with nothing pending copies the
+context of the pass before it. After a core reset both contexts hold the reset
+values (lambda 1.0, all splits enabled, all flag rates 0).
+
+Ingest uses the context of a record's parity for J. The reduction uses the
+context of its quadrant's parity. The weighted flag costs of a new context are
+
+.. code-block:: text
+
+   wflag[i] = (lambda * FLAG_RATEi + 512) >> 10      (24 bits)
+
+Software loads pass n + 1 while pass n runs. It writes the shadow registers,
+writes ``COMMIT``, and may write the shadow for pass n + 2 as soon as that
+write has its ``reg_ack``. A commit whose ``reg_ack`` comes before the first
+record of a pass is used applies to that pass. A commit whose transfer is still
+in flight when the pass starts may apply to that pass or to the next.
+
+Register port protocol
+======================
+
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds them until ``reg_ack``. ``reg_ack`` is high for exactly
+one ``cfg_clk`` cycle. For a read, ``reg_rdata`` is valid in that cycle and
+holds its value until the next read completes. A write leaves it unchanged.
+``reg_req`` high in the cycle after ``reg_ack`` is a new transfer.
+
+The front end captures the transfer when it is idle and passes it to the core
+by a four-phase handshake. The core performs the access at one ``clk`` edge,
+then the acknowledge comes back. The front end is idle again once the core has
+seen the request drop, so a transfer is captured about six ``cfg_clk`` cycles
+after the previous one.
+
+.. code-block:: text
+
+   cfg_clk cycle      0     1     2     3     4     5     6     7
+   reg_req            1     1     1     1     1     0     1     1
+   reg_write/addr     A     A     A     A     A     -     B     B
+   front end          idle  req   req   req   ack   wait  idle  req
+   core access              *
+   reg_ack            0     0     0     0     1     0     0     0
+   reg_rdata          old   old   old   old   D(A)  D(A)  D(A)  D(A)
+
+   reg_req is sampled at the end of cycle 0 and transfer A is captured.
+   The core performs A at the third rising edge of clk after that (*).
+   reg_ack and, for a read, reg_rdata come in cycle 4.
+   Transfer B is offered in cycle 6 and captured at the end of it.
+
+These latencies hold in simulation at the nominal clocks. In silicon each
+synchronizer can take one cycle more, so ``reg_ack`` comes in cycle 4, 5 or 6.
+A requester must wait for ``reg_ack`` rather than count cycles. Register state
+changes at the core's access edge, which lies between the capture and
+``reg_ack``. A read returns the value before any change at that edge.
+
+Resets
+======
+
+Each reset pin is asynchronous and is synchronized by two flops in its
+clock domain. In test mode the pin drives the logic directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect when asserted alone
+   * - ``rst_n``
+     - empties the pipelines and drops all quadrants in flight, including CUs
+       still queued. All registers return to their reset values, including the
+       pending set and both pass contexts. Both cost sets open, and both lanes
+       realign. The configuration side goes on, and a register transfer
+       follows the table below.
+   * - ``cfg_rst_n``
+     - clears the front end of the register port. The core, its registers
+       and the streams carry on untouched.
+
+Timing of a reset
+-----------------
+
+Take ``rst_n`` falling in ``clk`` cycle n and rising in cycle m (a cycle lies
+between two rising edges). In simulation the synchronized reset is low in
+cycles n + 2 to m + 1, and the core's flops are held in reset at the edges
+from n + 3 to m + 2. ``cand0_ready``, ``cand1_ready`` and ``cu_valid`` are low
+in each cycle in which the synchronized reset is low, so no record or CU word
+passes at an edge at which the core samples its reset. The first record can be
+taken at edge m + 3. In silicon each end can come one cycle later.
+
+``cfg_rst_n`` follows the same count in ``cfg_clk`` cycles. The front end
+captures no transfer in cycles n + 2 to m + 1, and clears ``reg_ack`` and
+``reg_rdata`` at edge n + 3. After the reset it captures nothing until it sees
+the core's acknowledge low.
+
+Minimum length
+--------------
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for
+at least 4 ``cfg_clk`` cycles. The synchronizer can miss the first and last
+edge of a pulse, so even the shorter bound gives several edges at which all
+flops of that domain sample its reset. One edge would clear the logic, because
+the reset is synchronous, the clock gate of each register group with a reset
+is enabled during reset, and flops without reset hold only data that cleared
+valid or visited bits mask.
+
+The core reset is longer because of the register handshake. If a short core
+reset ended while the core still saw the request of a transfer that the front
+end had already acknowledged, the core would perform it again and pulse its
+acknowledge, and the front end could take that pulse as the acknowledge of its
+next transfer. Sixteen ``clk`` cycles (16 ns) outlast a full round trip of the
+request and acknowledge through both synchronizers (two ``cfg_clk`` cycles and
+two ``clk`` cycles each way), so the request is low again before the core
+leaves reset. A configuration reset of 4 ``cfg_clk`` cycles outlasts the
+core's request synchronizer, so any access that the core makes with the held
+fields is over before the front end can capture new ones.
+
+Reset during a register transfer
+--------------------------------
+
+The held address, write data and read data have no reset in either domain.
+The table gives the outcome when a reset takes effect in each phase of a
+transfer. A write that is performed twice writes the same data twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - phase
+     - ``cfg_rst_n`` alone
+     - ``rst_n`` alone
+   * - ``reg_req`` high, not yet captured
+     - not performed. Captured after the reset if ``reg_req`` is still high,
+       then completed normally.
+     - captured as usual. The core performs it after its reset ends, on reset
+       values, and ``reg_ack`` follows.
+   * - captured, the core has not performed it
+     - the core performs it once, because the request was high for at least
+       one ``cfg_clk`` cycle. No ``reg_ack``. If ``reg_req`` is still high
+       after the reset it is captured, performed again and acknowledged.
+     - the core performs it after its reset ends, on reset values, and
+       ``reg_ack`` follows.
+   * - performed, acknowledge on its way back
+     - as in the row above.
+     - the effect is lost with the reset. If the front end had already seen
+       the acknowledge, ``reg_ack`` comes with read data from before the
+       reset, and the core may perform the access again after its reset.
+       Otherwise the core performs it again and ``reg_ack`` carries read data
+       from after the reset. One ``reg_ack`` is given either way.
+   * - ``reg_ack`` given, the core's acknowledge still high
+     - complete. The next transfer waits until the core's acknowledge is
+       low.
+     - complete. The core may perform the access again if it still sees the
+       request when its reset ends.
+
+When both resets are asserted together each side behaves as if reset alone,
+and the order in which they rise is free. A transfer in flight is performed at
+most once before the resets, and once more afterwards if ``reg_req`` is still
+high, with one ``reg_ack``.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - both lanes carry one node in one cycle
+     - the two records are merged. The result is the least key, whatever
+       the lane.
+   * - one node in consecutive cycles on one lane
+     - the second record sees the result of the first.
+   * - one node on both lanes in nearby cycles, or in several runs on a lane
+     - the runs are merged before or in the cost banks. The result is the
+       least key. Only the rate can change.
+   * - two records of one node with equal J
+     - the lower mode index wins, in any order.
+   * - a record of the wrong quadrant or parity, a missing or early ``last``
+     - as in Quadrant and pass sequencing.
+   * - a commit at the same edge as a pass start
+     - the pass takes the earlier pending set, or the other context if none
+       was pending. The new commit stays pending for the following pass and
+       ``STATUS`` bit 1 is not set.
+   * - a shadow write while a commit is pending
+     - taken at once and acknowledged. It changes the shadow set only.
+   * - a second commit while one is pending
+     - the pending set is replaced by the current shadow set and ``STATUS``
+       bit 1 is set.
+   * - writing 1 to ``STATUS`` bit 1 at the edge where a commit replaces a
+       pending one
+     - the bit stays set.
+   * - a write to ``ERRORS0`` or ``ERRORS1`` at the edge of an error on that
+       lane
+     - the counter becomes 1.
+   * - a read of a register that changes at the access edge
+     - returns the value before the edge.
+   * - a reset during a register transfer, or both resets together
+     - as in Reset during a register transfer.
+   * - register transfers and records
+     - the order is free. Only a commit is tied to the records, by the commit
+       rule.
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - mode
+     - ``clk``
+     - ``cfg_clk``
+     - held
+   * - ``func``
+     - 1.0 ns
+     - 4.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+There are eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+6 hold the flops on ``clk`` and chain 7 those on ``cfg_clk``. Each chain shifts
+on the rising edge of its clock. While ``scan_en`` is high each clock gate
+is enabled, and while ``test_mode`` is high each reset follows its pin with no
+synchronizer.

@@ -1,0 +1,577 @@
+=================================
+Okahandja-PSE block specification
+=================================
+
+Okahandja-PSE searches the coding-tree partition of each 128x128 CTU for the
+SoC's VVC encoder. Mode-decision clusters upstream send one cost record for
+each mode that they try on each block. We keep the cheapest mode of each
+block, work up the tree deciding for each node whether a split beats coding it
+whole, and send the chosen coding units (CUs) out in coding order. The block is
+hardened flat on ASAP7 with about 50,000 standard cells and ten SRAM macros,
+timed at 1.0 GHz at SS (0.63 V, 100 C).
+
+The names that the sign-off limits use are fixed: level ``pse``, top module
+``pse_top``, clocks ``clk`` and ``cfg_clk``, resets ``rst_n`` and
+``cfg_rst_n``, modes ``func`` and ``shift``, and the bench figure
+``cycles_per_pass``. The record and CU formats, the cost rules, the registers
+and the behavior at the ports are given once, in *Okahandja-PSE interface*.
+This document covers how the block produces them.
+
+The tree
+========
+
+The CTU is always split into four 64x64 quadrants, taken in z-order. Inside a
+quadrant the quad tree (QT) runs from 64x64 down to 8x8. Each QT node roots a
+multi-type tree (MTT) of binary splits (BH, BV) and ternary splits (TH, TV), at
+most two levels deep, and no side may go below 8. Only MTT depth 0 nodes take a
+QT split. As in VVC, the middle part of a ternary split takes no binary split
+in the same direction. The same partition is reached by a binary split whose
+halves are split again, and VVC's syntax cannot code it the other way.
+
+A node is a block (x, y, width, height) at one MTT depth under one QT node. Two
+MTT paths that reach the same block at the same depth under the same QT node
+give one node, since its best cost is the same. A 16x16 QT node, for example,
+has nine nodes: itself, its two 16x8 and two 8x16 halves, and four 8x8 blocks
+at MTT depth 2 that are each reached both through BH then BV and through BV then
+BH. Enumerating the rules gives the sizes that the design is built on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - per quadrant
+   * - nodes
+     - 450 (66, 176, 144 and 64 under QT depths 0 to 3)
+   * - parents (nodes with a legal split)
+     - 135
+   * - leaves
+     - 315
+   * - parent-child edges
+     - 642
+   * - children of one parent, most
+     - 14 (the 64x64 node, 4 + 2 + 2 + 3 + 3)
+   * - parents by height 1, 2, 3 and 4
+     - 114, 16, 4 and 1
+   * - nodes with more than one parent
+     - 193
+
+One generated node table holds each node's geometry, its children by split,
+its cost and mode places, its decision slot and the reduction schedules.
+``python3 scripts/node_table.py`` writes it as the package ``pse_node_pkg``
+and prints the figures above. The RTL, the reference model and the testbench
+all take the tree from it.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - unit (module)
+     - job
+   * - register front end (``pse_reg_front``)
+     - on ``cfg_clk``, captures a register transfer and passes it to the core
+       by a four-phase handshake
+   * - register bridge (``pse_reg_bridge``)
+     - core side of the handshake, one access per request
+   * - configuration (``pse_config``)
+     - shadow, pending and context registers, commit, weighted flag costs,
+       status and counters
+   * - ingest lanes, two (``pse_ingest_lane``)
+     - sequence check, J pipeline, per-lane run accumulator
+   * - merge cache and retire (``pse_merge_cache``)
+     - joins the runs of one node, read-compare-write into the ingest set,
+       visited bits, bank write queues
+   * - bank sets A and B (``pse_bank_set``)
+     - four cost banks and one decision bank each, bank read registers, owner
+       muxes
+   * - sequencer (``pse_sequencer``)
+     - opens and closes the sets, starts reductions and tracebacks in quadrant
+       order
+   * - level scheduler and crossbar (in ``pse_reduce``)
+     - plays the static schedule, mux-only crossbar from the read registers to
+       the lane operands
+   * - reduction lanes, P of them (``pse_reduce_lane``)
+     - split sums, flag costs, six-way compare, write-back
+   * - decision writer (``pse_decision_writer``)
+     - packs four decisions into a word and writes whole words
+   * - traceback and CU queue (``pse_traceback``, ``pse_cu_fifo``)
+     - depth-first walk in coding order, CU formatting, 8-entry output queue
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``pse_sram_256x34``, ``pse_sram_256x64``, ``pse_clock_gate``, ``pse_sync`` and
+``pse_reset_sync``. P is the package parameter ``LANES``.
+
+Memories
+========
+
+All ten macros are the kit's single-port RAMs. Each takes one read or one write
+a cycle, a read returns its word on the next cycle, and there is no write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 8 54
+
+   * - macro
+     - size (um)
+     - count
+     - use
+   * - ``fakeram7_256x34``
+     - 8.93 x 42
+     - 8
+     - cost banks, two sets of four, ping-ponged by quadrant
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2
+     - decision banks, one per set
+
+Each bank has a bank read register. A request presented in cycle t is sampled
+at the end of t, the RAM output is valid in t + 1, and the read register holds
+it in t + 2. The RAM's output is unknown after a cycle without a read, so the
+read register loads only after one.
+
+Node placement
+--------------
+
+Node n has its cost word at bank b(n), address a(n) in 0 to 127, and its mode
+word at bank b(n) xor 2, address a(n) + 128. A node's cost and mode can
+therefore be read or written in one cycle on two banks, and a bank holds at
+most 128 nodes (450 fit in 512 places). The node table places the nodes so that
+the children of each split fall into different banks where it can, and the
+loads come out at 113, 113, 112 and 112. A mode word carries the mode in bits
+11:0 and zeros above.
+
+A decision bank word holds four 16-bit slots ``{mode[11:0], split[2:0],
+visited}``. Slot j sits in word j / 4 at bits 16 (j mod 4) + 15 down to
+16 (j mod 4). The slot of a node is the order in which its decision reaches the
+writer under the schedule, so 450 slots fill 113 words and the writer can
+finish words in order.
+
+Visited bits
+------------
+
+Each set keeps one visited bit per cost place (bank x 128 + address), 512 flops
+a set. They are cleared when the set opens for a quadrant and kept until its
+reduction ends. The RAM words of a node without a record are not trusted,
+because they hold an earlier quadrant's data or power-up noise. A read of an
+unvisited node returns cost 2^34 - 1 and mode 4095 whatever the RAM holds.
+
+The one exception is a child that is itself a parent. Its cost word was
+written back by the reduction earlier in the same quadrant, so the schedule
+marks that read ``trusted`` and the word is used as read. Without it, a parent
+that had no record itself (say a 32x32 with only 16x16 records) would have
+its summed cost masked at the next height and could not be chosen as part of a split.
+
+Quadrant schedule
+=================
+
+Quadrant q uses set q mod 2. While quadrant q + 1 is ingested into one set,
+quadrant q is reduced in the other and its decisions go to that set's decision
+bank. The traceback of q reads only that decision bank, so it can run until
+the reduction of q + 2 begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - stage
+     - resource
+     - budget and need
+   * - ingest q
+     - cost set q mod 2
+     - 500 cycles for 1,000 records. At most 450 node writes of 1,000 bank-pair
+       slots (45%).
+   * - reduction q
+     - cost set and decision bank q mod 2
+     - 500 cycles. 1,362 bank operations over four banks need at least 341,
+       and the schedule takes 347 (P = 4).
+   * - traceback q
+     - decision bank q mod 2
+     - until reduction q + 2 starts, at least 500 cycles. At most 127 node
+       visits and 64 CUs take at most 317 cycles.
+
+The pass budget comes from the frame rate. An 8K frame has 60 x 34 = 2,040
+CTUs, and 120 frames/s with two passes gives 489,600 passes a second, or 2,042
+cycles a pass at 1.0 GHz. The block takes two records a cycle, so 4,000
+records need 2,000 cycles, with 2% to spare. No cycle may be lost at a
+quadrant or pass boundary.
+
+Ingest writes each node once in the ordered case. A node costs one cost word
+and one mode word, written in the same cycle into a bank pair ({0, 2} or
+{1, 3}). Two pairs over 500 cycles give 1,000 pair slots, and 450 nodes use 45%
+of them. The rest absorbs the queues and the read-compare-write of a node that
+comes back.
+
+The reduction reads 1,227 words and writes 135. The reads are the cost and
+mode of each of the 135 parents (270), the 642 child costs, and the mode words
+of the 315 leaves for the decision bank. Spread over four banks the 1,362
+operations take at least 341 cycles. The list schedule takes 347 cycles for
+P = 4 and 348 for P = 2, so the reduction ends about 150 cycles before its set
+is needed again.
+
+The traceback spends two cycles on a leaf and three on a split. A quadrant of
+64 8x8 CUs has 63 splits above them, so 64 x 2 + 63 x 3 = 317 cycles.
+
+A set passes from ingest to reduction when the end-of-quadrant token of each
+lane, which follows that lane's last record down the pipeline, has passed the
+last bank write and the merge cache holds nothing of that quadrant. It goes
+back to ingest when the reduction ends. A unit whose next resource is busy
+waits, and the wait reaches the lanes as back-pressure.
+
+Ingest
+======
+
+Each lane first checks a record's quadrant and parity against what it expects,
+as the interface document lays down, and realigns after a core reset. A used
+record enters a four-stage pipeline. The lane forms J with the lambda of the
+record's parity, using the 18x16 multiplier in two stages and a saturating add
+in the third.
+
+Each lane keeps an accumulator for the node that it is receiving. A record for
+the same node in the next cycle is folded in by a single-cycle loop, one 46-bit
+compare of ``{J, mode}`` and a mux. Two lanes that carry one node in one cycle
+are merged first. When a lane moves to another node, its accumulator retires
+into a merge cache of 32 recently finished nodes. A retire whose node is in the
+cache merges there, so that both lanes' runs of a node meet before the banks.
+The cache writes out its oldest entry when it is full and all entries of a
+quadrant at its end.
+
+A node not yet visited in the quadrant is written without a read, as a cost
+word and a mode word, and its visited bit is set. A visited node is read,
+compared and written back if the new key is better. With the lanes at most 16
+nodes apart the partner run always finds its node in the cache, so each node
+reaches the banks once.
+
+The two lanes may be in different quadrants. Lane 0 can start q + 1 in one set
+while lane 1 finishes q in the other, and then both sets ingest at once.
+
+Reduction
+=========
+
+The level scheduler plays a static list schedule from the node table for the
+chosen P. For each cycle and cost bank an entry gives a read address, the lane
+and operand slot that receive the word, whether it is the parent's last read,
+and the ``trusted`` flag. The schedule was built under these rules:
+
+* Parents go by height, 1 to 4. A lane takes a parent only when each child
+  that is a parent has been written back.
+* A bank serves one read or one write a cycle.
+* When a parent's last read is issued, its bank is reserved for the write-back
+  seven cycles later, so that write does not wait.
+* At most four decisions reach the decision writer in a cycle.
+* Leaves' mode reads fill the bank cycles that the lanes leave free.
+
+The banks, not the lanes, bound the schedule. It takes 348, 349, 347, 349 and
+352 cycles for P = 2 to 6, which is why P can follow the cell count.
+
+The lane operand slots are 0 for the parent's cost, 1 for its mode, 2 to 5 for
+the QT children, 6 and 7 for BH, 8 and 9 for BV, 10 to 12 for TH and 13 to 15
+for TV. The lane forms the candidates of the interface document, with the
+weighted flag costs and split mask of the quadrant's pass context.
+
+Write-back timing
+-----------------
+
+The write-back has a fixed latency. Let E0 be the edge that samples a parent's
+last read (the end of schedule cycle t), and En the n-th edge after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - the parent's data
+   * - E0
+     - the bank samples the last read
+   * - E1
+     - bank read register
+   * - E2
+     - lane operand register, through the crossbar
+   * - E3, E4
+     - split sums with saturation, weighted flag costs added
+   * - E5, E6
+     - six-way compare
+   * - E7
+     - the best cost is written into the parent's cost word, its reserved slot
+
+The parent's cost is in its bank at E7, inside the required eight cycles. It is
+written in all cases, including 2^34 - 1 for a parent without a candidate, so
+that the next height reads it. The parent's decision reaches the writer during
+cycle t + 7.
+
+A leaf-copy entry (lane P) reads a leaf's mode word and hands
+``{mode or 4095, no split, visited}`` to the writer during t + 3.
+
+Decision writer
+---------------
+
+Decisions arrive at most four a cycle, in slot order: by cycle, then leaf copies
+by bank 0 to 3, then lanes 0 to P - 1. The writer packs slots 4k to 4k + 3
+into word k and writes the word at address k once its four slots are in. No
+cycle completes two words, so one write port is enough. The last word holds
+slots 448 and 449 only and is written with its unused slots zero when the
+schedule ends.
+
+Traceback and CU stream
+=======================
+
+The traceback starts at the quadrant's 64x64 node and follows each node's split
+in coding order, keeping the pending siblings on a stack of ten entries. It
+finds a node's decision through the node table's slot, reads that word and
+turns a node without a split into a CU word, placing the quadrant's offset into
+x and y. The CU words go into an 8-entry queue that drives the CU stream. The
+last CU of a quadrant and of a pass are marked, and the pass counter in the
+configuration counts a pass when its last CU enters the queue.
+
+Configuration and pass contexts
+===============================
+
+The register port runs on ``cfg_clk`` (250 MHz), asynchronous to ``clk``. The
+front end holds the address and data of one transfer and passes a request level
+to the core through a synchronizer. The bridge performs the access at one
+``clk`` edge, keeps the read data in a held register and returns an
+acknowledge level the same way. The held fields have no reset, and each reset
+clears only the level on its side.
+
+The registers live in the core domain. Writes fill a shadow set (lambda, split
+mask and six split-flag rates). A commit copies the shadow at once into a
+pending set, and the next pass start loads the pass context of its parity from
+it. We keep two contexts because the reduction of quadrant 3 overlaps the ingest
+of the next pass. Copying at the commit, rather than holding shadow writes
+until the pass starts, means that the port is not held, so software cannot
+hang on a write when no pass follows.
+
+A small shared multiplier forms the six weighted flag costs of a newly loaded
+context, one a cycle, as two 18x8 partial products. The last of them is ready
+about nine cycles after the pass start. The reduction of the pass's quadrant 0
+uses them later than that even when the quadrant has a single record, because
+it starts only after that record has drained through the ingest pipeline and
+the banks, and adds flag costs three cycles after its first read.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - mode
+     - ``clk``
+     - ``cfg_clk``
+     - held
+   * - ``func``
+     - 1.0 ns
+     - 4.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+The two clocks are asynchronous. The only crossings are the register
+handshake's request and acknowledge levels, through ``pse_sync``, and the held
+fields, which are stable whenever the other side samples them.
+
+Each domain has a reset pin, synchronized in that domain by
+``pse_reset_sync``. The logic resets synchronously, so all functional flops
+can be scan flops. In test mode each reset follows its pin. What each reset
+does alone, its minimum length and its outcome during a register transfer are
+given in the interface document.
+
+Clock gates use the kit's ICG through ``pse_clock_gate``, with the test enable
+on ``scan_en``. A gated register group that has a reset is enabled during reset.
+
+There are eight scan chains. Seven hold the flops on ``clk`` and are balanced
+by length, and one holds the flops on ``cfg_clk``. Scan shift runs at 100 MHz.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle sized for 44% utilization of the synthesized
+netlist with its macros. The macros take 8 x 8.93 x 42 + 2 x 16.72 x 42 =
+4,405 um2. We estimate the 50,000 cells at about 6,300 um2. Then
+
+.. code-block:: text
+
+   core area = (6,300 + 4,405) / 0.44 = 24,330 um2
+   width     = sqrt(1.6 x 24,330)     = 197 um
+   height    = 24,330 / 197           = 123 um
+
+The outline is fixed at RTL freeze from the first synthesized netlist, by the
+same sum with its measured cell area.
+
+.. code-block:: text
+
+   north edge
+   +--------------------------------------------------------------------+
+   | [A0|B0]   [A1|B1]   [DA|DB]   [A2|B2]   [A3|B3]      macros, 42 um |
+   |   bank read registers, write muxes and hold buffers in the channels |
+   |                                                                     |
+   | config      level scheduler, crossbar, reduction lanes (center)     |
+   | registers                                                           |
+   |                                                                     |
+   | register    ingest lane 0     ingest lane 1     traceback, CU queue |
+   | port                                                                |
+   +--------------------------------------------------------------------+
+   west: register port, cfg_clk, resets, test     south: cand0, cand1, clk, cu
+
+The macros are placed in one row on the north edge, so the south edge stays
+free for the pin field that the top level brings down one channel. Each
+logical bank k has its two physical banks (A_k in set A, B_k in set B) back to
+back, the left one unrotated and the right one mirrored, so that
+their M4 pins face the channels on either side. The decision banks form the
+middle pair. The row is 4 x 17.86 + 33.44 = 105 um wide. That leaves about
+92 um for the six channels at the ends and between the pairs, where the pins of
+the ten macros face, or about 15 um a channel. The bank read registers sit in the channels
+beside their bank's pins.
+
+The reduction lanes sit in the center below the row because the crossbar is
+wire-bound. The ingest sits above the lane pins and the traceback above the CU
+pins.
+
+The south edge carries 185 pins (150 for the lanes, 34 for the CU stream and
+``clk``) over 197 um. Their order is the neighbors', kept in one pin-order
+file that the pin script reads. The west edge carries the register port,
+``cfg_clk``, both resets and the test pins, 100 pins over 123 um.
+
+Power grid
+==========
+
+The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9
+that carries only power. Signals route on M1 to M7. The macros' supply pins are
+horizontal M4 stripes, and we strap them from M5.
+
+Static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The
+limit is the block's share of the chip's budget, so we measure it from the
+block's M9 supply pins, which run along each M9 strap. The macros count
+1.5 mW each (256x34) and 2.5 mW each (256x64), 17 mW in all. Over the macro
+row's strip of 197 x 42 um that is about 2.1 W/mm2, so the M8 and M9 pitch
+over the row is chosen for that density.
+
+Timing budget
+=============
+
+A 1,000 ps cycle at SS leaves about 820 ps for logic and wire. The rest goes to
+30 ps of setup uncertainty, about 50 ps of 5% derate, about 30 ps of skew and
+about 70 ps for the flop's clock-to-output and setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - stage
+     - what uses the 820 ps
+   * - candidate ports
+     - 450 ps outside, so records go straight into the lanes' input
+       registers
+   * - J multiply, J add
+     - two stages of 18x8 partial products, then a 34-bit saturating add
+   * - ingest accumulator
+     - the single-cycle loop, one 46-bit compare and a mux
+   * - bank write
+     - queue register to the macro pins, 50 ps macro setup
+   * - bank read
+     - the SRAM's 218 ps clock-to-output plus 10% for its typical-only model
+       (240 ps), taken straight into the bank read register in the channel
+   * - crossbar (E1 to E2)
+     - up to about 190 um from an outer bank to the far lane, about 450 ps
+       with repeaters, and muxes only
+   * - split sums (E3, E4)
+     - 34-bit saturating adds in two levels, then the flag cost
+   * - compare (E5, E6)
+     - six-way compare of 34-bit totals in two levels
+   * - write-back (E7)
+     - lane to the parent's bank, the crossbar's wire in reverse
+   * - CU stream
+     - 400 ps outside, so ``cu_data`` and ``cu_valid`` come from the queue's
+       head register and the reset gate
+   * - ready signals
+     - ``candN_ready`` leaves 550 ps (450 ps outside), ``cu_ready`` arrives
+       with 600 ps left (400 ps outside) for the queue's pop
+   * - register port
+     - 2.0 ns each way in the 4.0 ns ``cfg_clk`` cycle
+
+Cell estimate
+=============
+
+P is planned at 4 and may lie anywhere from 2 to 6. The first synthesis decides
+it, taking the value whose cell count comes nearest 50,000. Our estimate for
+P = 4, before synthesis buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - cells
+   * - reduction lanes and their crossbar slices, four
+     - 19,000
+   * - ingest lanes, two
+     - 3,800
+   * - merge cache, retire, write queues, visited bits
+     - 8,500
+   * - level scheduler and node map
+     - 5,000
+   * - configuration, pass contexts, multiplier
+     - 4,000
+   * - traceback, decision writer, bank interface, register port, resets
+     - 4,500
+   * - total
+     - about 45,000
+
+**The measured count and the chosen P are to be filled from the first
+synthesis run.**
+
+Targets
+=======
+
+The targets are the specification's (its Targets section), with our two
+ready budgets added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - target
+     - value
+   * - core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+   * - configuration clock
+     - 250 MHz, asynchronous to the core clock
+   * - uncertainty
+     - setup 30 ps, hold 10 ps, hold also met at FF
+   * - modes
+     - functional, and scan shift at 100 MHz, full scan and clock gating
+   * - port budgets
+     - candidate lanes input 450 ps, CU stream output 400 ps, register port
+       2.0 ns each way, ``candN_ready`` output 450 ps, ``cu_ready`` input
+       400 ps
+   * - threshold voltages
+     - LVT unrestricted, SLVT at most 25% of cells
+   * - outline
+     - rectangle at 1.6:1 with 44% starting utilization, fixed at RTL freeze
+   * - routing
+     - signals on M1 to M7, M8 and M9 carry power
+   * - static IR drop
+     - within 3% per rail, with 1.5 mW per 256x34 macro and 2.5 mW per 256x64
+       macro
+   * - throughput
+     - one CTU pass of up to 4,000 records per 2,000 cycles
+   * - results
+     - CU stream bit-exact against the reference model
+
+Verifying the write-back bound
+==============================
+
+The design writes a parent back at E7 by construction, but the bound is checked on the
+netlist rather than taken from the RTL. A netlist testbench watches the pins of
+the eight cost banks during the sustained workload and the sparse runs, and
+uses the node table only for places and parent-child pairs. For each parent of
+each quadrant it finds the cycle in which the write to the parent's cost word
+is presented, and for each child the latest read of that child's cost word
+before it. It checks that each child was read during that reduction, that the
+write comes at most 8 cycles after the latest of those reads, and that a child
+that is a parent is read only after its write-back. The bench reports the
+number of parents checked and the largest distance seen, which should be 7.
