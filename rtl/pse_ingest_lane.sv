@@ -1,0 +1,468 @@
+// One candidate lane of the ingest. A record is checked against the lane's
+// expected {parity, quadrant} and taken, dropped or held, then goes through
+// a four-stage pipeline that forms J and folds it into the accumulator of the
+// node being received. The accumulator retires to the merge cache when the
+// lane moves to another node, and end-of-quadrant tokens leave with it.
+module pse_ingest_lane #(
+  parameter bit TIE_YIELD = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cand_valid,
+  output logic        cand_ready,
+  input  logic        cand_last,
+  input  logic [71:0] cand_data,
+
+  input  logic [35:0] ctx_lambda,
+  input  logic        hold,
+
+  input  logic [1:0]  set_open,
+  input  logic [1:0]  set_claimed,
+  input  logic [5:0]  set_tag,
+
+  output logic        start_held,
+  output logic        start_parity,
+  output logic        history_valid,
+  output logic        history_parity,
+  input  logic        other_start_held,
+  input  logic        other_start_parity,
+  input  logic        other_history_valid,
+  input  logic        other_history_parity,
+
+  output logic [2:0]  take_tag,
+  output logic        take_new_pass,
+  output logic [1:0]  claim,
+  output logic [5:0]  claim_tag,
+  output logic        error,
+  output logic        realigning,
+
+  output logic        retire_valid,
+  output logic        retire_set,
+  output logic [8:0]  retire_place,
+  output logic [45:0] retire_key,
+  output logic        lookup_set,
+  output logic [8:0]  lookup_place,
+  output logic [1:0]  retire_token
+);
+
+  import pse_pkg::*;
+  import pse_node_pkg::*;
+
+  // input register and skid register
+  logic        in_valid;
+  logic [72:0] in_record;
+  logic        skid_valid;
+  logic [72:0] skid_record;
+  logic        consume;
+  logic        accept;
+
+  assign cand_ready = rst_n & ~skid_valid;
+  assign accept = cand_valid & cand_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!in_valid || consume) begin
+      in_valid <= skid_valid | accept;
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_valid || consume) begin
+      if (skid_valid) begin
+        in_record <= skid_record;
+      end else begin
+        in_record <= {cand_last, cand_data};
+      end
+    end
+    if (accept && !skid_valid && in_valid && !consume) begin
+      skid_record <= {cand_last, cand_data};
+    end
+  end
+
+  // record fields
+  logic        rec_last;
+  logic [31:0] rec_sse;
+  logic [15:0] rec_rate;
+  logic [2:0]  rec_tag;
+  logic [8:0]  rec_node;
+  logic [11:0] rec_mode;
+  logic        rec_empty;
+  logic        rec_bad;
+
+  assign rec_last = in_record[72];
+  assign rec_sse = in_record[71:40];
+  assign rec_rate = in_record[39:24];
+  assign rec_tag = {in_record[21], in_record[23:22]};
+  assign rec_node = in_record[20:12];
+  assign rec_mode = in_record[11:0];
+  assign rec_empty = rec_mode == MODE_NONE;
+  assign rec_bad = rec_empty ? ~rec_last : rec_node >= NODES[8:0];
+
+  // expected quadrant and its successor
+  logic       aligned;
+  logic [2:0] expected;
+  logic [2:0] expected_next;
+
+  assign expected_next = (expected[1:0] == 2'd3) ? {~expected[2], 2'd0} : {expected[2], expected[1:0] + 2'd1};
+
+  // a set takes a quadrant when open and unclaimed, or claimed by that quadrant
+  function automatic logic set_takes(input logic [2:0] tag, input logic [1:0] open,
+                                     input logic [1:0] claimed, input logic [5:0] tags);
+    logic set;
+    set = tag[0];
+    set_takes = open[set] & (~claimed[set] | (tags[3*set +: 3] == tag));
+  endfunction
+
+  // realignment on a pass start
+  logic pass_start_seen;
+  logic begin_pass;
+  logic yield_start;
+
+  assign pass_start_seen = in_valid & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
+  assign start_held = ~aligned & pass_start_seen;
+  assign start_parity = rec_tag[2];
+
+  assign begin_pass = start_held & other_start_held & (other_start_parity == rec_tag[2])
+                    & set_takes({rec_tag[2], 2'd0}, set_open, set_claimed, set_tag) & ~hold;
+
+  // A lane a whole pass apart from the other can only come from an upstream
+  // fault, and lane 0 gives way so that the two never wait on each other.
+  assign yield_start = start_held
+                     & ((~other_start_held & other_history_valid & (other_history_parity == rec_tag[2]))
+                       | (other_start_held & (other_start_parity != rec_tag[2]) & TIE_YIELD));
+
+  // sequence check
+  logic       match_expected;
+  logic       match_next;
+  logic [2:0] target;
+  logic       target_free;
+  logic       take_aligned;
+  logic       drop_aligned;
+  logic       drop_realign;
+  logic       take;
+
+  assign match_expected = rec_tag == expected;
+  assign match_next = rec_tag == expected_next;
+  assign target = begin_pass ? {rec_tag[2], 2'd0} : rec_tag;
+  assign target_free = match_expected
+                     ? set_takes(expected, set_open, set_claimed, set_tag)
+                     : set_takes(expected_next, set_open, set_claimed, set_tag)
+                       & set_takes(expected, set_open, set_claimed, set_tag);
+
+  assign take_aligned = aligned & in_valid & (match_expected | match_next) & target_free & ~hold;
+  assign drop_aligned = aligned & in_valid & ~match_expected & ~match_next;
+  assign drop_realign = ~aligned & in_valid & (~pass_start_seen | yield_start);
+
+  assign take = take_aligned | begin_pass;
+  assign take_tag = target;
+  assign consume = take | drop_aligned | drop_realign;
+
+  // first record of a pass on this lane
+  logic taken_any;
+  logic taken_parity;
+
+  assign take_new_pass = take & (~taken_any | (target[2] != taken_parity));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_any <= 1'b0;
+      taken_parity <= 1'b0;
+    end else if (take) begin
+      taken_any <= 1'b1;
+      taken_parity <= target[2];
+    end
+  end
+
+  // claims on the sets
+  logic end_before;
+
+  assign end_before = take_aligned & match_next;
+
+  always_comb begin
+    claim = 2'b00;
+    claim_tag = 6'd0;
+    if (take) begin
+      claim[target[0]] = 1'b1;
+      claim_tag[3*target[0] +: 3] = target;
+    end
+    if (end_before) begin
+      claim[expected[0]] = 1'b1;
+      claim_tag[3*expected[0] +: 3] = expected;
+    end
+  end
+
+  // sequence state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      expected <= 3'd0;
+      history_valid <= 1'b0;
+      history_parity <= 1'b0;
+      error <= 1'b0;
+    end else begin
+      if (drop_realign) begin
+        history_valid <= 1'b1;
+        history_parity <= rec_tag[2];
+      end
+      if (begin_pass) begin
+        aligned <= 1'b1;
+      end
+      if (take) begin
+        if (rec_last) begin
+          expected <= (target[1:0] == 2'd3) ? {~target[2], 2'd0} : {target[2], target[1:0] + 2'd1};
+        end else begin
+          expected <= target;
+        end
+      end
+      error <= drop_aligned | (take & (rec_bad | end_before));
+    end
+  end
+
+  assign realigning = ~aligned;
+
+  // stage A: taken record, node placed
+  logic        a_valid;
+  logic        a_end_before;
+  logic        a_end_after;
+  logic        a_set;
+  logic        a_parity;
+  logic [8:0]  a_place;
+  logic [11:0] a_mode;
+  logic [31:0] a_sse;
+  logic [15:0] a_rate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_end_before <= 1'b0;
+      a_end_after <= 1'b0;
+    end else if (!hold) begin
+      a_valid <= take & ~rec_empty & ~rec_bad;
+      a_end_before <= end_before;
+      a_end_after <= take & rec_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      a_set <= target[0];
+      a_parity <= target[2];
+      a_place <= node_place(rec_node);
+      a_mode <= rec_mode;
+      a_sse <= rec_sse;
+      a_rate <= rec_rate;
+    end
+  end
+
+  // stage B
+  logic        b_valid;
+  logic        b_end_before;
+  logic        b_end_after;
+  logic        b_set;
+  logic        b_parity;
+  logic [8:0]  b_place;
+  logic [11:0] b_mode;
+  logic [31:0] b_sse;
+  logic [15:0] b_rate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_end_before <= 1'b0;
+      b_end_after <= 1'b0;
+    end else if (!hold) begin
+      b_valid <= a_valid;
+      b_end_before <= a_end_before;
+      b_end_after <= a_end_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      b_set <= a_set;
+      b_parity <= a_parity;
+      b_place <= a_place;
+      b_mode <= a_mode;
+      b_sse <= a_sse;
+      b_rate <= a_rate;
+    end
+  end
+
+  // stage C: lambda of the record's pass
+  logic        c_valid;
+  logic        c_end_before;
+  logic        c_end_after;
+  logic        c_set;
+  logic [8:0]  c_place;
+  logic [11:0] c_mode;
+  logic [31:0] c_sse;
+  logic [15:0] c_rate;
+  logic [17:0] c_lambda;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_end_before <= 1'b0;
+      c_end_after <= 1'b0;
+    end else if (!hold) begin
+      c_valid <= b_valid;
+      c_end_before <= b_end_before;
+      c_end_after <= b_end_after;
+    end
+  end
+
+  // The pass context is loaded at the edge after the pass start is flagged,
+  // so lambda is read here, two cycles after the first record is taken.
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      c_set <= b_set;
+      c_place <= b_place;
+      c_mode <= b_mode;
+      c_sse <= b_sse;
+      c_rate <= b_rate;
+      c_lambda <= b_parity ? ctx_lambda[35:18] : ctx_lambda[17:0];
+    end
+  end
+
+  // stage D: partial products
+  logic        d_valid;
+  logic        d_end_before;
+  logic        d_end_after;
+  logic        d_set;
+  logic [8:0]  d_place;
+  logic [11:0] d_mode;
+  logic [31:0] d_sse;
+  logic [25:0] d_product_low;
+  logic [25:0] d_product_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_end_before <= 1'b0;
+      d_end_after <= 1'b0;
+    end else if (!hold) begin
+      d_valid <= c_valid;
+      d_end_before <= c_end_before;
+      d_end_after <= c_end_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      d_set <= c_set;
+      d_place <= c_place;
+      d_mode <= c_mode;
+      d_sse <= c_sse;
+      d_product_low <= c_lambda * c_rate[7:0];
+      d_product_high <= c_lambda * c_rate[15:8];
+    end
+  end
+
+  // J = sse + ((lambda * rate + 512) >> 10), with sse shifted up so that one
+  // three-input sum gives the rounded result exactly
+  logic [44:0] cost_sum;
+  logic [33:0] cost;
+
+  assign cost_sum = {3'd0, d_sse, 10'd0} + {19'd0, d_product_low} + {11'd0, d_product_high, 8'd0} + 45'd512;
+  assign cost = (cost_sum[44] != 1'b0) ? COST_NONE : cost_sum[43:10];
+
+  // stage E: cost and mode of the record
+  logic        e_valid;
+  logic        e_end_before;
+  logic        e_end_after;
+  logic        e_set;
+  logic [8:0]  e_place;
+  logic [45:0] e_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+      e_end_before <= 1'b0;
+      e_end_after <= 1'b0;
+    end else if (!hold) begin
+      e_valid <= d_valid;
+      e_end_before <= d_end_before;
+      e_end_after <= d_end_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      e_set <= d_set;
+      e_place <= d_place;
+      e_key <= {cost, d_mode};
+    end
+  end
+
+  // accumulator of the node being received
+  logic        acc_valid;
+  logic        acc_token;
+  logic        acc_set;
+  logic [8:0]  acc_place;
+  logic [45:0] acc_key;
+  logic        same_node;
+  logic        record_better;
+  logic        retire;
+
+  assign same_node = acc_valid & e_valid & ~acc_token & ~e_end_before
+                   & (acc_set == e_set) & (acc_place == e_place);
+  assign record_better = e_key < acc_key;
+  assign retire = ~hold & acc_valid & ~same_node & (e_valid | e_end_before | e_end_after | acc_token);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      acc_token <= 1'b0;
+    end else if (!hold) begin
+      if (e_valid) begin
+        acc_valid <= 1'b1;
+        acc_token <= e_end_after;
+      end else if (retire) begin
+        acc_valid <= 1'b0;
+        acc_token <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold && e_valid) begin
+      acc_set <= e_set;
+      acc_place <= e_place;
+      if (!same_node || record_better) begin
+        acc_key <= e_key;
+      end
+    end
+  end
+
+  // node that the accumulator holds in the next cycle
+  assign lookup_set = (!hold && e_valid) ? e_set : acc_set;
+  assign lookup_place = (!hold && e_valid) ? e_place : acc_place;
+
+  // retire and tokens
+  assign retire_valid = retire;
+  assign retire_set = acc_set;
+  assign retire_place = acc_place;
+  assign retire_key = acc_key;
+
+  always_comb begin
+    retire_token = 2'b00;
+    if (!hold) begin
+      if (acc_valid && acc_token) begin
+        retire_token[acc_set] = 1'b1;
+      end
+      if (e_end_before) begin
+        retire_token[~e_set] = 1'b1;
+      end
+      if (e_end_after && !e_valid) begin
+        retire_token[e_set] = 1'b1;
+      end
+    end
+  end
+
+endmodule
