@@ -1,7 +1,7 @@
 package pse_pkg;
 
   // reduction lanes
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // word widths
   localparam int COST_W = 34;
