@@ -132,7 +132,7 @@ module pse_decision_writer #(
     end
   end
 
-  four_at_most: assert property (@(posedge clk) disable iff (!rst_n) $countones(decision_valid) <= 4)
+  four_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(decision_valid) <= 4)
     else $error("more than four decisions in one cycle");
 
   // done in the cycle after the last write is presented

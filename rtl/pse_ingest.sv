@@ -44,8 +44,8 @@ module pse_ingest (
   logic [1:0]  start_parity;
   logic [1:0]  history_valid;
   logic [1:0]  history_parity;
-  logic [1:0]  take_new_pass;
-  logic [2:0]  take_tag [2];
+  logic [1:0]  new_pass_seen;
+  logic [1:0]  new_pass_parity;
   logic [1:0]  claim [2];
   logic [5:0]  claim_tag [2];
 
@@ -80,8 +80,8 @@ module pse_ingest (
     .other_start_parity   (start_parity[1]),
     .other_history_valid  (history_valid[1]),
     .other_history_parity (history_parity[1]),
-    .take_tag             (take_tag[0]),
-    .take_new_pass        (take_new_pass[0]),
+    .new_pass             (new_pass_seen[0]),
+    .new_pass_parity      (new_pass_parity[0]),
     .claim                (claim[0]),
     .claim_tag            (claim_tag[0]),
     .error                (error_count[0]),
@@ -117,8 +117,8 @@ module pse_ingest (
     .other_start_parity   (start_parity[0]),
     .other_history_valid  (history_valid[0]),
     .other_history_parity (history_parity[0]),
-    .take_tag             (take_tag[1]),
-    .take_new_pass        (take_new_pass[1]),
+    .new_pass             (new_pass_seen[1]),
+    .new_pass_parity      (new_pass_parity[1]),
     .claim                (claim[1]),
     .claim_tag            (claim_tag[1]),
     .error                (error_count[1]),
@@ -138,8 +138,8 @@ module pse_ingest (
   logic       pass_current;
   logic [1:0] new_pass;
 
-  assign new_pass[0] = take_new_pass[0] & (~pass_known | (take_tag[0][2] != pass_current));
-  assign new_pass[1] = take_new_pass[1] & (~pass_known | (take_tag[1][2] != pass_current));
+  assign new_pass[0] = new_pass_seen[0] & (~pass_known | (new_pass_parity[0] != pass_current));
+  assign new_pass[1] = new_pass_seen[1] & (~pass_known | (new_pass_parity[1] != pass_current));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,8 +151,8 @@ module pse_ingest (
       pass_start <= |new_pass;
       if (|new_pass) begin
         pass_known <= 1'b1;
-        pass_current <= new_pass[0] ? take_tag[0][2] : take_tag[1][2];
-        pass_parity <= new_pass[0] ? take_tag[0][2] : take_tag[1][2];
+        pass_current <= new_pass[0] ? new_pass_parity[0] : new_pass_parity[1];
+        pass_parity <= new_pass[0] ? new_pass_parity[0] : new_pass_parity[1];
       end
     end
   end

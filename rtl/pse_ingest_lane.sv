@@ -30,8 +30,8 @@ module pse_ingest_lane #(
   input  logic        other_history_valid,
   input  logic        other_history_parity,
 
-  output logic [2:0]  take_tag,
-  output logic        take_new_pass,
+  output logic        new_pass,
+  output logic        new_pass_parity,
   output logic [1:0]  claim,
   output logic [5:0]  claim_tag,
   output logic        error,
@@ -49,15 +49,54 @@ module pse_ingest_lane #(
   import pse_pkg::*;
   import pse_node_pkg::*;
 
-  // input register and skid register
-  logic        in_valid;
-  logic [72:0] in_record;
-  logic        skid_valid;
-  logic [72:0] skid_record;
-  logic        consume;
+  // record fields at the port
   logic        accept;
+  logic [2:0]  port_tag;
+  logic        port_empty;
+  logic        port_bad;
 
-  assign cand_ready = rst_n & ~skid_valid;
+  assign port_tag = {cand_data[21], cand_data[23:22]};
+  assign port_empty = cand_data[11:0] == MODE_NONE;
+  assign port_bad = port_empty ? ~cand_last : cand_data[20:12] >= NODES[8:0];
+
+  // expected quadrant and its successor
+  logic       aligned;
+  logic [2:0] expected;
+  logic [2:0] expected_next;
+
+  assign expected_next = (expected[1:0] == 2'd3) ? {~expected[2], 2'd0} : {expected[2], expected[1:0] + 2'd1};
+
+  // Sequence check at the handshake. Once aligned, a record is classified in
+  // the cycle that the port accepts it, so that the pass it starts is known
+  // at that edge even when the set of its quadrant is still busy.
+  logic       port_match_expected;
+  logic       port_match_next;
+  logic       port_take;
+  logic       port_new_pass;
+  logic       port_error;
+  logic       taken_any;
+  logic       taken_parity;
+
+  assign port_match_expected = port_tag == expected;
+  assign port_match_next = port_tag == expected_next;
+  assign port_take = port_match_expected | port_match_next;
+  assign port_new_pass = aligned & port_take & (~taken_any | (port_tag[2] != taken_parity));
+  assign port_error = aligned & (~port_take | port_bad | port_match_next);
+
+  // input register and skid register, each with its classification
+  // {aligned, take, ends the quadrant before, previous expected}
+  logic        in_valid;
+  logic [78:0] in_record;
+  logic        skid_valid;
+  logic [78:0] skid_record;
+  logic [78:0] port_record;
+  logic        consume;
+
+  assign port_record = {aligned, port_take, port_match_next, expected, cand_last, cand_data};
+
+  // A lane holding a pass start while realigning takes nothing more, so
+  // that the record behind it is classified once the lane is aligned.
+  assign cand_ready = rst_n & ~skid_valid & ~start_held;
   assign accept = cand_valid & cand_ready;
 
   always_ff @(posedge clk) begin
@@ -77,15 +116,19 @@ module pse_ingest_lane #(
       if (skid_valid) begin
         in_record <= skid_record;
       end else begin
-        in_record <= {cand_last, cand_data};
+        in_record <= port_record;
       end
     end
     if (accept && !skid_valid && in_valid && !consume) begin
-      skid_record <= {cand_last, cand_data};
+      skid_record <= port_record;
     end
   end
 
   // record fields
+  logic        rec_classified;
+  logic        rec_take;
+  logic        rec_end_before;
+  logic [2:0]  rec_previous;
   logic        rec_last;
   logic [31:0] rec_sse;
   logic [15:0] rec_rate;
@@ -95,6 +138,10 @@ module pse_ingest_lane #(
   logic        rec_empty;
   logic        rec_bad;
 
+  assign rec_classified = in_record[78];
+  assign rec_take = in_record[77];
+  assign rec_end_before = in_record[76];
+  assign rec_previous = in_record[75:73];
   assign rec_last = in_record[72];
   assign rec_sse = in_record[71:40];
   assign rec_rate = in_record[39:24];
@@ -103,13 +150,6 @@ module pse_ingest_lane #(
   assign rec_mode = in_record[11:0];
   assign rec_empty = rec_mode == MODE_NONE;
   assign rec_bad = rec_empty ? ~rec_last : rec_node >= NODES[8:0];
-
-  // expected quadrant and its successor
-  logic       aligned;
-  logic [2:0] expected;
-  logic [2:0] expected_next;
-
-  assign expected_next = (expected[1:0] == 2'd3) ? {~expected[2], 2'd0} : {expected[2], expected[1:0] + 2'd1};
 
   // a set takes a quadrant when open and unclaimed, or claimed by that quadrant
   function automatic logic set_takes(input logic [2:0] tag, input logic [1:0] open,
@@ -124,8 +164,8 @@ module pse_ingest_lane #(
   logic begin_pass;
   logic yield_start;
 
-  assign pass_start_seen = in_valid & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
-  assign start_held = ~aligned & pass_start_seen;
+  assign pass_start_seen = in_valid & ~rec_classified & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
+  assign start_held = pass_start_seen;
   assign start_parity = rec_tag[2];
 
   assign begin_pass = start_held & other_start_held & (other_start_parity == rec_tag[2])
@@ -137,53 +177,34 @@ module pse_ingest_lane #(
                      & ((~other_start_held & other_history_valid & (other_history_parity == rec_tag[2]))
                        | (other_start_held & (other_start_parity != rec_tag[2]) & TIE_YIELD));
 
-  // sequence check
-  logic       match_expected;
-  logic       match_next;
+  // take or drop a classified record
   logic [2:0] target;
   logic       target_free;
   logic       take_aligned;
   logic       drop_aligned;
   logic       drop_realign;
   logic       take;
+  logic       end_before;
 
-  assign match_expected = rec_tag == expected;
-  assign match_next = rec_tag == expected_next;
   assign target = begin_pass ? {rec_tag[2], 2'd0} : rec_tag;
-  assign target_free = match_expected
-                     ? set_takes(expected, set_open, set_claimed, set_tag)
-                     : set_takes(expected_next, set_open, set_claimed, set_tag)
-                       & set_takes(expected, set_open, set_claimed, set_tag);
+  assign target_free = rec_end_before
+                     ? set_takes(rec_tag, set_open, set_claimed, set_tag)
+                       & set_takes(rec_previous, set_open, set_claimed, set_tag)
+                     : set_takes(rec_tag, set_open, set_claimed, set_tag);
 
-  assign take_aligned = aligned & in_valid & (match_expected | match_next) & target_free & ~hold;
-  assign drop_aligned = aligned & in_valid & ~match_expected & ~match_next;
-  assign drop_realign = ~aligned & in_valid & (~pass_start_seen | yield_start);
+  assign take_aligned = in_valid & rec_classified & rec_take & target_free & ~hold;
+  assign drop_aligned = in_valid & rec_classified & ~rec_take;
+  assign drop_realign = in_valid & ~rec_classified & (~pass_start_seen | yield_start);
 
   assign take = take_aligned | begin_pass;
-  assign take_tag = target;
   assign consume = take | drop_aligned | drop_realign;
+  assign end_before = take_aligned & rec_end_before;
 
-  // first record of a pass on this lane
-  logic taken_any;
-  logic taken_parity;
-
-  assign take_new_pass = take & (~taken_any | (target[2] != taken_parity));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken_any <= 1'b0;
-      taken_parity <= 1'b0;
-    end else if (take) begin
-      taken_any <= 1'b1;
-      taken_parity <= target[2];
-    end
-  end
+  // the first record of a pass, at the handshake or at the realigned start
+  assign new_pass = (accept & port_new_pass) | begin_pass;
+  assign new_pass_parity = begin_pass ? rec_tag[2] : port_tag[2];
 
   // claims on the sets
-  logic end_before;
-
-  assign end_before = take_aligned & match_next;
-
   always_comb begin
     claim = 2'b00;
     claim_tag = 6'd0;
@@ -192,8 +213,8 @@ module pse_ingest_lane #(
       claim_tag[3*target[0] +: 3] = target;
     end
     if (end_before) begin
-      claim[expected[0]] = 1'b1;
-      claim_tag[3*expected[0] +: 3] = expected;
+      claim[rec_previous[0]] = 1'b1;
+      claim_tag[3*rec_previous[0] +: 3] = rec_previous;
     end
   end
 
@@ -202,6 +223,8 @@ module pse_ingest_lane #(
     if (!rst_n) begin
       aligned <= 1'b0;
       expected <= 3'd0;
+      taken_any <= 1'b0;
+      taken_parity <= 1'b0;
       history_valid <= 1'b0;
       history_parity <= 1'b0;
       error <= 1'b0;
@@ -212,15 +235,23 @@ module pse_ingest_lane #(
       end
       if (begin_pass) begin
         aligned <= 1'b1;
-      end
-      if (take) begin
+        taken_any <= 1'b1;
+        taken_parity <= rec_tag[2];
         if (rec_last) begin
-          expected <= (target[1:0] == 2'd3) ? {~target[2], 2'd0} : {target[2], target[1:0] + 2'd1};
+          expected <= {rec_tag[2], 2'd1};
         end else begin
-          expected <= target;
+          expected <= {rec_tag[2], 2'd0};
+        end
+      end else if (accept && aligned && port_take) begin
+        taken_any <= 1'b1;
+        taken_parity <= port_tag[2];
+        if (cand_last) begin
+          expected <= (port_tag[1:0] == 2'd3) ? {~port_tag[2], 2'd0} : {port_tag[2], port_tag[1:0] + 2'd1};
+        end else begin
+          expected <= port_tag;
         end
       end
-      error <= drop_aligned | (take & (rec_bad | end_before));
+      error <= (accept & port_error) | (begin_pass & rec_bad);
     end
   end
 

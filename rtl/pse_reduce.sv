@@ -231,10 +231,10 @@ module pse_reduce #(
     end
   end
 
-  writeback_seven_after_last_read: assert property (@(posedge clk) disable iff (!rst_n) result_valid == last_read_delay[6])
+  writeback_seven_after_last_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid == last_read_delay[6])
     else $error("write-backs %b, last reads seven cycles before %b", $sampled(result_valid), $sampled(last_read_delay[6]));
 
-  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) (read & write_back) == 4'd0)
+  read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read & write_back) == 4'd0)
     else $error("a bank sees a read and a write-back in one cycle");
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
@@ -244,7 +244,7 @@ module pse_reduce #(
       assign writers[lane] = result_bank[lane][bank];
     end
 
-    one_writer: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(writers))
+    one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(writers))
       else $error("bank %0d: more than one write-back in one cycle", bank);
   end
 
