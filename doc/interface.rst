@@ -267,8 +267,12 @@ starting quadrant q + 1 while lane 1 finishes q. A lane cannot get more than
 one quadrant ahead of the other, because quadrants q and q + 2 share one cost
 set. It stalls (ready low) until that set has finished its reduction.
 
-A pass starts when either lane uses the first record of a new parity. At that
-edge the pass context of that parity is loaded (see Commit rule).
+A pass starts at the handshake of the first record of a new parity on either
+lane, once the lanes are aligned. The lane classifies every record in the cycle
+that the port accepts it, so the pass start is fixed at that edge even if the
+record then waits in the lane for the cost set of quadrant 0. The pass context
+of that parity is loaded one cycle later (see Commit rule). After a
+realignment the pass starts at the edge where both lanes begin.
 
 Realignment after a core reset
 ------------------------------
@@ -278,7 +282,10 @@ realigns on a pass start before it uses any record. While realigning, a lane
 takes each record, drops it and remembers its parity. It counts no errors and
 its ``STATUS`` bit is set. A quadrant-0 record whose parity differs from the
 previous record seen on that lane is a pass start of that parity. The first
-record after the reset does not count as a pass start.
+record after the reset does not count as a pass start. The upstream that starts
+after a reset of both sides should therefore lead each lane with one record of
+quadrant 3, mode 4095 and ``last``, of the parity opposite to its first pass.
+Without it the first pass is dropped while the lanes realign.
 
 A lane that meets a pass start of parity x holds that record and stops taking
 records (ready goes low). Then one of these happens:
@@ -439,7 +446,7 @@ acknowledged, including those to unmapped indexes.
    * - 0x009
      - ``STATUS``
      - R, W1C bit 1
-     - 0
+     - 0xC
      - [0] commit pending, [1] a commit replaced a pending one (sticky, cleared
        by writing 1 to bit 1), [2] lane 0 realigning, [3] lane 1 realigning
    * - 0x00A
@@ -488,9 +495,11 @@ context of its quadrant's parity. The weighted flag costs of a new context are
 
 Software loads pass n + 1 while pass n runs. It writes the shadow registers,
 writes ``COMMIT``, and may write the shadow for pass n + 2 as soon as that
-write has its ``reg_ack``. A commit whose ``reg_ack`` comes before the first
-record of a pass is used applies to that pass. A commit whose transfer is still
-in flight when the pass starts may apply to that pass or to the next.
+write has its ``reg_ack``. A commit that the core takes before the edge at which
+the first record of a pass is accepted at its port applies to that pass, and a
+commit taken at that edge or later applies to the next. A commit whose transfer
+is still in flight when the pass starts may therefore apply to that pass or to
+the next.
 
 Register port protocol
 ======================
