@@ -58,6 +58,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.62
 
+# Clock tree
+# The RAMs are left off the tree and joined to it afterwards. The flow's own
+# repair after the tree is skipped, because cts.tcl must first read the SDC
+# again so that the port budgets follow the built tree.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_rams.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
 # Routing layers
 # Signals stay on M1 to M7, with M1 left to the cells' own pins as the
 # platform has it. M8 and M9 carry only the power mesh.
@@ -67,6 +76,9 @@ export MAX_ROUTING_LAYER = M7
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 # Run
 export NUM_CORES = 8
