@@ -29,9 +29,68 @@ $(FLOW_NETLIST) $(FLOW_SDC) &: $(FLOW_BUILD)/synth/files.f constraints/pse.sdc t
 	@grep -E 'FLOW-040|SLVT cells' $(FLOW_BUILD)/synth/synth.log
 
 # Through global placement, with the placed DEF beside the database
-$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard flow/*)
-	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACE_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.txt \
+	flow/pdn.tcl flow/scan.tcl flow/place.tcl
+
+# The flow's own rules don't see a new netlist behind -o, nor a changed
+# setting, so the stages are named outright.
+$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_NETLIST) $(FLOW_SDC) $(PLACE_INPUTS)
+	$(FLOW_MAKE) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Floorplan and scan targets of the placed design
 FLOORPLAN_CHECK = CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def CHECK_NETLIST=$(FLOW_NETLIST) \
 	$(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
+
+# Clock tree options of laypnr's own. Cell slews at the typical corner are
+# about 1/1.45 of those at the slow one, so a tree built to 60 ps at the
+# register clock pins at the slow corner comes to about 45 ps at the typical
+# corner, against sign-off's limit of 60 there. The skew bound keeps the
+# registers on port paths well within sign-off's 50 ps of the mean arrival.
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 40
+
+# Stages after global placement
+# Each stage saves its database in the results folder, and each target runs
+# its own stage again from the database before it, so that a change to the
+# clock tree scripts, say, starts from the placed design.
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.def
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/wire_rc.tcl flow/cts_rams.tcl flow/cts.tcl
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final.tcl
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+.PHONY: layout-place layout-cts layout-grt layout-route layout-final layout-gds layout-images
+layout-place: $(FLOW_RESULTS)/3_place.odb
+layout-cts: $(FLOW_RESULTS)/4_cts.odb
+layout-grt: $(FLOW_RESULTS)/5_1_grt.odb
+layout-route: $(FLOW_RESULTS)/5_route.odb
+layout-final: $(FLOW_RESULTS)/6_final.def
+layout-gds: $(FLOW_RESULTS)/6_final.gds
+
+# Layout pictures of the placed and the routed block, and a small one of the
+# routed block for the README. OpenROAD draws them from DEF, since laypnr
+# draws none and OpenROAD can't read laypnr's database.
+$(FLOW_BUILD)/pse_placed.def: $(FLOW_RESULTS)/3_place.odb
+	DB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
+
+$(FLOW_BUILD)/pse_placed.png: $(FLOW_BUILD)/pse_placed.def flow/images.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/images.tcl
+
+$(FLOW_BUILD)/pse_routed.png: $(FLOW_RESULTS)/6_final.def flow/images.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/images.tcl
+
+$(FLOW_BUILD)/pse_routed_small.png: $(FLOW_BUILD)/pse_routed.png
+	convert $< -resize 600x $@
+
+layout-images: $(FLOW_BUILD)/pse_placed.png $(FLOW_BUILD)/pse_routed.png $(FLOW_BUILD)/pse_routed_small.png
