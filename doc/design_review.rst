@@ -28,7 +28,7 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
        is excluded. A parent with no candidate writes 2^34 - 1, no split and
        mode 4095. The last decision word is written with its unused slots
        zero.
-     - ``+test=sparse`` after a quadrant that used the same set, netlist,
+     - ``+test=extremes`` (sparse quadrants) after a quadrant that used the same set, netlist,
        from random and from all-ones memories
    * - The set changed on both lanes' ``last`` while the last run was still
        five to eight cycles up the pipeline, so a late write could land in a
@@ -97,7 +97,7 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - high
      - Reads of children that are parents carry the schedule's ``trusted``
        flag and are used unmasked.
-     - ``+test=sparse``, netlist write-back check (each such read after the
+     - ``+test=extremes`` (sparse quadrants), netlist write-back check (each such read after the
        child's write-back)
    * - After a core reset the two lanes could stay one pass apart and merge
        the records of different passes.
