@@ -154,9 +154,9 @@ module pse_ingest_lane #(
   // a set takes a quadrant when open and unclaimed, or claimed by that quadrant
   function automatic logic set_takes(input logic [2:0] tag, input logic [1:0] open,
                                      input logic [1:0] claimed, input logic [5:0] tags);
-    logic set;
-    set = tag[0];
-    set_takes = open[set] & (~claimed[set] | (tags[3*set +: 3] == tag));
+    logic [2:0] claimed_tag;
+    claimed_tag = tag[0] ? tags[5:3] : tags[2:0];
+    set_takes = open[tag[0]] & (~claimed[tag[0]] | (claimed_tag == tag));
   endfunction
 
   // realignment on a pass start
@@ -210,11 +210,19 @@ module pse_ingest_lane #(
     claim_tag = 6'd0;
     if (take) begin
       claim[target[0]] = 1'b1;
-      claim_tag[3*target[0] +: 3] = target;
+      if (target[0]) begin
+        claim_tag[5:3] = target;
+      end else begin
+        claim_tag[2:0] = target;
+      end
     end
     if (end_before) begin
       claim[rec_previous[0]] = 1'b1;
-      claim_tag[3*rec_previous[0] +: 3] = rec_previous;
+      if (rec_previous[0]) begin
+        claim_tag[5:3] = rec_previous;
+      end else begin
+        claim_tag[2:0] = rec_previous;
+      end
     end
   end
 

@@ -129,8 +129,15 @@ module pse_ingest_writer (
 
   assign old_cost_bank = {rmw_set[3], rmw_place[3][8:7]};
   assign old_mode_bank = {rmw_set[3], rmw_place[3][8] ^ 1'b1, rmw_place[3][7]};
-  assign old_cost = bank_read_data[34*old_cost_bank +: 34];
-  assign old_mode = bank_read_data[34*old_mode_bank +: 12];
+  // read words by bank, indexed as an array rather than by a scaled part-select
+  logic [33:0] read_word [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_read_word
+    assign read_word[k] = bank_read_data[34*k +: 34];
+  end
+
+  assign old_cost = read_word[old_cost_bank];
+  assign old_mode = read_word[old_mode_bank][11:0];
   assign write_back = rmw_valid[3] & (rmw_key[3] < {old_cost, old_mode});
 
   // bank requests
