@@ -49,8 +49,10 @@ close $file
 read_rtl -top pse_top -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# An instantiated clock gate with a constant enable would be removed.
+# An instantiated clock gate with a constant enable would be removed, and
+# the reset bypass cells would be merged into the logic behind them.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical {*u_bypass *u_test_inverter}]
 
 synthesize -effort medium -stages $report_dir/stages
 report_results > $report_dir/synth_results.txt
