@@ -65,4 +65,38 @@ reason = "scan chains are stitched by location after the first global placement"
 
 # the activity for power comes from the sustained workload
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# register writes take at most the low 18 data bits, as the register map says
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds more than 18 bits, so the upper write data bits are ignored"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge", "u_reg_front.request"]
+reason = "the four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "cfg_rst_n"]
+reason = "each reset pin is synchronized in its own domain before the logic sees it"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "cfg_rst_n"]
+reason = "in test mode each reset follows its pin past the synchronizer, so scan controls it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_write", "u_reg_front.held_address", "u_reg_front.held_write_data"]
+reason = "held from before the request rises until the acknowledge is seen; the core samples them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_read_data"]
+reason = "held from before the acknowledge rises until the next request; the front end copies it only on the synchronized acknowledge"
