@@ -1,0 +1,158 @@
+# Netlist checks: equivalence with eqcheck, netlist simulations with poppy, and
+# laypnr for writing netlists and measuring the targets
+
+PLACED_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_DB := $(FLOW_RESULTS)/2_1_floorplan.odb
+CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/pse/base/scan_chains.txt
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: eqcheck eqcheck-fault netlist-checks netlist-scan netlist-reset netlist-writeback netlist-workload \
+	netlist-targets netlist-checks-final netlist-faults
+
+# Equivalence of the placed netlist with the RTL
+#
+# eqcheck refuses inputs reached through a symbolic link or lying in its own
+# working folder, so it runs in the real folder with its inputs one below.
+EQCHECK_BUILD := build/eqcheck
+EQCHECK_LIBS := $(foreach flavor,LVT SLVT, \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeram7_256x34.lib $(LIB_DIR)/fakeram_256x64.lib
+EQCHECK_WALL_S ?= 900
+EQCHECK_THREADS ?= 4
+
+# The stages of the synthesis run behind the placed netlist guide the search.
+# Without them, or with another run's, the search ran out of time after 25
+# minutes where it takes half a minute with them.
+EQCHECK_HINTS ?= $(FLOW_BUILD)/synth/stages
+
+# The flow writes the placed database with its DEF.
+$(PLACED_DB): $(FLOW_RESULTS)/3_3_place_gp.def ;
+
+$(EQCHECK_BUILD)/in/pse_top.v: $(PLACED_DB) tests/netlist/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(EQCHECK_BUILD)/placed.v NETLIST_NO_SCAN_OUT=$@ \
+		$(OPENROAD_EXE) -exit -no_init tests/netlist/write_netlist.tcl > $(EQCHECK_BUILD)/write_netlist.log
+
+$(EQCHECK_BUILD)/in/ref.v: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	$(SYNTHESIS) ref --top pse_top $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+		--ignore-assertions --findings $(EQCHECK_BUILD)/in/ref.findings -o $@ $(RTL_FILES)
+
+$(EQCHECK_BUILD)/job.yaml: tools/eqcheck.yaml $(MAKEFILE_LIST)
+	mkdir -p $(dir $@)
+	sed -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|; s|,\]|]|" \
+		-e "s|@HINTS@|$$(cd $(EQCHECK_HINTS) && pwd -P)|" \
+		-e "s|@WALL@|$(EQCHECK_WALL_S)|; s|@THREADS@|$(EQCHECK_THREADS)|" $< > $@
+
+eqcheck: $(EQCHECK_BUILD)/in/pse_top.v $(EQCHECK_BUILD)/in/ref.v $(EQCHECK_BUILD)/job.yaml
+	cd "$$(cd $(EQCHECK_BUILD) && pwd -P)" && rm -rf eqcheck.work.* && \
+		status=0 && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+		grep -E 'Verdict|diagnosis' eqcheck.out || true; echo "eqcheck exit $$status"; test $$status -eq 0
+
+# The same job on a copy of the netlist with one gate turned into its dual.
+# It passes only when eqcheck finds the difference (exit 1).
+EQCHECK_FAULT := $(EQCHECK_BUILD)/fault
+eqcheck-fault: $(EQCHECK_BUILD)/in/pse_top.v $(EQCHECK_BUILD)/in/ref.v $(EQCHECK_BUILD)/job.yaml
+	mkdir -p $(EQCHECK_FAULT)/in
+	python3 tests/faults/damage_netlist.py $(EQCHECK_BUILD)/in/pse_top.v $(EQCHECK_FAULT)/in/pse_top.v swap cand0_ready
+	cp $(EQCHECK_BUILD)/in/ref.v $(EQCHECK_BUILD)/in/ref.v.boxes $(EQCHECK_FAULT)/in/
+	cp $(EQCHECK_BUILD)/job.yaml $(EQCHECK_FAULT)/job.yaml
+	cd "$$(cd $(EQCHECK_FAULT) && pwd -P)" && rm -rf eqcheck.work.* && \
+		status=0 && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+		grep -E 'Verdict' eqcheck.out || true; echo "eqcheck exit $$status on the damaged netlist"; \
+		test $$status -eq 1
+
+# Netlist simulations
+#
+# GATE_NETLIST is the netlist under test, the placed one until a routed one
+# exists, and CHECK_OUT the folder of its results.
+CHECKS_BUILD := build/checks
+GATE_NETLIST ?= $(CHECKS_BUILD)/placed/pse_top.v
+CHECK_OUT ?= $(CHECKS_BUILD)/placed
+SIM_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
+SIM_THREADS ?= 4
+NETLIST_SIM = $(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) $(SIM_CELLS) \
+	tb/models/fakeram7_256x34.v tb/models/fakeram_256x64.v $(GATE_NETLIST)
+BENCH_PACKAGES := rtl/pse_pkg.sv rtl/pse_node_pkg.sv tb/pse_model_pkg.sv tb/pse_stim_pkg.sv
+
+$(CHECKS_BUILD)/placed/pse_top.v: $(PLACED_DB) tests/netlist/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$@ \
+		$(OPENROAD_EXE) -exit -no_init tests/netlist/write_netlist.tcl > $(dir $@)write_netlist.log
+
+$(SIM_CELLS): tests/netlist/cell_models.py
+	mkdir -p $(dir $@)
+	python3 $< $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+netlist-checks: netlist-scan netlist-reset netlist-writeback netlist-workload netlist-targets
+
+# Shift through every chain
+netlist-scan: $(GATE_NETLIST) $(SIM_CELLS)
+	mkdir -p $(CHECK_OUT)/scan
+	python3 tests/netlist/scan_chains.py $(GATE_NETLIST) $(CHAIN_REPORT) $(CHECK_OUT)/scan/scan_chains.svh
+	$(NETLIST_SIM) -I $(CHECK_OUT)/scan tests/netlist/scan_shift_tb.sv --top scan_shift_tb \
+		> $(CHECK_OUT)/scan/shift.log 2>&1 || true
+	python3 tests/netlist/check_log.py $(CHECK_OUT)/scan/shift.log --require 'SCAN PASS'
+
+# No control output unknown after reset
+netlist-reset: $(GATE_NETLIST) $(SIM_CELLS)
+	mkdir -p $(CHECK_OUT)/reset
+	$(NETLIST_SIM) tests/netlist/reset_tb.sv --top reset_tb > $(CHECK_OUT)/reset/reset.log 2>&1 || true
+	python3 tests/netlist/check_log.py $(CHECK_OUT)/reset/reset.log --require 'RESET PASS'
+
+# Runs of the top-level testbench on the netlist, with the write-back bound
+# watched at the cost banks' pins: the sustained workload and the sparse
+# quadrants of the extremes run
+$(CHECK_OUT)/bench/%.log: $(GATE_NETLIST) $(SIM_CELLS) tests/netlist/writeback_tb.sv tb/pse_tb.sv
+	mkdir -p $(dir $@)
+	$(NETLIST_SIM) $(BENCH_PACKAGES) tb/pse_tb.sv tests/netlist/writeback_tb.sv --top writeback_tb \
+		+test=$* +seed=1 > $@ 2>&1 || true
+
+WRITEBACK_FIGURE := WRITEBACK \d+ reductions, \d+ parents checked, largest distance (\d+) cycles, \d+ errors
+netlist-writeback: $(CHECK_OUT)/bench/workload.log $(CHECK_OUT)/bench/extremes.log
+	for log in $^; do \
+		python3 tests/netlist/check_log.py $$log --require 'WRITEBACK PASS' --figure '$(WRITEBACK_FIGURE)' 8; \
+	done
+
+netlist-workload: $(CHECK_OUT)/bench/workload.log
+	python3 tests/netlist/check_log.py $< --require 'BENCH PASS' --figure 'FIGURE cycles_per_pass (\d+)' 2000
+
+# Outline, SLVT share, clock tree and clock slew targets
+TARGETS_DB ?= $(PLACED_DB)
+TARGETS_SPEF ?=
+TARGETS_CLOCK_TREE ?= optional
+netlist-targets:
+	status=0; \
+	TARGETS_FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD_EXE) -exit -no_init tests/netlist/floorplan_targets.tcl \
+		|| status=1; \
+	TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_CLOCK_TREE=$(TARGETS_CLOCK_TREE) \
+		$(OPENROAD_EXE) -exit -no_init tests/netlist/targets.tcl || status=1; \
+	test $$status -eq 0
+
+# The same checks on the routed block, for the sign-off run
+netlist-checks-final:
+	$(MAKE) --no-print-directory netlist-checks GATE_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final \
+		TARGETS_DB=$(FLOW_RESULTS)/6_final.odb TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required
+
+# Each netlist check once on a damaged netlist, where it must fail. The
+# targets fail on the placed layout when a clock tree is required.
+FAULTS := $(CHECKS_BUILD)/faults
+netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log
+	mkdir -p $(FAULTS)
+	chain=$$(sed -n 's/^chain 3: [0-9]* flops, \(\S*\) to .*/\1/p' $(CHAIN_REPORT)); \
+		python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/scan.v tie "$$chain" SE 0
+	! $(MAKE) --no-print-directory netlist-scan GATE_NETLIST=$(FAULTS)/scan.v CHECK_OUT=$(FAULTS)/scan
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/reset.v float cu_valid
+	! $(MAKE) --no-print-directory netlist-reset GATE_NETLIST=$(FAULTS)/reset.v CHECK_OUT=$(FAULTS)/reset
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/writeback.v \
+		tie 'g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_ram' we_in 0
+	! $(MAKE) --no-print-directory netlist-writeback GATE_NETLIST=$(FAULTS)/writeback.v \
+		CHECK_OUT=$(FAULTS)/writeback
+	sed -E 's/^FIGURE cycles_per_pass [0-9]+/FIGURE cycles_per_pass 2100/' $(CHECK_OUT)/bench/workload.log \
+		> $(FAULTS)/workload.log
+	! python3 tests/netlist/check_log.py $(FAULTS)/workload.log --figure 'FIGURE cycles_per_pass (\d+)' 2000
+	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
