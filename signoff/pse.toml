@@ -86,12 +86,6 @@ from = ["rst_n", "cfg_rst_n"]
 reason = "each reset pin is synchronized in its own domain before the logic sees it"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "cfg_rst_n"]
-reason = "in test mode each reset follows its pin past the synchronizer, so scan controls it"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_reg_front.held_write", "u_reg_front.held_address", "u_reg_front.held_write_data"]
 reason = "held from before the request rises until the acknowledge is seen; the core samples them only on the synchronized request"
