@@ -399,8 +399,18 @@ netlist with its macros. The macros take 8 x 8.93 x 42 + 2 x 16.72 x 42 =
    width     = sqrt(1.6 x 24,330)     = 197 um
    height    = 24,330 / 197           = 123 um
 
-The outline is fixed at RTL freeze from the first synthesized netlist, by the
-same sum with its measured cell area.
+The outline is fixed at RTL freeze by the same sum with the measured cell
+area of the frozen netlist (51,288 cells, 7,537.6 um2 without the macros),
+which the flow settings now hold as a constant:
+
+.. code-block:: text
+
+   core area = (7,537.6 + 4,405.0) / 0.44 = 27,142 um2
+   core      = 209.034 x 129.870 um (27,147 um2 on whole rows and sites)
+   die       = 211.194 x 132.030 um (27,884 um2), with 1.08 um on every side
+
+The cell area came out 20% over the estimate, mostly in the merge cache and
+the ingest writer with its 1,024 visited bits.
 
 .. code-block:: text
 
@@ -521,8 +531,10 @@ P = 4, before synthesis buffers:
    * - total
      - about 45,000
 
-**The measured count and the chosen P are to be filled from the first
-synthesis run.**
+The first synthesis of the whole RTL gave 46,693 cells at P = 2, 51,916 at
+P = 3 and 55,093 at P = 4, so P is 3. The schedule is bound by the four banks
+rather than by the lanes and takes 349 cycles at P = 3. The frozen netlist has
+51,288 cells, 11,086 of them registers.
 
 Targets
 =======
@@ -575,3 +587,10 @@ before it. It checks that each child was read during that reduction, that the
 write comes at most 8 cycles after the latest of those reads, and that a child
 that is a parent is read only after its write-back. The bench reports the
 number of parents checked and the largest distance seen, which should be 7.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e3d3af7, with the outline above. From then on a
+change to the RTL needs a reason from a report, a review finding or a failing
+test, and is recorded with it.

@@ -35,7 +35,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # The outline is derived in floorplan.tcl from the 1.6:1 rule at 44%
 # utilization. FLOORPLAN_CELL_AREA holds the synthesized cell area in um2
 # from RTL freeze on; while it is empty the netlist's own area is used.
-export FLOORPLAN_CELL_AREA =
+export FLOORPLAN_CELL_AREA = 7537.6
 export FLOORPLAN_UTILIZATION = 44
 export FLOORPLAN_ASPECT_RATIO = 1.6
 export FLOORPLAN_MARGIN = 1.08
