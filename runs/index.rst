@@ -1,0 +1,55 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+sign-off's where the run reached it, else the flow's own at the slow corner
+(setup) and fast corner (hold). Area is the cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - `1 <r01_lane_count.rst>`_
+     - 0e4ca0f
+     - synthesis, P = 2, 3, 4
+     - estimate only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,568 at P = 3
+   * - `2 <r02_first_placement.rst>`_
+     - aedefa8
+     - global placement
+     - +15.95 ps (flow, ideal clocks)
+     - 0
+     - -8.5 ps (before the tree)
+     - n/a
+     - n/a
+     - 48% utilization
+   * - `3 <r03_clock_tree.rst>`_
+     - b7b0994
+     - GDS, two runs
+     - +47.4 / +50.0 ps
+     - 0
+     - +7.5 / +6.2 ps
+     - 0
+     - 0
+     - 9,396 / 9,409
+   * - `4 <r04_first_signoff.rst>`_
+     - b7b0994
+     - GDS, whole sign-off
+     - +43.1 ps
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 9,281
