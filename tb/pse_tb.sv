@@ -821,9 +821,110 @@ module pse_tb;
       end
       push_quadrant(records, quadrant, pass);
     end
+
+    // binary against ternary splits of node 3 near 2^32, with ties in quadrants 1 and 2
+    pass++;
+    settings.lambda = 18'(64 + random_below(4000));
+    settings.mask = 5'h1F;
+    settings.flag_rate = '0;
+    wait_commit_used();
+    configure(settings);
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      longint unsigned ternary_total;
+      longint unsigned binary_total;
+      ternary_total = 64'h1_0000_0000 + longint'(random_below(1 << 30));
+      binary_total = ternary_total;
+      if (quadrant == 0 || quadrant == 3) begin
+        binary_total -= longint'(random_below(32'h7FFF_FFFF));
+      end
+      push_quadrant(split_race(quadrant[0], binary_total, ternary_total), quadrant, pass);
+    end
+
+    // Quadrant 3 repeats quadrant 1 in the same order on lane 0, with nothing in between
+    // on either lane. Each record then looks up its node while the cache slot that held
+    // it in quadrant 1 is still unused, and must not find it there after its eviction.
+    // Lane 1 ends quadrant 1 only after lane 0 has sent it, because a lane that takes the
+    // last record of quadrant 3 while the other is still in quadrant 1 is a model fault.
+    pass++;
+    begin
+      record_queue_t tiles;
+      record_queue_t none;
+      int waited;
+      tiles = bv_tiling();
+      push_quadrant(none, 0, pass);
+      push_items(0, lane_items(tiles, 1, pass));
+      waited = 0;
+      while (lane_queue[0].size() > 0 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      push_items(1, lane_items(none, 1, pass));
+      push_quadrant(none, 2, pass);
+      foreach (tiles[i]) begin
+        tiles[i].sse = 32'(100 + random_below(100000));
+        tiles[i].mode = 12'(random_below(4095));
+      end
+      push_items(0, lane_items(tiles, 3, pass));
+      push_items(1, lane_items(none, 3, pass));
+    end
     drain(40000);
     check_counters();
   endtask
+
+  // Node 3, the lower 64x32 half, has no QT and here no record of its own, so its best
+  // binary and best ternary split meet in the last compare. They differ in bit 32 and
+  // below it, so a compare that drops bit 32 picks the wrong one. Node 1 makes the
+  // root's BH split its only candidate, which puts node 3's decision on the CU stream.
+  function automatic record_queue_t split_race(input bit vertical, input longint unsigned binary_total,
+                                               input longint unsigned ternary_total);
+    record_queue_t records;
+    logic [2:0] binary;
+    logic [2:0] ternary;
+    longint unsigned third;
+    logic [8:0] lower;
+    binary = vertical ? SPLIT_BV : SPLIT_BH;
+    ternary = vertical ? SPLIT_TV : SPLIT_TH;
+    third = ternary_total / 3;
+    lower = node_child(0, SPLIT_BH, 1);
+    records.push_back(node_record(node_child(0, SPLIT_BH, 0), 1000 + random_below(100000), 0, 1 + random_below(4000)));
+    records.push_back(node_record(node_child(lower, binary, 0), binary_total / 2, 0, 1 + random_below(4000)));
+    records.push_back(node_record(node_child(lower, binary, 1), binary_total - binary_total / 2, 0,
+                                  1 + random_below(4000)));
+    records.push_back(node_record(node_child(lower, ternary, 0), third, 0, 1 + random_below(4000)));
+    records.push_back(node_record(node_child(lower, ternary, 1), third, 0, 1 + random_below(4000)));
+    records.push_back(node_record(node_child(lower, ternary, 2), ternary_total - 2 * third, 0, 1 + random_below(4000)));
+    return records;
+  endfunction
+
+  // The quadrant as 32 8x16 CUs, both BV halves of every 16x16 node. These are as many
+  // nodes as the merge cache has entries, and the CU stream shows each of them.
+  function automatic record_queue_t bv_tiling();
+    record_queue_t records;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int sixteenth = 0; sixteenth < 4; sixteenth++) begin
+        logic [8:0] block;
+        block = node_child(node_child(0, SPLIT_QT, 2'(quarter)), SPLIT_QT, 2'(sixteenth));
+        for (int half = 0; half < 2; half++) begin
+          records.push_back(node_record(node_child(block, SPLIT_BV, 2'(half)), 100 + random_below(100000), 0,
+                                        random_below(4095)));
+        end
+      end
+    end
+    return records;
+  endfunction
+
+  // one lane's items for a quadrant, in order
+  function automatic item_queue_t lane_items(input record_queue_t records, input int quadrant, input int pass_id);
+    item_queue_t items;
+    foreach (records[i]) begin
+      record_t record;
+      record = records[i];
+      record.quadrant = 2'(quadrant);
+      record.parity = 1'(pass_id);
+      items.push_back(make_item(72'(record), 0, pass_id, 0));
+    end
+    return append_last(items, 2'(quadrant), 1'(pass_id), pass_id);
+  endfunction
 
   // quadrant sequencing and record errors
   task automatic run_sequencing();
@@ -1136,7 +1237,67 @@ module pse_tb;
     shadow[0] = new_value;
   endtask
 
+  // In test mode each reset follows its pin, so the ports answer at the first edge,
+  // where the synchronizer would take two more. Both resets are released before
+  // test_mode falls, so the switch back cannot glitch either reset.
+  task automatic check_test_mode_resets();
+    @(posedge clk);
+    #0.3;
+    test_mode = 1;
+    wait_cycles(2);
+
+    // core reset
+    #0.3;
+    rst_n = 0;
+    @(posedge clk);
+    if (cand0_ready !== 1'b0 || cand1_ready !== 1'b0) begin
+      fail("test mode: candidate ready still high at the first edge of a core reset");
+    end
+    repeat (CORE_RESET_CYCLES - 1) begin
+      @(posedge clk);
+      if (cand0_ready !== 1'b0 || cand1_ready !== 1'b0 || cu_valid !== 1'b0) begin
+        fail("test mode: candidate ready or cu_valid high during a core reset");
+      end
+    end
+    #0.3;
+    rst_n = 1;
+    @(posedge clk);
+    if (cand0_ready !== 1'b1 || cand1_ready !== 1'b1) begin
+      fail("test mode: candidate ready low at the first edge after a core reset");
+    end
+    reg_check(REG_STATUS);
+    reg_check(REG_LAMBDA);
+
+    // configuration reset, which clears the read data of the last read
+    @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 0;
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    if (reg_rdata !== 32'h0) begin
+      fail($sformatf("test mode: reg_rdata %h at the second edge of a configuration reset", reg_rdata));
+    end
+    repeat (CONFIG_RESET_CYCLES - 2) @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1;
+    reg_check(REG_LAMBDA);
+
+    // back to func through a normal reset of both domains
+    @(posedge clk);
+    #0.3;
+    test_mode = 0;
+    wait_cycles(4);
+    fork
+      config_reset(CONFIG_RESET_CYCLES);
+      core_reset(CORE_RESET_CYCLES);
+    join
+    wait_cycles(10);
+    reg_check(REG_STATUS);
+  endtask
+
   task automatic run_resets();
+    check_test_mode_resets();
+
     // every offset of a transfer, for each reset and both
     for (int kind = 0; kind < 3; kind++) begin
       for (int write = 0; write < 2; write++) begin
