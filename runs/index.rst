@@ -53,3 +53,30 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 9,281
+   * - `5 <r05_signoff.rst>`_
+     - e3d3af7
+     - GDS, whole sign-off
+     - +28.9 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 9,157
+   * - `6 <r06_ram_clock.rst>`_
+     - e224c66
+     - GDS, whole sign-off
+     - +39.0 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 9,039
+   * - `7 <r07_signoff_pass.rst>`_
+     - 51f7cd0
+     - GDS, whole sign-off: PASS
+     - +39.0 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 9,039

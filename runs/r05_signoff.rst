@@ -22,8 +22,8 @@ not search, so it matched nothing. It was removed. The reset, synchronizer
 and held-data entries all matched their crossings, and the raw core reset no
 longer reaches the core registers.
 
-.. image:: images/r05_routed.png
-   :alt: routed block of run 5
+.. image:: images/r06_routed.png
+   :alt: routed block of run 6, which differs from run 5 only in the RAM clock feeds
 
 .. list-table::
    :header-rows: 1
