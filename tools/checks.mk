@@ -9,7 +9,11 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: eqcheck eqcheck-fault netlist-checks netlist-scan netlist-reset netlist-writeback netlist-workload \
 	netlist-targets netlist-checks-final netlist-faults
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL; the top Makefile calls it
+# as 'equivalence'
+.PHONY: equivalence
+equivalence: eqcheck
+
 #
 # eqcheck refuses inputs reached through a symbolic link or lying in its own
 # working folder, so it runs in the real folder with its inputs one below.
