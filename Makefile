@@ -50,7 +50,7 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: check-nodes docs function check-floorplan eqcheck early
+ci: check-nodes docs function check-floorplan equivalence early
 
 # Clock tree, routing, GDS and the layout pictures
 layout: layout-gds layout-images
