@@ -59,3 +59,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_cycles_per_pass"
 max = 2000
+
+# outline fixed at RTL freeze: 1.6:1 at 44% of the frozen netlist and its
+# macros, 211.194 x 132.030 um
+[[goal]]
+figure = "die_area_um2"
+max = 27884
