@@ -4,7 +4,8 @@ Okahandja-PSE design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. The first seven cases below are that review's
-findings. The last five came up while the micro-architecture was worked out.
+findings. The last five come from a second review of the plan, made by
+reading the plan and the requirements against each other.
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
