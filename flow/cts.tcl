@@ -192,6 +192,12 @@ foreach ram_name $::ram_clock_pins {
 global_connect
 detailed_placement
 
+# Scan chains by leaf net
+source [file join [file dirname [info script]] restitch.tcl]
+global_connect
+estimate_parasitics -placement
+repair_design_helper
+
 # Constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 source $::env(PSE_SDC_FILE)
