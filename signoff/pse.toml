@@ -2,10 +2,14 @@
 include = "signoff/pse.limits.toml"
 design = "design.json"
 
+# the flow's build folder; a trial layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/pse/base/1_2_yosys.v"
-def = "build/flow/results/asap7/pse/base/6_final.def"
-gds = "build/flow/results/asap7/pse/base/6_final.gds"
+synth = "$flow/results/asap7/pse/base/1_2_yosys.v"
+def = "$flow/results/asap7/pse/base/6_final.def"
+gds = "$flow/results/asap7/pse/base/6_final.gds"
 
 # modes: the first is the main one
 [[mode]]
