@@ -41,7 +41,7 @@ $(EQCHECK_BUILD)/in/pse_top.v: $(PLACED_DB) tests/netlist/write_netlist.tcl
 	NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(EQCHECK_BUILD)/placed.v NETLIST_NO_SCAN_OUT=$@ \
 		$(OPENROAD_EXE) -exit -no_init tests/netlist/write_netlist.tcl > $(EQCHECK_BUILD)/write_netlist.log
 
-$(EQCHECK_BUILD)/in/ref.v: $(RTL_FILES)
+$(EQCHECK_BUILD)/in/ref.v: $(STAMPS)/synth.sha1
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) ref --top pse_top $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 		--ignore-assertions --findings $(EQCHECK_BUILD)/in/ref.findings -o $@ $(RTL_FILES)
@@ -160,3 +160,24 @@ netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log
 		> $(FAULTS)/workload.log
 	! python3 tests/netlist/check_log.py $(FAULTS)/workload.log --figure 'FIGURE cycles_per_pass (\d+)' 2000
 	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
+
+# The floorplan and scan check on the routed block, whose chains were
+# stitched again under the clock tree
+check-floorplan-final: $(FLOW_RESULTS)/6_final.def
+	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_NETLIST) $(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
+
+# The same check on a placed DEF with two south pins exchanged and the first
+# scan input of chain 3 taken off its net. It passes only when the check
+# fails and names both faults.
+FLOORPLAN_FAULTS := $(CHECKS_BUILD)/faults/floorplan
+.PHONY: check-floorplan-final check-floorplan-faults
+check-floorplan-faults: $(FLOW_RESULTS)/3_3_place_gp.def
+	mkdir -p $(FLOORPLAN_FAULTS)
+	flop=$$(sed -n 's/^chain 3: [0-9]* flops, \(\S*\) to .*/\1/p' $(CHAIN_REPORT)); \
+		python3 tests/faults/damage_def.py $< $(FLOORPLAN_FAULTS)/placed.def \
+		--swap-pins cand0_valid cand0_last --cut-scan "$$flop"
+	status=0; CHECK_DEF=$(FLOORPLAN_FAULTS)/placed.def CHECK_NETLIST=$(FLOW_NETLIST) \
+		$(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl > $(FLOORPLAN_FAULTS)/check.log 2>&1 || status=$$?; \
+		grep -E '^FAIL|Floorplan check' $(FLOORPLAN_FAULTS)/check.log; \
+		test $$status -ne 0 && grep -q '^FAIL .* pins on the south edge in order' $(FLOORPLAN_FAULTS)/check.log && \
+		grep -q '^FAIL chain 3: ' $(FLOORPLAN_FAULTS)/check.log

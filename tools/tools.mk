@@ -13,28 +13,38 @@ FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
+# Content stamps
+# A stage hangs on a stamp of its inputs, which is written again only when
+# their content changes. A new checkout of the same files then reuses the
+# results that build/ still holds, whatever the files' dates.
+STAMPS := $(FLOW_WORK)/stamps
+
+.PHONY: FORCE
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(STAMP_FILES_$*); echo '$(STAMP_TEXT_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis writes straight into the flow's results, and the flow is told
 # to take that netlist as it stands.
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) -o $(FLOW_NETLIST) -o $(FLOW_SDC)
 
-$(FLOW_BUILD)/synth/files.f: $(RTL_FILES)
-	mkdir -p $(dir $@)
-	printf '%s\n' $(abspath $(RTL_FILES)) > $@
-
-$(FLOW_NETLIST) $(FLOW_SDC) &: $(FLOW_BUILD)/synth/files.f constraints/pse.sdc tools/synth.tcl
-	mkdir -p $(FLOW_RESULTS)
-	$(SYNTHESIS) tools/synth.tcl $< constraints/pse.sdc $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/synth \
-		> $(FLOW_BUILD)/synth/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth/synth.log; false)
+STAMP_FILES_synth = $(RTL_FILES) constraints/pse.sdc tools/synth.tcl
+$(FLOW_NETLIST) $(FLOW_SDC) &: $(STAMPS)/synth.sha1
+	mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/synth
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/synth/files.f
+	$(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD)/synth/files.f constraints/pse.sdc $(FLOW_NETLIST) $(FLOW_SDC) \
+		$(FLOW_BUILD)/synth > $(FLOW_BUILD)/synth/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth/synth.log; false)
 	@grep -E 'FLOW-040|SLVT cells' $(FLOW_BUILD)/synth/synth.log
 
 # Through global placement, with the placed DEF beside the database
-PLACE_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.txt \
+STAMP_FILES_place = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.txt \
 	flow/pdn.tcl flow/scan.tcl flow/place.tcl
 
 # The flow's own rules don't see a new netlist behind -o, nor a changed
 # setting, so the stages are named outright.
-$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_NETLIST) $(FLOW_SDC) $(PLACE_INPUTS)
+$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_NETLIST) $(FLOW_SDC) $(STAMPS)/place.sha1
 	$(FLOW_MAKE) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Floorplan and scan targets of the placed design
@@ -44,9 +54,9 @@ FLOORPLAN_CHECK = CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def CHECK_NETLIST=$(FLO
 # Clock tree options of laypnr's own. Cell slews at the typical corner are
 # about 1/1.45 of those at the slow one, so a tree built to 60 ps at the
 # register clock pins at the slow corner comes to about 45 ps at the typical
-# corner, against sign-off's limit of 60 there. The skew bound keeps the
-# registers on port paths well within sign-off's 50 ps of the mean arrival.
-export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 40
+# corner, against sign-off's limit of 60 there. The skew bound is the timing
+# plan's 30 ps, which the tree builder counts with its reserve for routing.
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30
 
 # Stages after global placement
 # Each stage saves its database in the results folder, and each target runs
@@ -55,7 +65,9 @@ export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.def
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/wire_rc.tcl flow/cts_rams.tcl flow/cts.tcl
+STAMP_FILES_cts = flow/wire_rc.tcl flow/cts_rams.tcl flow/cts.tcl flow/restitch.tcl
+STAMP_TEXT_cts = $(CTS_ARGS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha1
 	$(FLOW_MAKE) do-cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
@@ -64,7 +76,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final.tcl
+STAMP_FILES_final = flow/final.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha1
 	$(FLOW_MAKE) do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
