@@ -137,9 +137,11 @@ netlist-targets:
 		$(OPENROAD_EXE) -exit -no_init tests/netlist/targets.tcl || status=1; \
 	test $$status -eq 0
 
-# The same checks on the routed block, for the sign-off run
+# The same checks on the routed block, for the sign-off run. Its chains are
+# those stitched under the clock tree.
 netlist-checks-final:
 	$(MAKE) --no-print-directory netlist-checks GATE_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final \
+		CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/pse/base/scan_chains_tree.txt \
 		TARGETS_DB=$(FLOW_RESULTS)/6_final.odb TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required
 
 # Each netlist check once on a damaged netlist, where it must fail. The

@@ -73,8 +73,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha1
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_MAKE) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+# Routing ends with the ECO on the filled database (5_3_fillcell.odb), whose
+# result (5_4_eco.odb) the finishing steps take as 5_route.odb.
+STAMP_FILES_route = flow/eco.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha1
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@grep -E '^ECO:|^worst slack|^== ' $(FLOW_WORK)/logs/asap7/pse/base/5_4_eco.log
+	@grep -q '^ECO:' $(FLOW_WORK)/logs/asap7/pse/base/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 STAMP_FILES_final = flow/final.tcl
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha1
