@@ -50,7 +50,7 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: check-nodes docs function check-floorplan equivalence early
+ci: check-nodes docs function check-floorplan check-floorplan-faults equivalence early
 
 # Clock tree, routing, GDS and the layout pictures
 layout: layout-gds layout-images
@@ -59,6 +59,7 @@ layout: layout-gds layout-images
 # netlist checks and the hand-off views
 signoff: layout
 	$(SIGNOFF) --out build/signoff/pse
+	$(MAKE) check-floorplan-final
 	$(MAKE) netlist-checks-final
 	$(MAKE) views
 
