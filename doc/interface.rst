@@ -263,9 +263,24 @@ of the next quadrant. After an early ``last`` the remaining records of that
 quadrant are dropped with one error each.
 
 The two lanes may be in different quadrants at once, for example lane 0
-starting quadrant q + 1 while lane 1 finishes q. A lane cannot get more than
-one quadrant ahead of the other, because quadrants q and q + 2 share one cost
-set. It stalls (ready low) until that set has finished its reduction.
+starting quadrant q + 1 while lane 1 finishes q. A lane is ahead by the number
+of quadrants that it has ended and the other lane has not, where a quadrant
+ends at its ``last`` or at the first record of the next quadrant. One quadrant
+ahead, both cost sets ingest and neither lane waits for the other. A lane that
+has ended q + 1 while the other is still in q is two ahead, and its next
+quadrant, q + 2, needs the cost set that q still holds. The lane then takes the
+first record that it uses in q + 2 or later and one more record of any kind,
+and keeps both. Its ``candN_ready`` is low from the cycle after the second
+handshake until the reduction of q has finished and the set is free again.
+The other lane is not held back by it.
+
+The limit counts records, not quadrants. Records that the lane drops before
+the first kept one do not count, and the two kept records can themselves end
+quadrants. For example, with lane 1 still in quadrant 0, lane 0 can send
+quadrants 0 and 1 with their ``last`` and then two records of quadrant 2, and
+its third record of quadrant 2 waits. If lane 0 instead sends quadrants 2 and 3
+as one mode-4095 record with ``last`` each, both are taken, and lane 0 has
+ended four quadrants that lane 1 has not.
 
 A pass starts at the handshake of the first record of a new parity on either
 lane, once the lanes are aligned. The lane classifies every record in the cycle
@@ -315,7 +330,11 @@ realignment after a reset, when all of these hold:
 #. On each lane the records of one node are contiguous.
 #. The lanes walk the nodes of a quadrant in ascending node index at most 16
    nodes apart (two clusters that each try their modes on all nodes), or
-   no node has records on both lanes.
+   no node has records on both lanes and the two lanes together move to a
+   new node at most once a cycle. Ingest writes one node to the banks a
+   cycle, so two lanes that each bring a new node every cycle see
+   back-pressure (a test with the even nodes on lane 0 and the odd ones on
+   lane 1, one record each, stalled the lanes for 850 lane-cycles a pass).
 #. A lane starts quadrant q + 2 no earlier than 400 cycles after both lanes
    have ended quadrant q, so that the reduction of q has freed its cost set.
 #. ``cu_ready`` is high.

@@ -250,6 +250,8 @@ package pse_model_pkg;
     logic [2:0] expected_tag [2];
     int lane_index [2];
     int errors [2];
+    int accepted [2];
+    int first_use [2][int];
 
     // quadrants in flight and results
     stored_record_t stored [$];
@@ -332,15 +334,29 @@ package pse_model_pkg;
       expected_tag[lane] = next_tag(expected_tag[lane]);
       lane_index[lane]++;
       quadrant_tag[lane_index[lane]] = expected_tag[lane];
-      if (lane_index[lane] > lane_index[1-lane] + 2) begin
-        fault($sformatf("lane %0d is more than two quadrants ahead", lane));
-      end
       complete();
+    endfunction
+
+    // Once a lane has ended quadrant q + 1 while the other is still in q, it keeps at
+    // most two records, counted from the first one that it uses in q + 2 or later.
+    function void check_ahead(input int lane);
+      for (int index = lane_index[1-lane] + 2; index <= lane_index[lane]; index++) begin
+        if (first_use[lane].exists(index)) begin
+          if (accepted[lane] - first_use[lane][index] + 1 > 2) begin
+            fault($sformatf("lane %0d kept a third record after quadrant %0d while lane %0d is in quadrant %0d", lane,
+                            lane_index[1-lane] + 1, 1 - lane, lane_index[1-lane]));
+          end
+          return;
+        end
+      end
     endfunction
 
     function void take(input int lane, input record_t record, input bit last);
       int index;
       index = lane_index[lane];
+      if (!first_use[lane].exists(index)) begin
+        first_use[lane][index] = accepted[lane];
+      end
       while (passes_started <= index / 4) begin
         start_pass(passes_started, expected_tag[lane][2] ^ ((index / 4 - passes_started) % 2 == 1));
       end
@@ -419,7 +435,9 @@ package pse_model_pkg;
       record_t record;
       record = record_t'(data);
       if (aligned) begin
+        accepted[lane]++;
         sequence_record(lane, record, last);
+        check_ahead(lane);
       end else begin
         realign(lane, record, last, pass_id);
       end

@@ -106,6 +106,7 @@ module pse_tb;
   int hold_from_pass;
   int lane_stall [2];
   int longest_stall;
+  int stalled_cycles;
 
   // CU stream
   int ready_mode;
@@ -198,6 +199,7 @@ module pse_tb;
       end
       if (lane_valid[lane] && !taken[lane]) begin
         lane_stall[lane]++;
+        stalled_cycles++;
         longest_stall = (lane_stall[lane] > longest_stall) ? lane_stall[lane] : longest_stall;
         continue;
       end
@@ -688,6 +690,50 @@ module pse_tb;
       end
     end
     drain(20000);
+
+    // One node for 449 cycles on one lane while the other lane sends every other node
+    // once, in quadrants 0 and 1 with the lanes swapped, and quadrants 2 and 3 empty. The
+    // nodes are divided between the lanes and contiguous on each, so neither lane may see
+    // back-pressure until quadrant 1 has ended.
+    begin
+      int pass;
+      pass = 2;
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        item_queue_t items [2];
+        texture_t texture;
+        int runner;
+        int held;
+        texture = random_texture();
+        runner = quadrant % 2;
+        held = random_below(NODES);
+        for (int node = 0; node < NODES && quadrant < 2; node++) begin
+          if (node == held) begin
+            continue;
+          end
+          items[runner].push_back(make_item(make_record(32'(100000 + random_below(1000)), 16'(random_below(4000)),
+                                                        2'(quadrant), 1'(pass), 9'(held), 12'(random_below(4095))), 0,
+                                            pass, 0));
+          items[1-runner].push_back(make_item(make_record(textured_sse(node, texture), 16'(random_below(4000)),
+                                                          2'(quadrant), 1'(pass), 9'(node), 12'(random_below(4095))), 0,
+                                              pass, 0));
+        end
+        push_items(0, append_last(items[0], 2'(quadrant), 1'(pass), pass));
+        push_items(1, append_last(items[1], 2'(quadrant), 1'(pass), pass));
+      end
+      wait_pass_start(pass);
+      longest_stall = 0;
+      stalled_cycles = 0;
+      for (int waited = 0; waited < 5000 && (model.lane_index[0] < 4 * pass + 2 || model.lane_index[1] < 4 * pass + 2);
+           waited++) begin
+        @(posedge clk);
+      end
+      $display("%0d stalled lane cycles, longest %0d, with the nodes divided between the lanes", stalled_cycles,
+               longest_stall);
+      if (stalled_cycles > 0) begin
+        fail("back-pressure with the nodes divided between the lanes");
+      end
+    end
+    drain(20000);
     check_counters();
   endtask
 
@@ -840,24 +886,25 @@ module pse_tb;
       push_quadrant(split_race(quadrant[0], binary_total, ternary_total), quadrant, pass);
     end
 
+    // a ternary root whose middle part is split into three again, in each direction
+    pass++;
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      push_quadrant(ternary_middle(quadrant < 2 ? SPLIT_TH : SPLIT_TV, quadrant[0] ? SPLIT_TH : SPLIT_TV), quadrant,
+                    pass);
+    end
+
     // Quadrant 3 repeats quadrant 1 in the same order on lane 0, with nothing in between
     // on either lane. Each record then looks up its node while the cache slot that held
     // it in quadrant 1 is still unused, and must not find it there after its eviction.
-    // Lane 1 ends quadrant 1 only after lane 0 has sent it, because a lane that takes the
-    // last record of quadrant 3 while the other is still in quadrant 1 is a model fault.
+    // Lane 1 sends only the ends of its quadrants, so it runs ahead and keeps the end of
+    // quadrant 3 while lane 0 is still in quadrant 1.
     pass++;
     begin
       record_queue_t tiles;
       record_queue_t none;
-      int waited;
       tiles = bv_tiling();
       push_quadrant(none, 0, pass);
       push_items(0, lane_items(tiles, 1, pass));
-      waited = 0;
-      while (lane_queue[0].size() > 0 && waited < 20000) begin
-        @(posedge clk);
-        waited++;
-      end
       push_items(1, lane_items(none, 1, pass));
       push_quadrant(none, 2, pass);
       foreach (tiles[i]) begin
@@ -896,6 +943,28 @@ module pse_tb;
     return records;
   endfunction
 
+  // Records for the root's two outer parts and for the three parts of its middle part,
+  // which also has a dearer record of its own. Only this path has a candidate, so the
+  // traceback has to find each of the middle part's children in the node table.
+  function automatic record_queue_t ternary_middle(input logic [2:0] root_split, input logic [2:0] middle_split);
+    record_queue_t records;
+    logic [8:0] middle;
+    middle = node_child(0, root_split, 1);
+    if (!node_splits(middle)[middle_split-1]) begin
+      fail($sformatf("node %0d has no split %0d", middle, middle_split));
+    end
+    records.push_back(node_record(node_child(0, root_split, 0), 1000 + random_below(100000), random_below(500),
+                                  1 + random_below(4000)));
+    records.push_back(node_record(node_child(0, root_split, 2), 1000 + random_below(100000), random_below(500),
+                                  1 + random_below(4000)));
+    for (int position = 0; position < 3; position++) begin
+      records.push_back(node_record(node_child(middle, middle_split, 2'(position)), 1000 + random_below(100000),
+                                    random_below(500), 1 + random_below(4000)));
+    end
+    records.push_back(node_record(middle, 400000 + random_below(100000), 0, 1 + random_below(4000)));
+    return records;
+  endfunction
+
   // The quadrant as 32 8x16 CUs, both BV halves of every 16x16 node. These are as many
   // nodes as the merge cache has entries, and the CU stream shows each of them.
   function automatic record_queue_t bv_tiling();
@@ -925,6 +994,86 @@ module pse_tb;
     end
     return append_last(items, 2'(quadrant), 1'(pass_id), pass_id);
   endfunction
+
+  // the fewest cycles in which the reduction of a quadrant can end, over four banks
+  localparam int REDUCTION_CYCLES_LEAST = 341;
+
+  // Lane 1 stays in quadrant 0 of the pass while lane 0 ends quadrants 0 and 1 and goes
+  // on. Lane 0 may keep two more records, then holds ready low until the reduction of
+  // quadrant 0 has freed the set that quadrant 2 needs. At the limit lane 0 offers just
+  // two, quadrants 2 and 3 as one last record each. Past it, it offers all of quadrant 2.
+  task automatic lane_ahead(input int pass, input bit past_limit);
+    item_queue_t items [2][4];
+    item_queue_t open_quadrant;
+    item_queue_t none;
+    record_t final_record;
+    logic parity;
+    int base;
+    int offered;
+    int kept;
+    int waited;
+    int low;
+
+    parity = 1'(pass);
+    base = model.lane_index[1];
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      scattered_quadrant(2'(quadrant), parity, pass, 15, 0, items[0][quadrant], items[1][quadrant]);
+    end
+    if (!past_limit) begin
+      items[0][2] = append_last(none, 2'd2, parity, pass);
+      items[0][3] = append_last(none, 2'd3, parity, pass);
+    end
+    open_quadrant = items[1][0];
+    final_record = record_t'(open_quadrant[open_quadrant.size()-1].data);
+    if (final_record.mode == MODE_EMPTY) begin
+      void'(open_quadrant.pop_back());
+    end else begin
+      open_quadrant[open_quadrant.size()-1].last = 0;
+    end
+    offered = items[0][2].size() + items[0][3].size();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      push_items(0, items[0][quadrant]);
+    end
+    push_items(1, open_quadrant);
+
+    // lane 0 at its limit
+    waited = 0;
+    while ((lane_queue[1].size() > 0 || lane_queue[0].size() > offered - 2) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(200);
+    kept = offered - lane_queue[0].size();
+    $display("lane 0 ended %0d quadrants more than lane 1 and kept %0d of %0d records, ready %b", model.lane_index[0] -
+             model.lane_index[1], kept, offered, cand0_ready);
+    if (model.lane_index[1] != base || kept != 2 || cand0_ready !== 1'b0) begin
+      fail($sformatf("lane 0 %s its limit: kept %0d records, ready %b", past_limit ? "past" : "at", kept, cand0_ready));
+    end
+
+    // lane 1 ends quadrant 0, and lane 0 waits for its reduction
+    push_items(1, append_last(none, 2'd0, parity, pass));
+    waited = 0;
+    while (model.lane_index[1] == base && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (offered - lane_queue[0].size() != 2) begin
+      fail($sformatf("lane 0 took %0d records past its limit", offered - lane_queue[0].size() - 2));
+    end
+    low = 0;
+    while (cand0_ready !== 1'b1 && low < 5000) begin
+      @(posedge clk);
+      low++;
+    end
+    $display("lane 0 ready low for %0d cycles after lane 1 ended quadrant 0", low);
+    if (low < REDUCTION_CYCLES_LEAST) begin
+      fail($sformatf("lane 0 ready after %0d cycles, before the reduction of quadrant 0 can end", low));
+    end
+    for (int quadrant = 1; quadrant < 4; quadrant++) begin
+      push_items(1, items[1][quadrant]);
+    end
+    drain(30000);
+  endtask
 
   // quadrant sequencing and record errors
   task automatic run_sequencing();
@@ -990,6 +1139,10 @@ module pse_tb;
     end
     push_cluster_pass(3);
     drain(30000);
+
+    // lane 0 ahead of lane 1, at the limit and then past it
+    lane_ahead(4, 0);
+    lane_ahead(5, 1);
     $display("record errors %0d and %0d", model.errors[0], model.errors[1]);
     if (model.errors[0] == 0 || model.errors[1] == 0) begin
       fail("sequencing run made no record errors");
