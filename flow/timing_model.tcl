@@ -2,16 +2,16 @@
 #
 # MODEL_LIBS lists that corner's libraries and nothing else, because a second
 # corner in the session gives every model the slow clock-to-output. MODEL_SDC
-# has no driving cells, which would otherwise add the clock port's driver to
-# every arc.
+# is the handed functional constraints of that corner without the driving
+# cells, which would otherwise add the clock port's driver to every arc.
+# The writer keeps the derates in the setup and hold arcs but leaves the
+# delay arcs nominal, so the top level must derate the model's cell delays.
 
 foreach lib $::env(MODEL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(MODEL_DB)
 read_spef $::env(MODEL_SPEF)
-
-set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
 report_checks -path_delay min_max -group_path_count 1 -format end
