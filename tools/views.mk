@@ -1,71 +1,213 @@
 # Hand-off views of the routed block. laypnr writes the LEF and the Liberty
-# models from the final database, and OpenSTA reads them back.
+# models from the final database and times the block as the models see it.
+# OpenSTA (sta) times the block with the project's own and the handed
+# constraints, as sign-off does, and reads the models back. views-faults
+# runs the checks on damaged copies, each of which must fail.
 
-VIEWS := build/views
-VIEWS_WORK := $(VIEWS)/work
+VIEWS ?= build/views
+VIEWS_WORK = $(VIEWS)/work
+
+# The whole sign-off run on this layout, whose reports are handed over
+SIGNOFF_OUT ?= build/signoff/pse
+
+# Each session takes VIEWS_THREADS threads: give 1 with make -j 4.
 VIEWS_THREADS ?= 4
+VIEWS_TIMEOUT ?= 1800
 VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STA_EXE ?= sta
+
+# The constraints source this helper for the registers' mean clock arrival,
+# and the handed files replace it with measured numbers.
+SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
+
+VIEWS_MODES := func shift
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODEL_CORNERS := ss ff
+VIEWS_CASES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+views_mode = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+views_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+views_other = $(if $(filter ss,$(1)),ff,ss)
 
 # Libraries by corner
-# The RAM models are typical only and stand in both lists.
+# The RAM models are typical only and stand in every list.
 VIEWS_RAM_LIBS := $(VIEWS_LIB_DIR)/fakeram7_256x34.lib $(VIEWS_LIB_DIR)/fakeram_256x64.lib
-views_corner_libs = $(foreach flavor,LVT SLVT, \
-	$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_$(1)_nldm_211120.lib.gz \
-	$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz \
-	$(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_$(1)_nldm_211120.lib.gz \
-	$(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(1)_nldm_220123.lib \
-	$(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz) $(VIEWS_RAM_LIBS)
-VIEWS_LIBS_ss := $(call views_corner_libs,SS)
-VIEWS_LIBS_ff := $(call views_corner_libs,FF)
+views_libs = $(foreach flavor,LVT SLVT, \
+	$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_$(call views_upper,$(1))_nldm_211120.lib.gz \
+	$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_$(call views_upper,$(1))_nldm_220122.lib.gz \
+	$(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_$(call views_upper,$(1))_nldm_211120.lib.gz \
+	$(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(call views_upper,$(1))_nldm_220123.lib \
+	$(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_$(call views_upper,$(1))_nldm_211120.lib.gz) $(VIEWS_RAM_LIBS)
+views_driver_lib = $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(call views_upper,$(1))_nldm_220122.lib.gz
 
+VIEWS_SDC := $(foreach case,$(VIEWS_CASES),$(VIEWS)/sdc/$(case).sdc)
 VIEWS_FILES := $(VIEWS)/pse_top.gds $(VIEWS)/pse_top.lef $(VIEWS)/pse_top_ss.lib $(VIEWS)/pse_top_ff.lib \
-	$(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/sdc/func.sdc $(VIEWS)/sdc/pse.sdc \
-	$(VIEWS)/sdc/pse_top_final.sdc $(VIEWS)/pin_order.txt
+	$(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/pin_order.txt $(VIEWS_SDC)
+VIEWS_CHECKS := $(VIEWS_WORK)/check/lef.txt $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/check/sdc_$(case).txt) \
+	$(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_WORK)/check/model_$(corner).txt)
 
-.PHONY: views
+.PHONY: views views-faults
+
+# The timing results feed later checks and the fault runs, so make keeps them.
+.NOTINTERMEDIATE: $(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/handed_%/ports.tsv \
+	$(VIEWS_WORK)/timing/router_%/ports.tsv $(VIEWS_WORK)/timing/original_%/arrivals.tsv \
+	$(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt $(VIEWS_WORK)/sdc/model_%.sdc
 
 # Layout, netlist and parasitics as the flow wrote them
-# The extraction rules hold one RC model, so one SPEF serves both corners.
+# The extraction rules hold one RC model, so one SPEF serves every corner.
 $(VIEWS)/pse_top.gds: $(FLOW_RESULTS)/6_final.gds
 $(VIEWS)/pse_top.v: $(FLOW_RESULTS)/6_final.v
 $(VIEWS)/pse_top.spef: $(FLOW_RESULTS)/6_final.spef
-$(VIEWS)/sdc/pse_top_final.sdc: $(FLOW_RESULTS)/6_final.sdc
 $(VIEWS)/pin_order.txt: flow/pin_order.txt
-$(VIEWS)/sdc/func.sdc: constraints/func.sdc
-$(VIEWS)/sdc/pse.sdc: constraints/pse.sdc
-$(VIEWS)/pse_top.gds $(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/sdc/pse_top_final.sdc \
-$(VIEWS)/pin_order.txt $(VIEWS)/sdc/func.sdc $(VIEWS)/sdc/pse.sdc:
+$(VIEWS)/pse_top.gds $(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/pin_order.txt:
 	mkdir -p $(dir $@)
 	cp $< $@
 
 # The flow writes these with its DEF.
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-$(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.def ;
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.def ;
 
 # Abstract
 $(VIEWS)/pse_top.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract_lef.tcl
 	mkdir -p $(VIEWS_WORK)
-	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(OPENROAD_EXE) -exit -no_init flow/abstract_lef.tcl \
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@.part timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init flow/abstract_lef.tcl \
 		> $(VIEWS_WORK)/abstract_lef.log
+	mv $@.part $@
 
-# Timing models
-# Each corner has a session of its own. The model's constraints are the
-# functional mode without the input driving cells.
-$(VIEWS_WORK)/sdc/func.sdc: constraints/func.sdc constraints/pse.sdc
-	mkdir -p $(dir $@)
-	cp constraints/func.sdc $@
-	sed '/^set_driving_cell/d' constraints/pse.sdc > $(dir $@)pse.sdc
+# Timing with the project's own constraints, as sign-off reads them
+# A session that stops early takes its folder with it, so that the next
+# run starts it again.
+VIEWS_TIMING_INPUTS := $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef flow/port_timing.tcl flow/port_slacks.tcl
+$(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/original_%/arrivals.tsv \
+$(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt: $(VIEWS_TIMING_INPUTS) \
+		constraints/pse.sdc constraints/func.sdc constraints/shift.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
+		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/$(call views_mode,$*).sdc \
+		TIMING_ORIGINAL=1 TIMING_ROOT=$(CURDIR) TIMING_OUT=$(@D) \
+		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
+		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
-$(VIEWS)/pse_top_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/func.sdc \
+# Handed constraints, with measured arrivals in place of the helper
+$(VIEWS)/sdc/%.sdc: $(VIEWS_WORK)/timing/original_%/arrivals.tsv scripts/handoff_sdc.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --mode-sdc constraints/$(call views_mode,$*).sdc --arrivals $< \
+		--helper $(SIGNOFF_HELPER) --mode $(call views_mode,$*) --corner $(call views_corner,$*) --out $@.part
+	mv $@.part $@
+
+# Each handed file read alone, and its port slacks against the original's
+$(VIEWS_WORK)/timing/handed_%/ports.tsv: $(VIEWS)/sdc/%.sdc $(VIEWS_TIMING_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
+		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
+		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
+
+$(VIEWS_WORK)/check/sdc_%.txt: $(VIEWS_WORK)/timing/handed_%/ports.tsv $(VIEWS_WORK)/timing/original_%/ports.tsv \
+		flow/check_views.py
+	mkdir -p $(@D)
+	python3 flow/check_views.py sdc --sdc $(VIEWS)/sdc/$*.sdc --log $(VIEWS_WORK)/timing/handed_$*.log \
+		--original $(VIEWS_WORK)/timing/original_$*/ports.tsv --handed $< > $@.part \
+		|| (cat $@.part; false)
+	mv $@.part $@
+
+# Timing models, written from the handed constraints without the driving
+# cells, each corner in a session of its own
+$(VIEWS_WORK)/sdc/model_%.sdc: $(VIEWS)/sdc/func_%.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/pse_top_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/model_%.sdc \
 		flow/timing_model.tcl
-	MODEL_LIBS="$(VIEWS_LIBS_$*)" MODEL_DB=$< MODEL_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		MODEL_SDC=$(VIEWS_WORK)/sdc/func.sdc MODEL_LIBRARY=pse_top_$* MODEL_OUT=$@ \
-		$(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/timing_model.tcl \
+	MODEL_LIBS="$(call views_libs,$*)" MODEL_DB=$< MODEL_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		MODEL_SDC=$(VIEWS_WORK)/sdc/model_$*.sdc MODEL_LIBRARY=pse_top_$* MODEL_OUT=$@.part \
+		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/timing_model.tcl \
 		> $(VIEWS_WORK)/timing_model_$*.log
+	mv $@.part $@
 
-# Checks against the RTL's ports
-views: $(VIEWS_FILES) flow/check_views.py flow/check_timing_model.tcl
-	python3 flow/check_views.py --rtl rtl/pse_top.sv --lef $(VIEWS)/pse_top.lef \
-		--slow $(VIEWS)/pse_top_ss.lib --fast $(VIEWS)/pse_top_ff.lib --work $(VIEWS_WORK)/check \
-		| tee $(VIEWS_WORK)/check.txt
-	@ls -l $(VIEWS_FILES)
+# The router's own timing of the block with the handed constraints, which
+# the models follow
+$(VIEWS_WORK)/timing/router_%/ports.tsv: $(VIEWS)/sdc/func_%.sdc $(FLOW_RESULTS)/6_final.odb $(VIEWS_TIMING_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FLOW_RESULTS)/6_final.odb \
+		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
+		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
+
+# Each model read back in a one-cell top
+views_model_check = python3 flow/check_views.py model --lib $(1) --corner $(2) --rtl rtl/pse_top.sv \
+	--config signoff/pse.toml --constraints $(VIEWS)/sdc/func_$(2).sdc \
+	--arrivals $(VIEWS_WORK)/timing/original_func_$(2)/arrivals.tsv \
+	--block $(VIEWS_WORK)/timing/router_$(2)/ports.tsv \
+	--other-block $(VIEWS_WORK)/timing/router_$(call views_other,$(2))/ports.tsv \
+	--original $(VIEWS_WORK)/timing/original_func_$(2)/ports.tsv \
+	--signoff-tsv $(SIGNOFF_OUT)/timing/func/$(call views_upper,$(2))/sta.tsv \
+	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT)
+
+$(VIEWS_WORK)/check/model_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timing/router_ss/ports.tsv \
+		$(VIEWS_WORK)/timing/router_ff/ports.tsv $(VIEWS_WORK)/timing/original_func_%/ports.tsv \
+		flow/check_views.py flow/check_timing_model.tcl flow/port_slacks.tcl signoff/pse.toml
+	mkdir -p $(@D)
+	$(call views_model_check,$<,$*,$(VIEWS_WORK)/check) > $@.part || (cat $@.part; false)
+	mv $@.part $@
+
+# Abstract against the RTL, the pin order and the power mesh
+$(VIEWS_WORK)/check/lef.txt: $(VIEWS)/pse_top.lef rtl/pse_top.sv flow/pin_order.txt flow/check_views.py
+	mkdir -p $(@D)
+	python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $< --pin-order flow/pin_order.txt \
+		--def $(FLOW_RESULTS)/6_final.def > $@.part || (cat $@.part; false)
+	mv $@.part $@
+
+# Final timing and IR reports, from the sign-off run and our own timing
+$(VIEWS)/reports/summary.txt: $(wildcard $(SIGNOFF_OUT)/report.json) scripts/views_reports.py \
+		$(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/timing/original_$(case)/ports.rpt)
+	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT) --def $(FLOW_RESULTS)/6_final.def \
+		--gds $(FLOW_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes $(VIEWS_MODES) \
+		--corners $(call views_upper,$(VIEWS_CORNERS)) --out $(@D) > $(VIEWS_WORK)/reports.log \
+		|| (tail -5 $(VIEWS_WORK)/reports.log; false)
+
+views: $(VIEWS_FILES) $(VIEWS)/reports/summary.txt $(VIEWS_CHECKS)
+	cat $(VIEWS_CHECKS) > $(VIEWS_WORK)/check.txt
+	grep -h -E "^(FAIL|[A-Z]+ (PASS|FAIL)$$)" $(VIEWS_WORK)/check.txt
+	cd $(VIEWS) && ls -l $(patsubst $(VIEWS)/%,%,$(VIEWS_FILES)) reports
+
+# Faults
+# Damaged copies of a model, the abstract and a handed file, each of which
+# its check must report.
+VIEWS_FAULTS = $(VIEWS_WORK)/faults
+VIEWS_FAULT_CASE := func_ss
+views_expect = python3 scripts/views_faults.py expect --record $(VIEWS_FAULTS)/record.txt
+
+$(VIEWS_FAULTS)/damaged.txt: $(VIEWS)/pse_top_ss.lib $(VIEWS)/pse_top_ff.lib $(VIEWS)/pse_top.lef \
+		$(VIEWS)/sdc/$(VIEWS_FAULT_CASE).sdc scripts/views_faults.py
+	mkdir -p $(@D)
+	python3 scripts/views_faults.py damage --views $(VIEWS) --sdc $(VIEWS_FAULT_CASE) --out $(VIEWS_FAULTS) > $@
+
+# A damaged file may stop the session, which its check must then report.
+$(VIEWS_FAULTS)/handed/ports.tsv: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_TIMING_INPUTS)
+	mkdir -p $(@D)
+	TIMING_LIBS="$(call views_libs,$(call views_corner,$(VIEWS_FAULT_CASE)))" \
+		TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		TIMING_SDC=$(VIEWS_FAULTS)/$(VIEWS_FAULT_CASE).sdc TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl > $(@D).log 2>&1 || true
+	touch $@
+
+views-faults: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/handed/ports.tsv $(VIEWS_CHECKS)
+	cp $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/record.txt
+	$(views_expect) --name "model without an arc" --pattern "timed on one side only" -- \
+		$(call views_model_check,$(VIEWS_FAULTS)/pse_top_ss.lib,ss,$(VIEWS_FAULTS)/model)
+	$(views_expect) --name "slow model in place of the fast one" --pattern "clock-to-output" -- \
+		$(call views_model_check,$(VIEWS)/pse_top_ss.lib,ff,$(VIEWS_FAULTS)/swapped)
+	$(views_expect) --name "abstract with two pins swapped" --pattern "follow the pin order" -- \
+		python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $(VIEWS_FAULTS)/swapped.lef \
+		--pin-order flow/pin_order.txt --def $(FLOW_RESULTS)/6_final.def
+	$(views_expect) --name "abstract with a pin off its edge" --pattern "touch the edge" -- \
+		python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $(VIEWS_FAULTS)/off_edge.lef \
+		--pin-order flow/pin_order.txt --def $(FLOW_RESULTS)/6_final.def
+	$(views_expect) --name "handed constraints with a shifted arrival" --pattern "over 1.0 ps" -- \
+		python3 flow/check_views.py sdc --sdc $(VIEWS_FAULTS)/$(VIEWS_FAULT_CASE).sdc \
+		--log $(VIEWS_FAULTS)/handed.log --original $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/ports.tsv \
+		--handed $(VIEWS_FAULTS)/handed/ports.tsv
+	cat $(VIEWS_FAULTS)/record.txt
