@@ -1,7 +1,9 @@
 # Okahandja-PSE: build, checks and hand-off views
 #
 # make ci        what every landing runs (about 20 minutes)
-# make signoff   every level from a clean checkout to GDS, then sign-off
+# make signoff   every level from a clean checkout to GDS, then sign-off,
+#                the project's own checks on the routed block and the views
+#                (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -13,7 +15,8 @@ include tools/tools.mk
 
 SIGNOFF_CONFIG := signoff/pse.toml
 SIGNOFF_CORES ?= 8
-SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
 .PHONY: ci nodes check-nodes docs function place check-floorplan early layout signoff clean
@@ -57,11 +60,15 @@ layout: layout-gds layout-images
 
 # Every check of the sign-off command on the routed block, then our own
 # netlist checks and the hand-off views
+# Every part runs even when one before it fails, and the target fails at the
+# end if any did, so that an open item still leaves the views behind.
 signoff: layout
-	$(SIGNOFF) --out build/signoff/pse
-	$(MAKE) check-floorplan-final
-	$(MAKE) netlist-checks-final
-	$(MAKE) views
+	status=0; \
+	$(SIGNOFF) --out build/signoff/pse || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
+	$(MAKE) netlist-checks-final || status=1; \
+	$(MAKE) -j 4 VIEWS_THREADS=1 views views-faults || status=1; \
+	test $$status -eq 0
 
 clean:
 	rm -rf build/*
