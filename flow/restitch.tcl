@@ -42,52 +42,30 @@ proc ::scan_clock_port {inst} {
   return ""
 }
 
-# Chain ends as they stand: the net that feeds the first SI, found through
-# the input buffer, and the pin behind scan_out that the last QN drives.
-# Repair may have put pairs of inverters on either end, which stay.
+# Chain ends: the net behind scan_in's input buffer, and the input of
+# scan_out's output buffer. Repair may have put cells between these and the
+# old first and last flops that also serve other logic, so nothing on the
+# way is reused, and what then drives nothing is removed below.
 proc ::scan_head_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set step 0} {$step < 8} {incr step} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return $net
-      }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
     }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      break
-    }
-    set net $next
   }
-  error "Scan: no SI behind $port"
+  return $net
 }
 
 proc ::scan_tail_pin {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set net [$bterm getNet]
-  set pin $bterm
-  for {set step 0} {$step < 8} {incr step} {
-    set driver [::scan_driver $net]
-    if {$driver eq "NULL"} {
-      error "Scan: $port has no driver"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match SDF* $master]} {
-      return $pin
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      error "Scan: $port is driven through $master"
-    }
-    set pin [$driver findITerm A]
-    set net [$pin getNet]
+  set driver [::scan_driver $net]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    return [$driver findITerm A]
   }
-  error "Scan: no flop behind $port"
+  return $bterm
 }
 
 # Registers of clk by leaf net
