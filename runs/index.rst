@@ -80,3 +80,21 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 9,039
+   * - `8 <r08_clock_and_scan.rst>`_
+     - 4869ff4, c836638
+     - five trial layouts of the clock tree, GDS each
+     - +31.9 ps (trial a)
+     - 0
+     - +5.3 ps (trial a)
+     - 0
+     - 0
+     - n/a
+   * - `9 <r09_release.rst>`_
+     - e9a49ac
+     - GDS, whole sign-off and release bars: release 1.0
+     - +56.2 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 8,866
