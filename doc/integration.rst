@@ -3,74 +3,129 @@ Okahandja-PSE integration notes
 ===============================
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
-rectangle of 211.518 x 132.300 um with its pins on the south and west edges
-and its supply pins on M9. Inside it are about 61,500 standard cells and ten
-SRAM macros, timed at 1.0 GHz at SS. These notes give what the top needs to
-place, power, clock and time the block. What is seen at the ports is
-specified in *Okahandja-PSE interface*, and the reasons behind the floorplan
-and the budgets are given in *Okahandja-PSE block specification*.
+rectangle of 211.194 x 132.030 um with its signal pins on the south and west
+edges and its supply pins on M9. It holds 56,215 placed standard cells and
+ten SRAM macros, and it is timed at 1.0 GHz at SS. These notes are for the
+owner of the top level. They give what the block needs from the chip and
+what each view is and how it was checked. What is seen at the ports is
+specified in *Okahandja-PSE interface*, and the reasons behind the
+floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-Deliverables
-============
+This is release 1.0, built from commit e9a49ac. Its figures come from the
+release run, run 9 of ``runs/``.
 
-``make views`` writes the views from the routed database into
-``build/views/`` and then checks them. It builds the layout first if that is
-out of date. From a routed database it takes about 20 seconds.
+What the block needs from the chip
+==================================
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 28 42
+   :widths: 14 14 14 58
 
-   * - view
-     - file
-     - contents
-   * - layout
-     - ``pse_top.gds``
-     - the routed block, cells merged in
-   * - abstract
-     - ``pse_top.lef``
-     - outline, signal pins, M9 supply pins, every layer blocked
-   * - timing model at SS
-     - ``pse_top_ss.lib``
-     - library ``pse_top_ss``, cell ``pse_top``, 0.63 V, 100 C
-   * - timing model at FF
-     - ``pse_top_ff.lib``
-     - library ``pse_top_ff``, cell ``pse_top``, 0.77 V, 0 C
-   * - netlist
-     - ``pse_top.v``
-     - the routed netlist without fill and tap cells
-   * - parasitics
-     - ``pse_top.spef``
-     - the routed nets, for both corners
-   * - timing intent
-     - ``sdc/func.sdc``, ``sdc/pse.sdc``
-     - the block's functional constraints as written
-   * - final constraints
-     - ``sdc/pse_top_final.sdc``
-     - the constraints as the router left them, budgets tied to a register
-       clock pin
-   * - pin order
-     - ``pin_order.txt``
-     - the neighbours' pin order that the pin placement follows
+   * - clock
+     - ``func``
+     - ``shift``
+     - register clock arrival at SS and FF (late, nearest the mean)
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 238 ps and 144 ps
+   * - ``cfg_clk``
+     - 4.0 ns
+     - 10 ns
+     - 73 ps and 42 ps
 
-The kit's extraction rules have a single RC model, so one SPEF serves SS and
-FF. ``sdc/func.sdc`` sources ``sdc/pse.sdc``, which in turn sources the
-sign-off helper that finds the registers' mean clock arrival. The final SDC
-needs no helper. It is the flow's own mode, with the functional clocks and
-with ``scan_en`` and ``test_mode`` left free.
+The two clocks are asynchronous to each other, and every path between them
+is a synchronized request and acknowledge or a held field that is sampled
+only after the synchronized request (see Register port). The arrival counts
+from an ideal edge at the pin to the block's registers, and the Liberty
+models carry the tree as clock paths, so the top must time the block with
+propagated clocks. The neighbours' registers should be clocked near the
+block's arrival, because the port budgets count from it.
 
-After writing, ``make views`` checks that the LEF has a pin for every port of
-``rtl/pse_top.sv`` and its supply pins on M9, that OpenSTA reads each Liberty
-model back with every port, and that the SS clock-to-output of each CU output
-exceeds the FF one. The result is kept in ``build/views/work/check.txt``.
+Resets
+------
 
-Outline and pins
-================
+Both resets are asserted low and asynchronous at the pins. Each is
+synchronized by two flops in its own domain before the logic sees it.
 
-The die is 211.518 x 132.300 um, with the core 1.08 um inside it on every
-side. The ten SRAMs form one row along the north edge, from y = 89.184 to
-131.184 um. The abstract blocks M1 to M9 over the whole die, so nothing of
-the top may be routed across the block.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum length
+     - note
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - outlasts a round trip of the register handshake
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - outlasts the core's request synchronizer
+
+When both resets are asserted together, the order in which they rise is
+free. After a core reset each
+candidate lane realigns on a pass start, as *Okahandja-PSE interface*
+describes, so the upstream should lead each lane with one quadrant-3
+mode-4095 record with ``last`` of the parity opposite to its first pass.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk``. The requester raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until
+``reg_ack``, which is high for exactly one ``cfg_clk`` cycle. For a read,
+``reg_rdata`` is valid in that cycle and holds its value until the next read
+completes. Inside, the transfer crosses to ``clk`` by a four-phase handshake
+of synchronized request and acknowledge levels, so ``reg_ack`` comes about
+four ``cfg_clk`` cycles after the capture, one or two more in silicon. The
+requester must wait for ``reg_ack`` rather than count cycles. Only the low
+18 bits of ``reg_wdata`` are stored. The register map and the commit rule
+are in *Okahandja-PSE interface*.
+
+Test mode and scan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - mode
+     - ``clk``
+     - ``cfg_clk``
+     - held
+   * - ``func``
+     - 1.0 ns
+     - 4.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+``test_mode`` high makes each reset drive the logic straight from its pin,
+past its synchronizer. ``scan_en`` high makes every scan flop load its scan
+input and opens every clock gate.
+
+There are eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
+shift on ``clk`` and hold 1,573 or 1,574 flops each, and chain 7 shifts on
+``cfg_clk`` and holds 69. Once the clock tree stands, the clk chains are
+stitched again so that the flops of one leaf of the tree follow each other,
+so the order of every chain comes with the layout. The flow writes it to
+``scan_chains_tree.txt`` among its reports, and the routed netlist holds it.
+The kit's scan flop has only an inverting output, so a chain inverts at
+every flop, and a chain of odd length delivers its input inverted at
+``scan_out``. The pattern generator must take the order and the inversions
+from the routed netlist.
+
+Pins and the south channel
+==========================
+
+The die is 211.194 x 132.030 um, with the core 1.08 um inside it on every
+side. The ten SRAMs form one row along the north edge, from y = 88.944 to
+130.944 um. Every pin is 0.024 x 0.096 um and touches the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -84,14 +139,14 @@ the top may be routed across the block.
    * - south
      - M5
      - 185
-     - x = 2.0 to 209.5 um, 1.128 um
+     - x = 1.98 to 209.20 um, 1.152 um
      - ``cand0_valid``, ``cand0_last``, ``cand0_data[71:0]``,
        ``cand0_ready``, the same for lane 1, ``clk``, ``cu_valid``,
        ``cu_data[31:0]``, ``cu_ready``
    * - west
      - M4
      - 100
-     - y = 2.0 to 82.3 um, 0.811 um
+     - y = 1.98 to 82.04 um, 0.816 um
      - register port, ``cfg_clk``, ``cfg_rst_n``, ``rst_n``, ``scan_en``,
        ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 7
    * - north, east
@@ -100,14 +155,79 @@ the top may be routed across the block.
      -
      -
 
-Each pin is 0.024 x 0.096 um and touches the die edge. A bus written
-``[71:0]`` runs from bit 71 at the low end, so ``cand0_data[71]`` sits at
-x = 4.2 um and ``cand0_data[0]`` at 84.3 um. The south order is the
-neighbours' own, because the candidate lanes and the CU stream come down one
-shared channel. The west pins end about 7 um below the macro row.
+A bus written ``[71:0]`` runs from bit 71 at the low end, so
+``cand0_data[71]`` sits at x = 4.24 um and ``cand0_data[0]`` at 84.20 um.
+The south order is the neighbours' own, because the candidate lanes and the
+CU stream come down one shared channel along the south edge, and
+``flow/pin_order.txt`` (``pin_order.txt`` in the views) holds it. The west
+pins end about 7 um below the macro row.
 
-Supplies
-========
+Port budgets
+============
+
+A budget is the share of the cycle used outside the pin, at SS in mode
+``func``. It is an input delay for an input and an output delay for an
+output, counted from the registers' clock arrival above. Every minimum
+delay is 0. The block assumes that each input is driven by
+``BUFx2_ASAP7_75t_L`` and that each output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 14 20
+
+   * - ports
+     - clock
+     - budget
+     - direction
+     - source
+   * - ``candN_valid``, ``candN_last``, ``candN_data``
+     - ``clk``
+     - 450 ps
+     - input
+     - specification
+   * - ``candN_ready``
+     - ``clk``
+     - 450 ps
+     - output
+     - to be agreed
+   * - ``cu_valid``, ``cu_data``
+     - ``clk``
+     - 400 ps
+     - output
+     - specification
+   * - ``cu_ready``
+     - ``clk``
+     - 400 ps
+     - input
+     - to be agreed
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 2.0 ns
+     - input
+     - specification
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 2.0 ns
+     - output
+     - specification
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 40% of period
+     - each way
+     - specification
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 40% of period
+     - each way
+     - specification
+
+The specification gives no budget for the two ready signals. The block gives
+``candN_ready`` the lanes' 450 ps and ``cu_ready`` the stream's 400 ps, and
+both still have to be agreed with the neighbours. In mode ``shift`` every
+port has 400 ps each way.
+
+Supplies and IR drop
+====================
 
 .. list-table::
    :header-rows: 1
@@ -125,174 +245,156 @@ Supplies
      - 20 vertical M9 straps, 1.6 um wide, 10.8 um apart, the first with its
        left edge at x = 2.98 um
 
-Every strap runs the full height of the die and reaches both the north and
-the south edge. The straps are the block's supply pins, and the top feeds
-them from above or joins them at those edges.
+Every strap runs the full height of the die. The straps are the block's
+supply pins, and the top feeds them from above or joins them at the north
+and south edges. The specification's static IR-drop limit of 3% per rail
+(18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
+from its own M9 pins. The block used 1.37% (9.6 mV) on VDD and 1.45% (10.2 mV)
+on VSS in the release run. The drop of the top's grid to the pins comes on top, so
+the top must fit its own share beside the block's. The analysis assumes
+1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
 
-The specification's static IR-drop limit of 3% per rail (18.9 mV at
-0.63 V) is the block's share of the chip's budget, and it is measured from
-the block's own M9 pins. The drop of the top's grid to those pins adds to
-it, so the top must fit its own share beside the block's. The analysis counts 1.5 mW for each 256x34 SRAM
-and 2.5 mW for each 256x64 SRAM, 17 mW in all.
+Views
+=====
 
-Clocks and resets
-=================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 16 54
-
-   * - clock
-     - ``func``
-     - ``shift``
-     - mean register latency, SS and FF
-   * - ``clk``
-     - 1.0 ns
-     - 10 ns
-     - 208 ps and 128 ps
-   * - ``cfg_clk``
-     - 4.0 ns
-     - 10 ns
-     - 51 ps and 32 ps
-
-The two clocks are asynchronous to each other. The latency counts from an
-ideal edge at the pin to the block's own registers, and the Liberty models
-carry the tree as clock tree paths, so the top must time them with
-propagated clocks. The neighbours' registers should be clocked near the
-block's mean latency, because the port budgets count from it.
-
-Both resets are asserted low and are asynchronous at the pins. Each is
-synchronized by two flops inside its own domain.
+``make signoff`` writes the views into ``build/views/`` after the sign-off
+run, and ``make views`` writes them again from a routed database (about
+13 minutes with four sessions side by side). ``make views-faults`` runs
+every view check on a damaged copy, where it must fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 22 26 26 26
 
-   * - reset
-     - minimum length
-     - note
-   * - ``rst_n``
-     - 16 ``clk`` cycles
-     - outlasts a round trip of the register handshake
-   * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` cycles
-     - outlasts the core's request synchronizer
+   * - view
+     - file
+     - made by
+     - checked by
+   * - layout
+     - ``pse_top.gds``
+     - the flow's GDS merge, cells merged in
+     - sign-off's DRC and LVS
+   * - abstract
+     - ``pse_top.lef``
+     - the router, from the final database
+     - pins on their edges in the pin order, M9 supply pins, obstructions
+       of M1 to M7 over the die and of M8 over the mesh
+   * - timing models
+     - ``pse_top_ss.lib``, ``pse_top_ff.lib``
+     - the router, one session a corner, from the handed constraints
+       without driving cells
+     - read back in a one-cell top with the budgets above: port slacks
+       within 3 ps of the block's, clock-to-output of its own corner
+   * - netlist
+     - ``pse_top.v``
+     - the flow, without fill and tap cells
+     - sign-off's equivalence and gate simulation
+   * - parasitics
+     - ``pse_top.spef``
+     - the flow's extraction, one RC model for every corner
+     - sign-off's parasitics check
+   * - constraints
+     - ``sdc/func_ss.sdc`` and so on, one a mode and corner
+     - ``scripts/handoff_sdc.py``, with the clock arrivals measured on the
+       routed block
+     - read in a plain timer session without warnings, port slacks within
+       1 ps of the project's constraints
+   * - reports
+     - ``reports/``
+     - sign-off's timing and IR reports, and the project's own port and
+       clock reports
+     - each one present and taken from this layout
+   * - pin order
+     - ``pin_order.txt``
+     - the neighbours' pin order
+     - the abstract check
 
-The models time ``rst_n`` and ``cfg_rst_n`` as plain inputs to the first
-synchronizer stage, because a Liberty model cannot carry the block's own
-exceptions on them. The top should treat both as asynchronous, as the block
-does. In test mode each reset drives the logic straight from its pin.
+The handed constraints stand alone. Each holds the block's budgets, the
+crossing bounds and their reasons as comments, and the clock arrivals as
+numbers, one file for each mode and corner because the arrivals differ by
+corner. The block's own constraints (``constraints/``) take the arrivals from
+a helper of the sign-off tool instead.
 
-Port budgets
-============
+Using the timing models
+-----------------------
 
-A budget is the share of the cycle used outside the pin, at SS in mode
-``func``. It is an input delay for an input and an output delay for an
-output, counted from the mean clock arrival at the block's registers. The
-block assumes that each input is driven by ``BUFx2_ASAP7_75t_L`` and that
-each output sees 5 fF.
+* Time the models with propagated clocks and with the budgets above.
+* The models' delay arcs are nominal, while their setup and hold checks
+  carry the block's 5% derate. Give the model cells the same
+  ``set_timing_derate -cell_delay`` as the rest of the top.
+* Each model was written with only its own corner's libraries loaded, so its
+  clock-to-output is that corner's (the read-back checks it).
+* The models hold mode ``func`` only. ``scan_en`` and ``test_mode`` have no
+  arcs, and shift mode must be timed flat, from the netlist and the SPEF.
+* The writer leaves out the block's exceptions on the resets, so the models
+  carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
+  not time. Treat both as asynchronous at the top.
+* On some ports the models are more pessimistic than the block timed as
+  sign-off times it, by up to 20 ps on a hold check at SS
+  (``cand1_data[63]``) and 11 ps at FF, because the router and that timer
+  compute some cell delays differently. Against that timing they are at
+  most 1.4 ps optimistic, within the read-back's 3 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 42 12 14 32
+Final reports
+=============
 
-   * - ports
-     - clock
-     - budget
-     - direction
-   * - ``candN_valid``, ``candN_last``, ``candN_data``
-     - ``clk``
-     - 450 ps
-     - input
-   * - ``candN_ready``
-     - ``clk``
-     - 450 ps
-     - output
-   * - ``cu_valid``, ``cu_data``
-     - ``clk``
-     - 400 ps
-     - output
-   * - ``cu_ready``
-     - ``clk``
-     - 400 ps
-     - input
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - ``cfg_clk``
-     - 2.0 ns
-     - input
-   * - ``reg_ack``, ``reg_rdata``
-     - ``cfg_clk``
-     - 2.0 ns
-     - output
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``clk``
-     - 40% of period
-     - each way
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``cfg_clk``
-     - 40% of period
-     - each way
+Worst slack of the release run in every mode and corner (``reports/summary.txt``)::
 
-Every minimum delay is 0. The budgets of ``candN_ready`` and ``cu_ready`` are
-ours and are still to be agreed with the neighbours. The others are the
-specification's.
+   mode    corner       setup      hold   (ns)
+   func    SS          0.0562    0.0228
+   func    TT          0.1927    0.0124
+   func    FF          0.2617    0.0076
+   shift   SS          5.7658    0.0228
+   shift   TT          5.8266    0.0124
+   shift   FF          5.8605    0.0076
 
-Scan
-====
+   Static IR drop per rail (estimate, abstract SRAMs with assumed power)
+   VDD: 1.3696 % (at most 3), 9.59 mV
+   VSS: 1.4526 % (at most 3), 10.2 mV
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 22 44
+Worst port slack by interface at SS and FF, in ps, from the model check
+(``work/check/model_ss.txt`` and ``model_ff.txt``). The columns are the
+sign-off run, the project's timing of the block with its own constraints,
+the router's timing with the handed constraints, and the Liberty model in a
+one-cell top::
 
-   * - mode
-     - ``clk``
-     - ``cfg_clk``
-     - held
-   * - ``func``
-     - 1.0 ns
-     - 4.0 ns
-     - ``scan_en`` = 0, ``test_mode`` = 0
-   * - ``shift``
-     - 10 ns
-     - 10 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+   SS  interface        check   sign-off      ours    router     model
+       candidate lanes  setup       57.7      56.7      49.8      50.1
+       candidate lanes  hold        39.6      40.2      40.0      40.6
+       CU stream        setup      164.2     160.4     160.4     160.2
+       CU stream        hold        68.3      69.4      58.6      60.7
+       register port    setup     1622.6    1617.5    1617.2    1618.2
+       register port    hold        34.0      34.2      34.2      34.3
+       scan             setup      365.8     364.4     364.4     364.8
+       scan             hold        22.8      23.1      23.1      23.7
 
-There are eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-shift on ``clk`` and hold about 1,574 flops each, and chain 7 shifts on
-``cfg_clk`` and holds 69. The chains are stitched by location after
-placement, so their order and lengths come with each layout, in the flow's
-``scan_chains.txt`` report. While ``scan_en`` is high every clock gate is
-enabled.
+   FF  candidate lanes  setup      261.7     261.4     259.1     259.3
+       candidate lanes  hold        11.9      11.8      11.8      12.9
+       CU stream        setup      346.3     346.0     345.9     346.0
+       CU stream        hold        30.0      30.4      24.0      25.7
+       register port    setup     1787.5    1785.1    1785.0    1785.8
+       register port    hold        10.1      10.1      10.1       9.9
+       scan             setup      460.5     459.4     459.4     459.5
+       scan             hold         7.6       7.6       7.6       7.8
 
-The kit's scan flop has only an inverting output, so a chain inverts at every
-flop. A bit loaded into the k-th flop of a chain was inverted k - 1 times on
-its way, and a chain of odd length (chain 7, for example) delivers its input
-inverted at ``scan_out``. The pattern generator must take the inversions from
-the routed netlist.
+Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
+alone, so the block was closed with at least 6 ps of hold at every endpoint
+by the router's own timing of the extracted wires. A flat top sees other clock arrivals than the
+block saw alone, so it should still check hold into the block flat.
 
-Timing models and hold
-======================
-
-Each model was written in a session that had only its own corner's libraries
-loaded, from the functional constraints without the driving cells, so the
-clock port's driver is not counted into the arcs. The models hold mode
-``func`` only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift
-mode must be timed flat, from the netlist and the SPEF.
-
-The block was closed with a hold margin of 10 ps on top of the 10 ps hold
-uncertainty. The session that wrote the FF model still reads a worst hold
-slack of only +0.8 ps inside the block, on a scan path, and +10.7 ps at SS.
-A flat top sees other clock arrivals than the block saw alone, so it should
-budget a few picoseconds more hold margin on paths into the block, or time
-the block flat.
-
-Estimates
-=========
+Estimates and what was not checked
+==================================
 
 The SRAMs are the kit's abstracts, with one typical Liberty view, no
 transistor layout and empty cells in the GDS. The real memories must be
 merged into the GDS by their cell names (``fakeram7_256x34`` and
-``fakeram_256x64``). Both models use the typical RAM view, derated by 10%
-instead of 5%, so every figure that rests on a path into or out of an SRAM
-is an estimate. The IR drop is an estimate too, because it rests on the
-assumed SRAM power.
+``fakeram_256x64``). Every path into or out of an SRAM is timed with the
+typical view derated by 10% instead of 5%, so it is an estimate, and so are
+the power and the IR drop, which rest on the assumed SRAM power.
+
+Not checked: the block in a top-level floorplan, flat timing of a top with
+the block in it, the DRC deck on all of the die (sign-off runs it on a
+sample of windows), LVS of devices (the kit has no LVS deck, so sign-off
+traces metal and vias to the cells' pins), and the clock spread target of
+the timing plan at SS, which is still open (38.2 ps against 30 ps, see the
+README).
