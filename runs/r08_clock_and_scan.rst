@@ -3,9 +3,14 @@ Run 8: the clock tree read, scan chains stitched under it, clock gates at drive 
 
 Run 8 is a set of trial layouts taken from run 6's placed design (same netlist,
 same placement) through the clock tree, routing and GDS, each changing one
-thing in the tree. They were judged on the routed block with
-``flow/clock_report.tcl`` (one corner a session, derates off, extracted
-parasitics) and ``tests/netlist/targets.tcl``. The layout that was kept is
+thing in the tree. Trial a has the settings of commit 4869ff4 and trial e
+those of commit c836638; b, c and d were variants of a made in scratch
+folders. All trials used the first version of the restitching, which moved
+the input of one functional inverter (see run 9). That does not touch the
+clock tree, and run 9 measures trial e again with the corrected version.
+The trials were judged on the routed block with ``flow/clock_report.tcl``
+(one corner a session, derates off, extracted parasitics) and
+``tests/netlist/targets.tcl``. The layout that was kept is
 rebuilt from a clean folder in run 9.
 
 Reading of run 6's tree
@@ -103,10 +108,12 @@ of its own skew instead of 26.5, and the gated and ungated registers arrive at
 the same mean (227.7 and 227.1 ps). It also gave the routed block 27 ps more
 setup slack at the flow's own timing.
 
-After five attempts the target measure still misses 30 ps at SS by 9.9 ps, of
-which about 14 ps is the early and late spread of the pins' capacitance. The
-row stays in the pending list with the figures of run 9. At FF the target is
-met.
+Run 9 rebuilt trial e with the corrected restitching of the scan chains
+(see run 9) and measures 23.9 ps of late spread and 38.2 ps by the target
+measure at SS, 26.0 ps at FF. After five attempts the target measure still
+misses 30 ps at SS by 8.2 ps, of which about 14 ps is the early and late
+spread of the pins' capacitance. The row stays in the pending list. At FF
+the target is met.
 
 Scan links and hold buffers
 ---------------------------
@@ -117,8 +124,9 @@ buffers in shift mode. ``flow/restitch.tcl`` now stitches the seven clk chains
 again once the tree stands: the registers of one leaf net follow each other,
 the leaf clusters go out along the upper half of each band and back along the
 lower half as before, and each chain keeps its ports and its length (1,573
-or 1,574). The cfg_clk chain stays as it is. Of the new links, 376 leave a
-leaf net, and 173 of those need a hold buffer.
+or 1,574). The cfg_clk chain stays as it is. In run 9's layout 348 of the
+11,078 links leave a leaf net, and 182 of those need a hold buffer, against
+58 of the links that stay under one leaf net.
 
 ``flow/hold_report.tcl`` sorts the hold buffers by the endpoint that they pad.
 
@@ -130,26 +138,26 @@ leaf net, and 173 of those need a hold buffer.
      - run 9
    * - scan inputs
      - 3,296
-     - 228
+     - 226
    * - functional register inputs
      - 592
-     - 1,191
+     - 1,181
    * - RAM inputs
      - 587
-     - 578
+     - 596
    * - registers of the crossings
      - 31
      - 31
    * - all
      - 4,506
-     - 2,028
+     - 2,034
 
 What is left, by class:
 
 * Scan inputs: the links between leaf clusters, where the capturing leaf is
   later than the launching one. Ordering the clusters by arrival would trade
   wire for them and was not tried.
-* Functional inputs: 561 of the 1,191 pad the candidate lane registers
+* Functional inputs: 556 of the 1,181 pad the candidate lane registers
   (``in_record`` and ``skid_record`` of both ingest lanes), which capture the
   ports directly. The locked port budget allows the inputs to change at 0 ps
   after the registers' mean clock arrival, so each of these paths needs the
