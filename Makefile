@@ -1,8 +1,9 @@
 # Okahandja-PSE: build, checks and hand-off views
 #
 # make ci        what every landing runs (about 20 minutes)
-# make signoff   every level from a clean checkout to GDS, then sign-off,
-#                the project's own checks on the routed block and the views
+# make signoff   every level from a clean checkout to GDS, then sign-off at
+#                1.0 and 1.1 GHz, the project's own checks on the routed
+#                block and the views
 #                (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
 SHELL := /bin/bash
@@ -14,7 +15,7 @@ include tools/tools.mk
 -include tools/views.mk
 
 SIGNOFF_CONFIG := signoff/pse.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
@@ -49,22 +50,37 @@ place: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# Constraints and taps on the placed design, every mode and corner
+# Constraints and taps on the placed design, every mode and corner, at both
+# speed grades
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) -D grade=-1100 --early $(PLACED_DEF) --out build/signoff/early-1100
 
 ci: check-nodes docs function check-floorplan check-floorplan-faults equivalence early
 
 # Clock tree, routing, GDS and the layout pictures
 layout: layout-gds layout-images
 
-# Every check of the sign-off command on the routed block, then our own
-# netlist checks and the hand-off views
+# Every check of the sign-off command on the routed block at both speed
+# grades, then our own netlist checks and the hand-off views
 # Every part runs even when one before it fails, and the target fails at the
 # end if any did, so that an open item still leaves the views behind.
+# The two grades run side by side, except when they write the record, which
+# they share.
+SIGNOFF_GRADE_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
+
+.PHONY: signoff-grades signoff-1000 signoff-1100
+signoff-grades: signoff-1000 signoff-1100
+
+signoff-1000:
+	$(SIGNOFF) --out build/signoff/pse
+
+signoff-1100:
+	$(SIGNOFF) -D grade=-1100 --out build/signoff/pse-1100
+
 signoff: layout
 	status=0; \
-	$(SIGNOFF) --out build/signoff/pse || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_GRADE_JOBS) -O signoff-grades || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
 	$(MAKE) netlist-checks-final || status=1; \
 	$(MAKE) -j 4 VIEWS_THREADS=1 views views-faults || status=1; \

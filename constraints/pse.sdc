@@ -6,8 +6,10 @@
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
+# The layout is built for the faster grade, 1.1 GHz (909 ps). func.sdc
+# times the same layout at 1.0 GHz and func-1100.sdc at 1.1 GHz.
 if {![info exists clk_period]} {
-  set clk_period 1000
+  set clk_period 909
 }
 if {![info exists cfg_clk_period]} {
   set cfg_clk_period 4000

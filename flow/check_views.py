@@ -342,7 +342,7 @@ def first(entries, name, mode, keys):
     return None, None
 
 
-def top_constraints(config, mode, block, arrivals, derates):
+def top_constraints(config, mode, block, arrivals, derates, periods_given):
     offsets = {}
     for line in arrivals:
         clock, _, early, late = line.split("\t")
@@ -351,6 +351,7 @@ def top_constraints(config, mode, block, arrivals, derates):
     periods = {}
     for clock in sorted(offsets):
         _, period = first(config["clock"], clock, mode, ["period_ns"])
+        period = periods_given.get(clock, period)
         _, uncertainty = first(config["clock"], clock, mode, ["uncertainty_ns"])
         if period is None or uncertainty is None:
             raise SystemExit(f"the sign-off configuration has no period or uncertainty for {clock}")
@@ -436,7 +437,12 @@ def check_model(args):
                if re.fullmatch(r"set_timing_derate -(early|late) [\d.]+ -cell_delay", line.strip())]
     checks.check(len(derates) == 2, f"{len(derates)} derates on cell delays in {args.constraints}")
     top_sdc = work / f"top_{args.corner}.sdc"
-    top_sdc.write_text(top_constraints(config, args.mode, block, arrivals, derates))
+    # A faster speed grade than the configuration's period
+    periods_given = {}
+    for entry in args.period:
+        clock, _, value = entry.partition("=")
+        periods_given[clock] = float(value)
+    top_sdc.write_text(top_constraints(config, args.mode, block, arrivals, derates, periods_given))
 
     # Read back in a one-cell top
     slacks = work / f"model_{args.corner}.tsv"
@@ -535,6 +541,7 @@ def main():
     model.add_argument("--lib", required=True)
     model.add_argument("--corner", required=True)
     model.add_argument("--mode", default="func")
+    model.add_argument("--period", action="append", default=[], help="CLOCK=NS, for a faster grade")
     model.add_argument("--rtl", required=True)
     model.add_argument("--config", required=True, help="the sign-off configuration")
     model.add_argument("--root", default=".", help="the project's root, for the configuration's paths")

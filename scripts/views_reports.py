@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--own", required=True, help="folder of our port timing, one subfolder a case")
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--own-modes", nargs="+", help="our names of the same modes, for a speed grade")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -64,10 +65,13 @@ def main():
     source = f"# From the sign-off run in {signoff} (verdict {report.get('verdict')}) on this layout.\n"
 
     # Timing by mode and corner
-    for mode in args.modes:
+    own_modes = args.own_modes or args.modes
+    if len(own_modes) != len(args.modes):
+        fail("--own-modes must name each mode of --modes")
+    for mode, own_mode in zip(args.modes, own_modes):
         for corner in args.corners:
-            case = f"{mode}_{corner.lower()}"
-            title = f"# pse_top, mode {mode}, corner {corner}"
+            case = f"{own_mode}_{corner.lower()}"
+            title = f"# pse_top, mode {own_mode}, corner {corner}"
             for check in ("setup", "hold"):
                 copy(signoff / "timing" / mode / corner / f"{check}.rpt", out / "timing" / f"{case}_{check}.rpt",
                      f"{title}: worst {check} paths, in ns and fF.\n{source}{RAM_NOTE}", "slack")

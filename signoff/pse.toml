@@ -1,10 +1,15 @@
 # Okahandja-PSE sign-off configuration, following the implementation
 include = "signoff/pse.limits.toml"
+name = "pse$grade"
 design = "design.json"
 
 # the flow's build folder; a trial layout is judged with -D flow=FOLDER
+# The same layout is signed off at two speed grades: 1.0 GHz as it stands,
+# and 1.1 GHz with -D grade=-1100, which names the run pse-1100 and times
+# mode func with constraints/func-1100.sdc.
 [vars]
 flow = "build/flow"
+grade = ""
 
 [files]
 synth = "$flow/results/asap7/pse/base/1_2_yosys.v"
@@ -14,7 +19,7 @@ gds = "$flow/results/asap7/pse/base/6_final.gds"
 # modes: the first is the main one
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func$grade.sdc"]
 
 [[mode]]
 name = "shift"
