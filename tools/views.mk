@@ -7,8 +7,10 @@
 VIEWS ?= build/views
 VIEWS_WORK = $(VIEWS)/work
 
-# The whole sign-off run on this layout, whose reports are handed over
+# The whole sign-off runs on this layout at 1.0 and 1.1 GHz, whose reports
+# are handed over
 SIGNOFF_OUT ?= build/signoff/pse
+SIGNOFF_OUT_1100 ?= build/signoff/pse-1100
 
 # Each session takes VIEWS_THREADS threads: give 1 with make -j 4.
 VIEWS_THREADS ?= 4
@@ -20,7 +22,10 @@ STA_EXE ?= sta
 # and the handed files replace it with measured numbers.
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 
-VIEWS_MODES := func shift
+# Mode func-1100 is mode func of the 1.1 GHz grade. The Liberty models are
+# written once, from mode func, since a model holds no period, and are read
+# back at both grades.
+VIEWS_MODES := func func-1100 shift
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODEL_CORNERS := ss ff
 VIEWS_CASES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
@@ -44,13 +49,15 @@ VIEWS_SDC := $(foreach case,$(VIEWS_CASES),$(VIEWS)/sdc/$(case).sdc)
 VIEWS_FILES := $(VIEWS)/pse_top.gds $(VIEWS)/pse_top.lef $(VIEWS)/pse_top_ss.lib $(VIEWS)/pse_top_ff.lib \
 	$(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/pin_order.txt $(VIEWS_SDC)
 VIEWS_CHECKS := $(VIEWS_WORK)/check/lef.txt $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/check/sdc_$(case).txt) \
-	$(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_WORK)/check/model_$(corner).txt)
+	$(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_WORK)/check/model_$(corner).txt) \
+	$(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_WORK)/check/model-1100_$(corner).txt)
 
 .PHONY: views views-faults
 
 # The timing results feed later checks and the fault runs, so make keeps them.
 .NOTINTERMEDIATE: $(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/handed_%/ports.tsv \
-	$(VIEWS_WORK)/timing/router_%/ports.tsv $(VIEWS_WORK)/timing/original_%/arrivals.tsv \
+	$(VIEWS_WORK)/timing/router_%/ports.tsv $(VIEWS_WORK)/timing/router-1100_%/ports.tsv \
+	$(VIEWS_WORK)/timing/original_%/arrivals.tsv \
 	$(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt $(VIEWS_WORK)/sdc/model_%.sdc
 
 # Layout, netlist and parasitics as the flow wrote them
@@ -79,7 +86,7 @@ $(VIEWS)/pse_top.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract_lef.tcl
 VIEWS_TIMING_INPUTS := $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef flow/port_timing.tcl flow/port_slacks.tcl
 $(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/original_%/arrivals.tsv \
 $(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt: $(VIEWS_TIMING_INPUTS) \
-		constraints/pse.sdc constraints/func.sdc constraints/shift.sdc
+		constraints/pse.sdc constraints/func.sdc constraints/func-1100.sdc constraints/shift.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
@@ -136,6 +143,15 @@ $(VIEWS_WORK)/timing/router_%/ports.tsv: $(VIEWS)/sdc/func_%.sdc $(FLOW_RESULTS)
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
+$(VIEWS_WORK)/timing/router-1100_%/ports.tsv: $(VIEWS)/sdc/func-1100_%.sdc $(FLOW_RESULTS)/6_final.odb \
+		$(VIEWS_TIMING_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FLOW_RESULTS)/6_final.odb \
+		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
+		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
+
 # Each model read back in a one-cell top
 views_model_check = python3 flow/check_views.py model --lib $(1) --corner $(2) --rtl rtl/pse_top.sv \
 	--config signoff/pse.toml --constraints $(VIEWS)/sdc/func_$(2).sdc \
@@ -145,6 +161,23 @@ views_model_check = python3 flow/check_views.py model --lib $(1) --corner $(2) -
 	--original $(VIEWS_WORK)/timing/original_func_$(2)/ports.tsv \
 	--signoff-tsv $(SIGNOFF_OUT)/timing/func/$(call views_upper,$(2))/sta.tsv \
 	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT)
+
+# The same at 1.1 GHz, with the faster grade's constraints and sign-off run
+views_model_check_1100 = python3 flow/check_views.py model --lib $(1) --corner $(2) --rtl rtl/pse_top.sv \
+	--config signoff/pse.toml --period clk=0.909 --constraints $(VIEWS)/sdc/func-1100_$(2).sdc \
+	--arrivals $(VIEWS_WORK)/timing/original_func-1100_$(2)/arrivals.tsv \
+	--block $(VIEWS_WORK)/timing/router-1100_$(2)/ports.tsv \
+	--other-block $(VIEWS_WORK)/timing/router-1100_$(call views_other,$(2))/ports.tsv \
+	--original $(VIEWS_WORK)/timing/original_func-1100_$(2)/ports.tsv \
+	--signoff-tsv $(SIGNOFF_OUT_1100)/timing/func/$(call views_upper,$(2))/sta.tsv \
+	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT)
+
+$(VIEWS_WORK)/check/model-1100_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timing/router-1100_ss/ports.tsv \
+		$(VIEWS_WORK)/timing/router-1100_ff/ports.tsv $(VIEWS_WORK)/timing/original_func-1100_%/ports.tsv \
+		flow/check_views.py flow/check_timing_model.tcl flow/port_slacks.tcl signoff/pse.toml
+	mkdir -p $(@D)
+	$(call views_model_check_1100,$<,$*,$(VIEWS_WORK)/check-1100) > $@.part || (cat $@.part; false)
+	mv $@.part $@
 
 $(VIEWS_WORK)/check/model_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timing/router_ss/ports.tsv \
 		$(VIEWS_WORK)/timing/router_ff/ports.tsv $(VIEWS_WORK)/timing/original_func_%/ports.tsv \
@@ -164,14 +197,22 @@ $(VIEWS_WORK)/check/lef.txt: $(VIEWS)/pse_top.lef rtl/pse_top.sv flow/pin_order.
 $(VIEWS)/reports/summary.txt: $(wildcard $(SIGNOFF_OUT)/report.json) scripts/views_reports.py \
 		$(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/timing/original_$(case)/ports.rpt)
 	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT) --def $(FLOW_RESULTS)/6_final.def \
-		--gds $(FLOW_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes $(VIEWS_MODES) \
+		--gds $(FLOW_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes func shift \
 		--corners $(call views_upper,$(VIEWS_CORNERS)) --out $(@D) > $(VIEWS_WORK)/reports.log \
 		|| (tail -5 $(VIEWS_WORK)/reports.log; false)
 
-views: $(VIEWS_FILES) $(VIEWS)/reports/summary.txt $(VIEWS_CHECKS)
+# The same at 1.1 GHz, where mode func is our func-1100
+$(VIEWS)/reports-1100/summary.txt: $(wildcard $(SIGNOFF_OUT_1100)/report.json) scripts/views_reports.py \
+		$(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/timing/original_$(case)/ports.rpt)
+	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT_1100) --def $(FLOW_RESULTS)/6_final.def \
+		--gds $(FLOW_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes func shift --own-modes func-1100 shift \
+		--corners $(call views_upper,$(VIEWS_CORNERS)) --out $(@D) > $(VIEWS_WORK)/reports-1100.log \
+		|| (tail -5 $(VIEWS_WORK)/reports-1100.log; false)
+
+views: $(VIEWS_FILES) $(VIEWS)/reports/summary.txt $(VIEWS)/reports-1100/summary.txt $(VIEWS_CHECKS)
 	cat $(VIEWS_CHECKS) > $(VIEWS_WORK)/check.txt
 	grep -h -E "^(FAIL|[A-Z]+ (PASS|FAIL)$$)" $(VIEWS_WORK)/check.txt
-	cd $(VIEWS) && ls -l $(patsubst $(VIEWS)/%,%,$(VIEWS_FILES)) reports
+	cd $(VIEWS) && ls -l $(patsubst $(VIEWS)/%,%,$(VIEWS_FILES)) reports reports-1100
 
 # Faults
 # Damaged copies of a model, the abstract and a handed file, each of which
