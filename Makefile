@@ -18,6 +18,7 @@ SIGNOFF_CONFIG := signoff/pse.toml
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
+GRADE_1100 = -D grade=-1100 -D bench_period=0.909
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
 .PHONY: ci nodes check-nodes docs function place check-floorplan early layout signoff clean
@@ -54,7 +55,7 @@ check-floorplan: $(PLACED_DEF)
 # speed grades
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
-	$(SIGNOFF) -D grade=-1100 --early $(PLACED_DEF) --out build/signoff/early-1100
+	$(SIGNOFF) $(GRADE_1100) --early $(PLACED_DEF) --out build/signoff/early-1100
 
 ci: check-nodes docs function check-floorplan check-floorplan-faults equivalence early
 
@@ -76,7 +77,7 @@ signoff-1000:
 	$(SIGNOFF) --out build/signoff/pse
 
 signoff-1100:
-	$(SIGNOFF) -D grade=-1100 --out build/signoff/pse-1100
+	$(SIGNOFF) $(GRADE_1100) --out build/signoff/pse-1100
 
 signoff: layout
 	status=0; \

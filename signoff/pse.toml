@@ -6,10 +6,12 @@ design = "design.json"
 # the flow's build folder; a trial layout is judged with -D flow=FOLDER
 # The same layout is signed off at two speed grades: 1.0 GHz as it stands,
 # and 1.1 GHz with -D grade=-1100, which names the run pse-1100 and times
-# mode func with constraints/func-1100.sdc.
+# mode func with constraints/func-1100.sdc. The power run takes the bench's
+# clock period from bench_period (0.909 with the faster grade).
 [vars]
 flow = "build/flow"
 grade = ""
+bench_period = "1.0"
 
 [files]
 synth = "$flow/results/asap7/pse/base/1_2_yosys.v"
@@ -74,7 +76,7 @@ reason = "scan chains are stitched by location after the first global placement"
 
 # the activity for power comes from the sustained workload
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1 +period_ns=$bench_period"
 
 # register writes take at most the low 18 data bits, as the register map says
 [[allow]]
