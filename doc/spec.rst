@@ -8,7 +8,8 @@ each mode that they try on each block. We keep the cheapest mode of each
 block, work up the tree deciding for each node whether a split beats coding it
 whole, and send the chosen coding units (CUs) out in coding order. The block is
 hardened flat on ASAP7 with about 50,000 standard cells and ten SRAM macros,
-timed at 1.0 GHz at SS (0.63 V, 100 C).
+timed at SS (0.63 V, 100 C). One layout serves two speed grades: 1.0 GHz, the
+specification's clock, and 1.1 GHz.
 
 The names that the sign-off limits use are fixed: level ``pse``, top module
 ``pse_top``, clocks ``clk`` and ``cfg_clk``, resets ``rst_n`` and
@@ -196,7 +197,9 @@ The pass budget comes from the frame rate. An 8K frame has 60 x 34 = 2,040
 CTUs, and 120 frames/s with two passes gives 489,600 passes a second, or 2,042
 cycles a pass at 1.0 GHz. The block takes two records a cycle, so 4,000
 records need 2,000 cycles, with 2% to spare. No cycle may be lost at a
-quadrant or pass boundary.
+quadrant or pass boundary. The same 2,000 cycles take 1.82 us at 1.1 GHz,
+where the load of 979 M cycles a second keeps the block 89% busy instead of
+98%.
 
 Ingest writes each node once in the ordered case. A node costs one cost word
 and one mode word, written in the same cycle into a bank pair ({0, 2} or
@@ -362,13 +365,18 @@ Clocks, resets and modes
      - ``cfg_clk``
      - held
    * - ``func``
-     - 1.0 ns
+     - 1.0 ns, or 909 ps in the 1.1 GHz grade
      - 4.0 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - 10 ns
      - 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
+
+The layout is built for 909 ps (``constraints/pse.sdc``) and signed off in
+mode ``func`` at 1.0 ns (``func.sdc``) and at 909 ps (``func-1100.sdc``). The
+port budgets are the same number of picoseconds in both grades, so at
+909 ps the block's side of each port path is 91 ps shorter.
 
 The two clocks are asynchronous. The only crossings are the register
 handshake's request and acknowledge levels, through ``pse_sync``, and the held
@@ -549,7 +557,8 @@ ready budgets added.
    * - target
      - value
    * - core clock
-     - 1.0 GHz at SS, 0.63 V, 100 C
+     - 1.0 GHz at SS, 0.63 V, 100 C, and a 1.1 GHz grade of the same layout
+       with every other target unchanged
    * - configuration clock
      - 250 MHz, asynchronous to the core clock
    * - uncertainty
@@ -594,3 +603,9 @@ RTL freeze
 The RTL is frozen at commit e3d3af7, with the outline above. From then on a
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded with it.
+
+The 1.1 GHz grade needed no RTL change. Timed at 909 ps, the release 1.0
+layout missed by up to 35 ps in every class of path at once, the reduction
+sums, the ingest multiply and the candidate ports among them, because
+synthesis and repair had aimed at 1.0 ns. Built for 909 ps, each class has
+at least 35 ps to spare (run 10).
