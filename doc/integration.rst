@@ -4,15 +4,48 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 56,215 placed standard cells and
-ten SRAM macros, and it is timed at 1.0 GHz at SS. These notes are for the
+edges and its supply pins on M9. It holds 57,048 placed standard cells and
+ten SRAM macros, and the same layout is signed off at SS in two speed
+grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
 what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.0, built from commit e9a49ac. Its figures come from the
-release run, run 9 of ``runs/``.
+This is release 1.1, built from commit 088d709. Its figures come from the
+release run, run 11 of ``runs/``. Release 1.0 (commit e9a49ac, run 9) was
+built for 1.0 GHz alone, and the two layouts differ.
+
+Speed grades
+============
+
+The grades differ only in the period of ``clk`` in mode ``func``. Every
+other figure of the block, the pins, the budgets in picoseconds, the
+supplies and the views' layout, netlist and parasitics, is the same. A top
+that runs the block at 1.1 GHz gives the neighbours the same budgets as at
+1.0 GHz, so the block's side of each candidate and CU path is 91 ps shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - grade
+     - ``clk`` in ``func``
+     - block's constraints
+     - handed constraints and reports
+   * - 1.0 GHz
+     - 1.0 ns
+     - ``constraints/func.sdc``
+     - ``sdc/func_ss.sdc`` (and TT, FF), ``reports/``
+   * - 1.1 GHz
+     - 909 ps
+     - ``constraints/func-1100.sdc``
+     - ``sdc/func-1100_ss.sdc`` (and TT, FF), ``reports-1100/``
+
+Mode ``shift`` and its files serve both grades. So do the Liberty models:
+written once from the 1.0 GHz constraints, they were written again from the
+1.1 GHz ones in run 10 and came out byte for byte the same, since a model
+holds delays and checks and no period. The top sets the period.
 
 What the block needs from the chip
 ==================================
@@ -29,13 +62,13 @@ Clocks
      - ``shift``
      - register clock arrival at SS and FF (late, nearest the mean)
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns or 909 ps
      - 10 ns
-     - 238 ps and 144 ps
+     - 231 ps and 144 ps
    * - ``cfg_clk``
      - 4.0 ns
      - 10 ns
-     - 73 ps and 42 ps
+     - 76 ps and 44 ps
 
 The two clocks are asynchronous to each other, and every path between them
 is a synchronized request and acknowledge or a held field that is sampled
@@ -97,7 +130,7 @@ Test mode and scan
      - ``cfg_clk``
      - held
    * - ``func``
-     - 1.0 ns
+     - 1.0 ns or 909 ps
      - 4.0 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
@@ -166,7 +199,7 @@ Port budgets
 ============
 
 A budget is the share of the cycle used outside the pin, at SS in mode
-``func``. It is an input delay for an input and an output delay for an
+``func``, the same number of picoseconds in both grades. It is an input delay for an input and an output delay for an
 output, counted from the registers' clock arrival above. Every minimum
 delay is 0. The block assumes that each input is driven by
 ``BUFx2_ASAP7_75t_L`` and that each output sees 5 fF.
@@ -212,7 +245,7 @@ delay is 0. The block assumes that each input is driven by
      - specification
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 40% of period
+     - 40% of period (400 or 364 ps)
      - each way
      - specification
    * - ``scan_in[7]``, ``scan_out[7]``
@@ -249,8 +282,9 @@ Every strap runs the full height of the die. The straps are the block's
 supply pins, and the top feeds them from above or joins them at the north
 and south edges. The specification's static IR-drop limit of 3% per rail
 (18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
-from its own M9 pins. The block used 1.37% (9.6 mV) on VDD and 1.45% (10.2 mV)
-on VSS in the release run. The drop of the top's grid to the pins comes on top, so
+from its own M9 pins. The block used 1.39% (9.8 mV) on VDD and 1.52% (10.6 mV) on
+VSS at 1.0 GHz in the release run, and 1.51% (10.6 mV) and 1.64% (11.5 mV)
+at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
 the top must fit its own share beside the block's. The analysis assumes
 1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
 
@@ -258,8 +292,8 @@ Views
 =====
 
 ``make signoff`` writes the views into ``build/views/`` after the sign-off
-run, and ``make views`` writes them again from a routed database (about
-13 minutes with four sessions side by side). ``make views-faults`` runs
+runs of both grades, and ``make views`` writes them again from a routed
+database (about 15 minutes with four sessions side by side). ``make views-faults`` runs
 every view check on a damaged copy, where it must fail.
 
 .. list-table::
@@ -283,8 +317,9 @@ every view check on a damaged copy, where it must fail.
      - ``pse_top_ss.lib``, ``pse_top_ff.lib``
      - the router, one session a corner, from the handed constraints
        without driving cells
-     - read back in a one-cell top with the budgets above: port slacks
-       within 3 ps of the block's, clock-to-output of its own corner
+     - read back in a one-cell top with the budgets above, at 1.0 and at
+       1.1 GHz: port slacks within 3 ps of the block's, never above
+       sign-off's, clock-to-output of its own corner
    * - netlist
      - ``pse_top.v``
      - the flow, without fill and tap cells
@@ -294,15 +329,16 @@ every view check on a damaged copy, where it must fail.
      - the flow's extraction, one RC model for every corner
      - sign-off's parasitics check
    * - constraints
-     - ``sdc/func_ss.sdc`` and so on, one a mode and corner
+     - ``sdc/func_ss.sdc``, ``sdc/func-1100_ss.sdc`` and so on, one a
+       mode, grade and corner
      - ``scripts/handoff_sdc.py``, with the clock arrivals measured on the
        routed block
      - read in a plain timer session without warnings, port slacks within
        1 ps of the project's constraints
    * - reports
-     - ``reports/``
-     - sign-off's timing and IR reports, and the project's own port and
-       clock reports
+     - ``reports/`` (1.0 GHz), ``reports-1100/`` (1.1 GHz)
+     - each grade's sign-off run, with its timing and IR reports, and the
+       project's own port and clock reports
      - each one present and taken from this layout
    * - pin order
      - ``pin_order.txt``
@@ -324,58 +360,69 @@ Using the timing models
   ``set_timing_derate -cell_delay`` as the rest of the top.
 * Each model was written with only its own corner's libraries loaded, so its
   clock-to-output is that corner's (the read-back checks it).
+* The same two models serve both grades. Time them with the grade's
+  period.
 * The models hold mode ``func`` only. ``scan_en`` and ``test_mode`` have no
   arcs, and shift mode must be timed flat, from the netlist and the SPEF.
 * The writer leaves out the block's exceptions on the resets, so the models
   carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
   not time. Treat both as asynchronous at the top.
-* On some ports the models are more pessimistic than the block timed as
-  sign-off times it, by up to 20 ps on a hold check at SS
-  (``cand1_data[63]``) and 11 ps at FF, because the router and that timer
-  compute some cell delays differently. Against that timing they are at
-  most 1.4 ps optimistic, within the read-back's 3 ps.
+* The models follow the router's timing of the block within 1.7 ps on
+  every port check, at both grades, and no port check gives more than 3 ps
+  more slack than the sign-off timer with the project's constraints. Against
+  the sign-off run, the worst slack of an interface is up to 7 ps more
+  pessimistic in the models (CU stream setup at SS) and up to 1.9 ps more
+  optimistic (candidate lane hold at FF), as the tables below show.
 
 Final reports
 =============
 
-Worst slack of the release run in every mode and corner (``reports/summary.txt``)::
+Worst slack of the release run in every mode and corner, at 1.0 GHz
+(``reports/summary.txt``) and at 1.1 GHz (``reports-1100/summary.txt``), in
+ns. Only the setup of mode ``func`` differs between the grades::
 
-   mode    corner       setup      hold   (ns)
-   func    SS          0.0562    0.0228
-   func    TT          0.1927    0.0124
-   func    FF          0.2617    0.0076
-   shift   SS          5.7658    0.0228
-   shift   TT          5.8266    0.0124
-   shift   FF          5.8605    0.0076
+   grade    mode    corner       setup      hold
+   1.0 GHz  func    SS          0.1289    0.0276
+   1.0 GHz  func    TT          0.2433    0.0147
+   1.0 GHz  func    FF          0.3043    0.0078
+   1.1 GHz  func    SS          0.0379    0.0276
+   1.1 GHz  func    TT          0.1523    0.0147
+   1.1 GHz  func    FF          0.2133    0.0078
+   both     shift   SS          5.7697    0.0276
+   both     shift   TT          5.8292    0.0147
+   both     shift   FF          5.8624    0.0078
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   VDD: 1.3696 % (at most 3), 9.59 mV
-   VSS: 1.4526 % (at most 3), 10.2 mV
+   1.0 GHz  VDD: 1.3943 % (at most 3), 9.76 mV
+            VSS: 1.5183 % (at most 3), 10.6 mV
+   1.1 GHz  VDD: 1.5119 % (at most 3), 10.6 mV
+            VSS: 1.6443 % (at most 3), 11.5 mV
 
-Worst port slack by interface at SS and FF, in ps, from the model check
-(``work/check/model_ss.txt`` and ``model_ff.txt``). The columns are the
-sign-off run, the project's timing of the block with its own constraints,
-the router's timing with the handed constraints, and the Liberty model in a
-one-cell top::
+Worst port slack by interface at SS and FF, in ps, from the model checks
+(``work/check/model_ss.txt``, ``model_ff.txt`` and the same with ``-1100``).
+The columns are the sign-off run, the project's timing of the block with
+its own constraints, the router's timing with the handed constraints, and
+the Liberty model in a one-cell top. Hold and the register port do not
+depend on the grade::
 
-   SS  interface        check   sign-off      ours    router     model
-       candidate lanes  setup       57.7      56.7      49.8      50.1
-       candidate lanes  hold        39.6      40.2      40.0      40.6
-       CU stream        setup      164.2     160.4     160.4     160.2
-       CU stream        hold        68.3      69.4      58.6      60.7
-       register port    setup     1622.6    1617.5    1617.2    1618.2
-       register port    hold        34.0      34.2      34.2      34.3
-       scan             setup      365.8     364.4     364.4     364.8
-       scan             hold        22.8      23.1      23.1      23.7
+   SS  interface        check   1.0 GHz: sign-off  ours  router  model    1.1 GHz: sign-off  ours  router  model
+       candidate lanes  setup            128.9   126.3   125.1   125.4             37.9    35.3    34.1    34.4
+       candidate lanes  hold              29.0    28.7    28.5    29.0             29.0    28.7    28.5    29.0
+       CU stream        setup            209.6   203.2   203.0   202.6            118.6   112.2   112.0   111.6
+       CU stream        hold              40.3    40.5    40.4    41.7             40.3    40.5    40.4    41.7
+       register port    setup           1579.7  1573.9  1573.5  1574.3           1579.7  1573.9  1573.5  1574.3
+       register port    hold              32.7    33.0    33.0    33.3             32.7    33.0    33.0    33.3
+       scan             setup            369.7   367.5   367.6   368.0            315.1   312.9   313.0   313.4
+       scan             hold              27.6    27.3    27.3    28.1             27.6    27.3    27.3    28.1
 
-   FF  candidate lanes  setup      261.7     261.4     259.1     259.3
-       candidate lanes  hold        11.9      11.8      11.8      12.9
-       CU stream        setup      346.3     346.0     345.9     346.0
-       CU stream        hold        30.0      30.4      24.0      25.7
-       register port    setup     1787.5    1785.1    1785.0    1785.8
-       register port    hold        10.1      10.1      10.1       9.9
-       scan             setup      460.5     459.4     459.4     459.5
-       scan             hold         7.6       7.6       7.6       7.8
+   FF  candidate lanes  setup            304.3   303.4   301.2   301.4            213.3   212.4   210.2   210.4
+       candidate lanes  hold               7.8     8.9     8.7     9.7              7.8     8.9     8.7     9.7
+       CU stream        setup            369.0   365.6   365.6   365.6            278.0   274.6   274.6   274.6
+       CU stream        hold              15.4    15.9    15.8    16.7             15.4    15.9    15.8    16.7
+       register port    setup           1765.6  1762.7  1762.6  1763.1           1765.6  1762.7  1762.6  1763.1
+       register port    hold               9.4     9.5     9.5     9.6              9.4     9.5     9.5     9.6
+       scan             setup            462.4   461.5   461.5   461.7            407.8   406.9   406.9   407.1
+       scan             hold               9.1     9.0     9.0     9.4              9.1     9.0     9.0     9.4
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
 alone, so the block was closed with at least 6 ps of hold at every endpoint
@@ -393,8 +440,8 @@ typical view derated by 10% instead of 5%, so it is an estimate, and so are
 the power and the IR drop, which rest on the assumed SRAM power.
 
 Not checked: the block in a top-level floorplan, flat timing of a top with
-the block in it, the DRC deck on all of the die (sign-off runs it on a
+the block in it at either grade, the DRC deck on all of the die (sign-off runs it on a
 sample of windows), LVS of devices (the kit has no LVS deck, so sign-off
 traces metal and vias to the cells' pins), and the clock spread target of
-the timing plan at SS, which is still open (38.2 ps against 30 ps, see the
+the timing plan at SS, which is still open (39.2 ps against 30 ps, see the
 README).
