@@ -98,3 +98,23 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,866
+   * - `10 <r10_speed_grade.rst>`_
+     - e9a49ac, 7a0728f, 088d709
+     - release layout timed at 909 ps; layout built for 909 ps, GDS and
+       sign-off at both grades
+     - -34.8 ps at 1.1 GHz (release layout); +37.9 ps at 1.1 GHz, +128.9 ps
+       at 1.0 GHz
+     - -1,481 ps; 0
+     - +7.8 ps
+     - 0
+     - 0
+     - 8,948
+   * - `11 <r11_release.rst>`_
+     - 088d709
+     - GDS and whole sign-off at both grades, release bars stopped: release 1.1
+     - +37.9 ps at 1.1 GHz, +128.9 ps at 1.0 GHz
+     - 0
+     - +7.8 ps
+     - 0
+     - 0
+     - 8,948
