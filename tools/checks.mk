@@ -183,3 +183,28 @@ check-floorplan-faults: $(FLOW_RESULTS)/3_3_place_gp.def
 		grep -E '^FAIL|Floorplan check' $(FLOORPLAN_FAULTS)/check.log; \
 		test $$status -ne 0 && grep -q '^FAIL .* pins on the south edge in order' $(FLOORPLAN_FAULTS)/check.log && \
 		grep -q '^FAIL chain 3: ' $(FLOORPLAN_FAULTS)/check.log
+
+# Lane rate on the RTL with disjoint nodes on the two lanes, at three seeds.
+# The alternate order (a new node on both lanes every cycle) leaves the
+# interface's condition and must fail the same check.
+LANES_OUT := build/checks/lanes
+LANES_SEEDS := 1 2 3
+LANES_SIM = $(SIMULATOR) sim -f $(LANES_OUT)/lanes.f --top lanes_tb
+LANES_VERDICT = python3 tests/netlist/check_log.py --require 'LANES PASS' \
+	--figure 'FIGURE stalled_lane_cycles (\d+)' 0
+
+.PHONY: lanes lanes-faults
+$(LANES_OUT)/lanes.f: tb/bench.f
+	mkdir -p $(dir $@)
+	grep -v 'pse_tb.sv' $< > $@
+	echo tests/rtl/lanes_tb.sv >> $@
+
+$(LANES_OUT)/%.log: $(LANES_OUT)/lanes.f tests/rtl/lanes_tb.sv $(RTL_FILES) tb/pse_model_pkg.sv tb/pse_stim_pkg.sv
+	$(LANES_SIM) +order=$(word 1,$(subst _, ,$*)) +seed=$(word 2,$(subst _, ,$*)) > $@ 2>&1 || true
+
+lanes: $(foreach seed,$(LANES_SEEDS),$(LANES_OUT)/disjoint_$(seed).log)
+	status=0; for log in $^; do $(LANES_VERDICT) $$log || status=1; done; test $$status -eq 0
+
+lanes-faults: $(LANES_OUT)/alternate_1.log
+	! $(LANES_VERDICT) $<
+	grep -E '^FIGURE stalled_lane_cycles [1-9]' $<
