@@ -78,7 +78,10 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
        cycle with no back-pressure. Other orders give the same result more
        slowly.
      - ``+test=workload`` (at most 2,000 cycles a pass, netlist),
-       ``+test=unordered`` (reports its figure)
+       ``+test=unordered`` (reports its figure), the lane-rate bench of
+       ``tests/rtl`` (lanes with disjoint nodes take every record with no
+       stall, and an order with a new node on both lanes every cycle must
+       stall)
    * - IR drop was to be fed at bump points that the specification does not
        give. Scaled from point feeds, the macro row's 2 W/mm2 would read
        about 3.5%.

@@ -333,8 +333,9 @@ realignment after a reset, when all of these hold:
    no node has records on both lanes and the two lanes together move to a
    new node at most once a cycle. Ingest writes one node to the banks a
    cycle, so two lanes that each bring a new node every cycle see
-   back-pressure (a test with the even nodes on lane 0 and the odd ones on
-   lane 1, one record each, stalled the lanes for 850 lane-cycles a pass).
+   back-pressure. With the even nodes on lane 0 and the odd ones on lane 1,
+   one record each, each lane stalls about 900 cycles a pass, and a pass
+   of 900 records a lane takes 1,800 cycles.
 #. A lane starts quadrant q + 2 no earlier than 400 cycles after both lanes
    have ended quadrant q, so that the reduction of q has freed its cost set.
 #. ``cu_ready`` is high.
