@@ -111,7 +111,7 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 8,948
    * - `11 <r11_release.rst>`_
      - 088d709
-     - GDS and whole sign-off at both grades, release bars stopped: release 1.1
+     - GDS, whole sign-off and release bars at both grades: release 1.1
      - +37.9 ps at 1.1 GHz, +128.9 ps at 1.0 GHz
      - 0
      - +7.8 ps

@@ -7,10 +7,11 @@ empty ``build/`` and an empty ``HOME``,
 ran the whole sign-off at 1.0 GHz (``pse``) and then at 1.1 GHz
 (``pse-1100``), each with ``--record``, so ``runs/signoff.csv`` holds both,
 then the project's own checks on the routed block and the views with their
-damaged copies. ``signoff run signoff/pse.toml --release`` was then started
-on the same results at each grade, the faster one with
-``-D grade=-1100 -D bench_period=0.909``, side by side. The routed DEF is the one of run
-10, byte for byte, so run 10's picture shows this layout.
+damaged copies. ``signoff run signoff/pse.toml --release`` then judged
+the same results against the release bars at each grade, the faster one
+with ``-D grade=-1100 -D bench_period=0.909``, side by side with seven
+threads each. The routed DEF is the one of run 10, byte for byte, so run
+10's picture shows this layout.
 
 .. image:: images/r10_routed.png
    :alt: routed block of release 1.1
@@ -33,13 +34,25 @@ The whole sign-off run at each grade, from the same make::
    SIGNOFF PASS pse-1100: 28 passed; not applicable: frozen, antenna,
                 rebuilt, levels, faults, record
 
-The release bars did not finish. Both runs were stopped after about three
-and a half hours, far longer than the 35 minutes of a whole run, to leave
-time for the landing. By then 23 checks had passed at 1.0 GHz and 24 at
-1.1 GHz, and none had failed. gatesim, drc, mutants, goals and record had
-not reported at either grade, nor ir at 1.0 GHz. Why the two runs side by
-side took so long was not found. The release is not judged against its
-bars, and they are the first thing to run again.
+The release bars, at each grade, on the results of this run and with the
+recorded ``runs/signoff.csv`` of commit 4d30717::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse: 29 passed; not applicable: frozen, antenna, rebuilt,
+                levels, faults
+   SIGNOFF PASS pse-1100: 29 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults
+
+The two runs took 34 minutes side by side. The bars run more bench seeds
+in gate simulation than a whole run, and the record check found every
+figure within its bound of the recorded one. An earlier attempt with the
+same commands was stopped after 34 minutes by its log's times, before
+gatesim, drc and mutants had reported. An earlier version of this record
+gave three and a half hours for it, which those times do not bear out.
 
 The project's own checks on the routed block, which hold at both grades
 since they count cycles or measure the layout::
