@@ -24,10 +24,16 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "extract"} {
 } elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  source [file join [file dirname [info script]] wire_rc.tcl]
   estimate_parasitics -placement
 }
 unset_timing_derate
+source [file join [file dirname [info script]] clock_groups.tcl]
+set port_group [dict create]
+foreach name [port_sinks] {
+  dict set port_group $name 1
+}
 
 # Driver of a net, or NULL
 proc net_driver {net} {
@@ -105,7 +111,8 @@ foreach sink $sinks {
   }
   set time [arrival [$inst getName] $pin]
   lappend early_times [arrival [$inst getName] $pin arrival_min_rise]
-  lappend rows [list [$inst getName] $time $levels $gate $leaf_driver [$inst isBlock]]
+  lappend rows [list [$inst getName] $time $levels $gate $leaf_driver [$inst isBlock] \
+    [arrival [$inst getName] $pin arrival_min_rise]]
   if {$gate ne ""} {
     lassign [$inst getLocation] x y
     dict lappend gate_sinks $gate [list $x $y $time]
@@ -125,31 +132,62 @@ proc summary {label times} {
     [lindex $sorted 0] [expr {$total / [llength $sorted]}] [lindex $sorted end]]
 }
 
-# Arrival by class
+# Arrival by group
+# The balanced set is every register outside the port group, gated or not.
 set gated {}
 set ungated {}
 set rams {}
+set ports {}
+set balanced_early {}
+set port_early {}
+set ram_early {}
 set by_levels [dict create]
 foreach row $rows {
-  lassign $row name time levels gate leaf is_ram
+  lassign $row name time levels gate leaf is_ram early
   if {$is_ram} {
     lappend rams $time
+    lappend ram_early $early
+  } elseif {[dict exists $port_group $name]} {
+    lappend ports $time
+    lappend port_early $early
   } elseif {$gate ne ""} {
     lappend gated $time
+    lappend balanced_early $early
   } else {
     lappend ungated $time
+    lappend balanced_early $early
   }
   dict lappend by_levels $levels $time
 }
 puts "== clk arrival at $corner, derates off"
-puts [summary "all sinks" [concat $gated $ungated $rams]]
-puts [summary "registers, ungated" $ungated]
-puts [summary "registers behind a gate" $gated]
+puts [summary "all sinks" [concat $gated $ungated $rams $ports]]
+puts [summary "balanced, ungated" $ungated]
+puts [summary "balanced, behind a gate" $gated]
+puts [summary "balanced, early arrival" $balanced_early]
+puts [summary "port group" $ports]
+puts [summary "port group, early arrival" $port_early]
 puts [summary "RAM clock pins" $rams]
+puts [summary "RAM clock pins, early arrival" $ram_early]
 puts [summary "all sinks, early arrival" $early_times]
-puts [format "late spread %.1f ps, latest late against earliest early %.1f ps" \
-  [expr {[tcl::mathfunc::max {*}[concat $gated $ungated $rams]] - [tcl::mathfunc::min {*}[concat $gated $ungated $rams]]}] \
-  [expr {[tcl::mathfunc::max {*}[concat $gated $ungated $rams]] - [tcl::mathfunc::min {*}$early_times]}]]
+set balanced_late [concat $gated $ungated]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+puts [format "balanced set: late spread %.1f ps, latest late against earliest early %.1f ps, mean %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}$balanced_late] - [tcl::mathfunc::min {*}$balanced_late]}] \
+  [expr {[tcl::mathfunc::max {*}$balanced_late] - [tcl::mathfunc::min {*}$balanced_early]}] [mean $balanced_late]]
+if {[llength $ports]} {
+  puts [format "port group against the balanced mean: %+.1f ps mean, %+.1f to %+.1f ps" \
+    [expr {[mean $ports] - [mean $balanced_late]}] [expr {[tcl::mathfunc::min {*}$port_early] - [mean $balanced_late]}] \
+    [expr {[tcl::mathfunc::max {*}$ports] - [mean $balanced_late]}]]
+}
+puts [format "RAM clock pins against the balanced mean: %+.1f ps mean, %+.1f to %+.1f ps" \
+  [expr {[mean $rams] - [mean $balanced_late]}] [expr {[tcl::mathfunc::min {*}$ram_early] - [mean $balanced_late]}] \
+  [expr {[tcl::mathfunc::max {*}$rams] - [mean $balanced_late]}]]
+set all_late [concat $gated $ungated $rams $ports]
+puts [format "all register and RAM pins (release 1.1's measure): late spread %.1f ps, latest late against earliest early %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}] \
+  [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$early_times]}]]
 foreach levels [lsort -integer [dict keys $by_levels]] {
   puts [summary "$levels cells from clk" [dict get $by_levels $levels]]
 }

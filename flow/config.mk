@@ -59,11 +59,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.62
 
 # Clock tree
-# The RAMs are left off the tree and joined to it afterwards. The flow's own
+# clock_tree.tcl builds the root and trunk of clk and holds the RAMs back,
+# the tree builder builds below the trunk, and cts.tcl joins the RAMs on a
+# branch of their own at their planned early offset. The flow's own
 # repair after the tree is skipped, because cts.tcl must first read the SDC
 # again so that the port budgets follow the built tree.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_rams.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 

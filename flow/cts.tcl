@@ -1,193 +1,148 @@
-# After the tree: RAMs onto the register tree, constraints again, repair
+# After the tree: RAM branch at its planned offset, scan chains by leaf net,
+# constraints again, repair
 
 set block [ord::get_db_block]
 
-# A leaf net qualifies if only buffers and an even count of inverters lie
-# between it and the clock port, so that no clock gate sits on the way.
-proc plain_leaf {net port} {
-  set inverted 0
+source [file join [file dirname [info script]] clock_groups.tcl]
+
+# Branch nets of clk: driven by a buffer, with buffers alone between them
+# and the pin and no register on them
+proc branch_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
   while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq $port && !$inverted}]
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-    } elseif {[string match INV* $master]} {
-      set inverted [expr {!$inverted}]
-    } else {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
-}
-
-# Register leaf nets below every clock net, and the nets one level above the
-# plain leaves with the places of the leaf buffers they drive. The walk up
-# passes clock gates, so that a net also answers for the gated registers.
-set leaves_below [dict create]
-set feed_taps [dict create]
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set leaf [$clock_pin getNet]
-  if {$leaf eq "NULL" || [dict exists $leaves_below [$leaf getName]]} {
-    continue
-  }
-  dict set leaves_below [$leaf getName] [$leaf getName]
-
-  set net $leaf
-  while {$net ne "NULL" && [$net getBTerms] eq ""} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL"} {
-      break
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
     }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-    if {$net ne "NULL"} {
-      dict lappend leaves_below [$net getName] [$leaf getName]
-    }
+    set net [[$driver findITerm A] getNet]
   }
-
-  if {![plain_leaf $leaf clk]} {
-    continue
-  }
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-      set feed [[$leaf_buffer findITerm A] getNet]
-      if {$feed ne "NULL" && [$feed getBTerms] eq ""} {
-        dict lappend feed_taps [$feed getName] [$leaf_buffer getLocation]
-      }
-    }
-  }
+  return 0
 }
 
-# Latest clock arrival at the registers on the given leaf nets
-proc latest_register {leaves} {
-  set latest 0.0
-  foreach leaf $leaves {
-    foreach pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne "" && $arrival > $latest} {
-        set latest $arrival
-      }
-    }
-  }
-  return $latest
-}
-
-# Registers' mean and latest clock arrival
+# Balanced registers' mean clock arrival
 estimate_parasitics -placement
 set total 0.0
 set count 0
-set latest 0.0
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne ""} {
-    set total [expr {$total + $arrival}]
-    set latest [expr {max($latest, $arrival)}]
-    incr count
-  }
+foreach name [balanced_sinks [port_sinks]] {
+  set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  incr count
 }
-set aim [expr {$total / $count}]
-puts [format "Clock tree: %d register clock pins of clk, arrival %.1f ps mean, %.1f ps latest" $count $aim $latest]
+set mean [expr {$total / $count}]
 
-# Feeds a RAM buffer from a net, sizes the buffer so that the RAM's arrival
-# comes nearest the aim, and returns the latest register arrival below the net
-proc try_feed {buffer feed aim leaves} {
-  [$buffer findITerm A] connect [[ord::get_db_block] findNet $feed]
-  estimate_parasitics -placement
-  set ram_pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-  set best_error inf
-  foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
-    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    $buffer swapMaster $master
-    set error [expr {abs([get_property $ram_pin arrival_max_rise] - $aim)}]
-    if {$error < $best_error} {
-      set best $master
-      set best_error $error
-    }
-  }
-  $buffer swapMaster $best
-  return [latest_register $leaves]
+# RAM clock pins at their planned offset
+# The offset is derived in the specification (Clocking) for the slow corner,
+# the corner that these arrivals are timed at. The ten RAMs get a branch of
+# their own: a row buffer at the centroid of their clock pins drives one
+# buffer at each pin. The row buffer is fed from the branch net of the
+# register tree that brings the RAMs nearest their aim, and each pin's
+# buffer is sized to its own aim.
+set ram_offset [dict get $::clock_group_offsets ram SS]
+set aim [expr {$mean + $ram_offset}]
+set db [ord::get_db]
+
+proc new_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
 }
 
-# Each RAM gets a clock buffer of its own at its clock pin, fed from a net one
-# level above the leaves, since from a leaf net the RAMs came about 60 ps after
-# the registers. The long wire to a RAM slows the net it taps and every
-# register below it, by over 10 ps on a weak net. We take the nearest net
-# whose registers still come no later than the tree's latest, and one RAM a net.
-set index 0
+set sum_x 0.0
+set sum_y 0.0
+set ram_pins {}
 foreach ram_name $::ram_clock_pins {
   set pin [[$block findInst $ram_name] findITerm clk]
   set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set candidates {}
-  dict for {net_name taps} $feed_taps {
-    set nearest inf
-    foreach tap $taps {
-      lassign $tap x y
-      set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
-    }
-    lappend candidates [list $nearest $net_name]
-  }
+  lappend ram_pins [list $ram_name $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+}
+set row_x [expr {round($sum_x / [llength $ram_pins])}]
+set row_y [expr {round($sum_y / [llength $ram_pins])}]
+set row [new_clock_buffer clock_ram_row BUFx16f_ASAP7_75t_L $row_x $row_y]
+set ram_buffers {}
+foreach entry $ram_pins {
+  lassign $entry ram_name pin x y
+  set buffer [new_clock_buffer clock_ram_[llength $ram_buffers] BUFx8_ASAP7_75t_L $x $y]
+  $pin connect [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] connect [[$row findITerm Y] getNet]
+  lappend ram_buffers [list $buffer $ram_name]
+}
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "ram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "ram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+# Each pin's buffer sized to the aim, and the largest miss returned
+proc size_ram_buffers {ram_buffers aim} {
+  set worst 0.0
+  foreach entry $ram_buffers {
+    lassign $entry buffer ram_name
+    set best_error inf
+    foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      set error [expr {abs([get_property [get_pins $ram_name/clk] arrival_max_rise] - $aim)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+    set worst [expr {max($worst, $best_error)}]
+  }
+  return $worst
+}
 
-  # Nearest five nets in turn, else the one that overshoots least
-  set least_overshoot inf
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
-    lassign $candidate distance feed
-    set overshoot [expr {[try_feed $buffer $feed $aim [dict get $leaves_below $feed]] - $latest}]
-    if {$overshoot <= 0} {
-      break
-    }
-    if {$overshoot < $least_overshoot} {
-      set least_overshoot $overshoot
-      set fallback $candidate
-    }
-    [$buffer findITerm A] disconnect
+# Branch nets whose arrival lies 60 to 140 ps before the aim, nearest the
+# row first
+set feeds {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || ![branch_net $net]} {
+    continue
   }
-  if {$overshoot > 0} {
-    lassign $fallback distance feed
-    set overshoot [expr {[try_feed $buffer $feed $aim [dict get $leaves_below $feed]] - $latest}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
-  dict unset feed_taps $feed
-  set arrival [get_property [get_pins -of_objects [get_nets ram_clock_$index] -filter "direction == input"] arrival_max_rise]
-  puts [format "Clock tree: %s from %s, %.1f um, %s, arrival %.1f ps, registers below %.1f ps from the latest" \
-    $ram_name $feed [ord::dbu_to_microns $distance] [[$buffer getMaster] getName] $arrival $overshoot]
-  incr index
+  set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+  lassign [$driver getLocation] x y
+  if {$arrival >= $aim - 140.0 && $arrival <= $aim - 60.0} {
+    lappend feeds [list [expr {abs($x - $row_x) + abs($y - $row_y)}] $net]
+  }
+}
+set best_worst inf
+foreach entry [lrange [lsort -integer -index 0 $feeds] 0 5] {
+  lassign $entry distance net
+  [$row findITerm A] connect $net
+  estimate_parasitics -placement
+  set worst [size_ram_buffers $ram_buffers $aim]
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_feed $net
+  }
+  [$row findITerm A] disconnect
+}
+[$row findITerm A] connect $best_feed
+estimate_parasitics -placement
+size_ram_buffers $ram_buffers $aim
+puts [format "Clock plan: balanced registers at %.1f ps, RAM row fed from %s" $mean [$best_feed getName]]
+foreach entry $ram_buffers {
+  lassign $entry buffer ram_name
+  puts [format "Clock plan: %s %s, %+.1f ps from the balanced mean" $ram_name [[$buffer getMaster] getName] \
+    [expr {[get_property [get_pins $ram_name/clk] arrival_max_rise] - $mean}]]
 }
 global_connect
 detailed_placement

@@ -2,6 +2,11 @@
 
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_groups.tcl]
+set port_group [dict create]
+foreach name [port_sinks] {
+  dict set port_group $name 1
+}
 
 proc is_hold_buffer {inst} {
   return [string match hold* [$inst getName]]
@@ -42,6 +47,41 @@ proc endpoint {net} {
   return {unknown {} NULL}
 }
 
+# Whether a net is launched by a candidate port or by a register of the
+# port group, through up to eight levels of logic
+proc from_candidate_lane {net} {
+  set front [list $net]
+  for {set level 0} {$level < 8} {incr level} {
+    set next {}
+    foreach current $front {
+      foreach bterm [$current getBTerms] {
+        if {[regexp $::candidate_port_pattern [$bterm getName]]} {
+          return 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          if {[dict exists $::port_group [$inst getName]]} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+
 set classes [dict create]
 set total 0
 set area 0.0
@@ -57,7 +97,9 @@ foreach inst [$block getInsts] {
   switch $kind {
     flop {
       set name [$target getName]
-      if {$pin eq "SI"} {
+      if {[dict exists $port_group $name] || [from_candidate_lane [[$inst findITerm A] getNet]]} {
+        set class "candidate lanes: port group and its copies ($pin)"
+      } elseif {$pin eq "SI"} {
         set class "scan input of a register"
       } elseif {[regexp {u_reg_front|u_reg_bridge|u_sync|u_reset} $name]} {
         set class "register of the crossings"

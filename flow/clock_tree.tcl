@@ -1,0 +1,69 @@
+# Trunk of clk, built before the tree builder runs
+#
+# The clk pin sits on the south edge, about four fifths of the way east, and
+# the registers fill the core below the macro row. A root buffer at the pin
+# drives the trunk to a centre buffer at the centroid of the register clock
+# pins, on M5 to M7 with double width and spacing. The tree builder builds
+# the branches and leaf clusters below the centre. The RAM clock pins are
+# held back here and joined in cts.tcl at their planned early offset.
+
+source [file join [file dirname [info script]] clock_groups.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# RAM clock pins off the clock net
+set ::ram_clock_pins {}
+foreach name [ram_sinks] {
+  [[$block findInst $name] findITerm clk] disconnect
+  lappend ::ram_clock_pins $name
+}
+
+# Clock gates at drive 4
+# With ICGx1 the tree builder hangs a buffer below each gate, so that the
+# gated registers sit one stage deeper than the others.
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+  }
+}
+
+# Centre buffer at the centroid of the sinks, root buffer at the pin
+set clk_net [[$block findBTerm clk] getNet]
+set sum_x 0.0
+set sum_y 0.0
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks $iterm
+  }
+}
+set centre_net [odb::dbNet_create $block clock_centre_out]
+$centre_net setSigType CLOCK
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $centre_net
+}
+set centre [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clock_centre]
+$centre setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+$centre setPlacementStatus PLACED
+[$centre findITerm Y] connect $centre_net
+
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clock_root]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + 2 * $dbu}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clk_net
+[$root findITerm Y] connect $trunk_net
+[$centre findITerm A] connect $trunk_net
+
+# Wire rule and layers
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+assign_ndr -ndr clock_trunk -net clock_trunk
+set_routing_layers -clock M5-M7
+set_dont_touch {clock_root clock_centre}
