@@ -7,7 +7,7 @@ CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/pse/base/scan_chains.txt
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: eqcheck eqcheck-fault netlist-checks netlist-scan netlist-reset netlist-writeback netlist-workload \
-	netlist-targets netlist-checks-final netlist-faults
+	netlist-targets netlist-checks-final netlist-faults clock-targets-faults
 
 # Equivalence of the placed netlist with the RTL; the top Makefile calls it
 # as 'equivalence'
@@ -129,12 +129,24 @@ netlist-workload: $(CHECK_OUT)/bench/workload.log
 TARGETS_DB ?= $(PLACED_DB)
 TARGETS_SPEF ?=
 TARGETS_CLOCK_TREE ?= optional
+# The clock targets are measured on a routed block (TARGETS_CLOCK_TREE=required)
+# at SS and at FF, one corner a run; CLOCK_PLAN_SHIFT moves the planned offsets.
+CLOCK_PLAN_SHIFT ?= 0
 netlist-targets:
 	status=0; \
 	TARGETS_FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD_EXE) -exit -no_init tests/netlist/floorplan_targets.tcl \
 		|| status=1; \
 	TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_CLOCK_TREE=$(TARGETS_CLOCK_TREE) \
 		$(OPENROAD_EXE) -exit -no_init tests/netlist/targets.tcl || status=1; \
+	if [ "$(TARGETS_CLOCK_TREE)" = required ]; then \
+		for corner in SS FF; do \
+			TARGETS_CORNER=$$corner TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) CLOCK_PLAN_SHIFT=$(CLOCK_PLAN_SHIFT) \
+				$(OPENROAD_EXE) -exit -no_init tests/netlist/clock_targets.tcl | grep -E '^(PASS|FAIL|INFO)|targets missed' \
+				|| status=1; \
+		done; \
+	else \
+		echo "N/A clock targets: measured on the routed block only"; \
+	fi; \
 	test $$status -eq 0
 
 # The same checks on the routed block, for the sign-off run. Its chains are
@@ -162,6 +174,11 @@ netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log
 		> $(FAULTS)/workload.log
 	! python3 tests/netlist/check_log.py $(FAULTS)/workload.log --figure 'FIGURE cycles_per_pass (\d+)' 2000
 	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
+
+# The clock targets on the routed block against a plan moved by 40 ps
+clock-targets-faults:
+	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FLOW_RESULTS)/6_final.odb \
+		TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_PLAN_SHIFT=40
 
 # The floorplan and scan check on the routed block, whose chains were
 # stitched again under the clock tree

@@ -56,6 +56,8 @@ FLOORPLAN_CHECK = CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def CHECK_NETLIST=$(FLO
 # register clock pins at the slow corner comes to about 45 ps at the typical
 # corner, against sign-off's limit of 60 there. The skew bound is the timing
 # plan's 30 ps, which the tree builder counts with its reserve for routing.
+# The builder starts below the trunk that clock_tree.tcl builds, and its
+# default rule leaves the upper half of its levels with double spacing.
 export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30
 
 # Stages after global placement
@@ -65,7 +67,7 @@ export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.def
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-STAMP_FILES_cts = flow/wire_rc.tcl flow/cts_rams.tcl flow/cts.tcl flow/restitch.tcl
+STAMP_FILES_cts = flow/wire_rc.tcl flow/clock_groups.tcl flow/clock_tree.tcl flow/cts.tcl flow/restitch.tcl
 STAMP_TEXT_cts = $(CTS_ARGS)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha1
 	$(FLOW_MAKE) do-cts
