@@ -48,8 +48,11 @@ set mean [expr {$total / $count}]
 # buffer at each pin. The row buffer is fed from the branch net of the
 # register tree that brings the RAMs nearest their aim, and each pin's
 # buffer is sized to its own aim.
+# The branch's wires are priced on M5 here and routed on M5 to M7 at twice
+# the width, where the RAMs came 4 ps earlier than aimed in run 12, so the
+# aim lies 4 ps after the plan.
 set ram_offset [dict get $::clock_group_offsets ram SS]
-set aim [expr {$mean + $ram_offset}]
+set aim [expr {$mean + $ram_offset + 4.0}]
 set db [ord::get_db]
 
 proc new_clock_buffer {name master x y} {

@@ -36,7 +36,10 @@ report_state "before the ECO"
 # brought to 6 ps on the extracted wires.
 remove_fillers
 
-repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 6 \
+# Setup is repaired up to 40 ps at SS in the faster grade, which the layout
+# is built for, so that the release keeps release 1.1's +37.9 ps there with
+# the few picoseconds by which this timing differs from sign-off's.
+repair_routed_timing -setup_margin 40 -hold_margin 6 \
   -extract_args [list -ext_model_file $rules]
 extract_parasitics -for_timing -ext_model_file $rules
 report_state "after the timing repair"
