@@ -5,7 +5,9 @@
 # one, with derates off, and must stay within the timing plan's 30 ps. Each
 # planned group must arrive within 10 ps of its offset from the balanced
 # mean. The spread over every register and RAM pin, the measure of release
-# 1.1, is printed for comparison and not judged.
+# 1.1, is printed for comparison and not judged. The balanced set must also
+# arrive before release 1.1's latest arrival, and every clock net above the
+# leaves must carry a non-default rule.
 
 set project [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -84,6 +86,11 @@ verdict [expr {$spread <= 30.0}] [format "%s clk balanced set: spread %.1f ps, a
 set all_late $late
 set all_early $early
 
+# Insertion delay against release 1.1's latest register or RAM arrival
+set release_latest [dict get {SS 231.3 FF 148.7} $corner]
+verdict [expr {[tcl::mathfunc::max {*}$late] < $release_latest}] [format "%s clk balanced set: latest arrival %.1f ps, below release 1.1's %.1f ps" \
+  $corner [tcl::mathfunc::max {*}$late] $release_latest]
+
 # Planned groups
 # CLOCK_PLAN_SHIFT moves every planned offset, so that the check can be
 # seen to fail on a plan that the layout does not follow.
@@ -106,6 +113,31 @@ dict for {group plan} $::clock_group_offsets {
 }
 puts [format "INFO %s clk over every register and RAM pin (release 1.1's measure): %.1f ps, not judged" $corner \
   [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]]
+
+# Wire rule above the leaves: every clk net that reaches no register or RAM
+# clock pin carries a non-default rule
+set plain 0
+set upper 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [string match SDF* [$master getName]])} {
+      set leaf 1
+    }
+  }
+  if {$leaf || [clock_root $net] ne "clk"} {
+    continue
+  }
+  incr upper
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    incr plain
+  }
+}
+verdict [expr {$plain == 0}] "$corner clk: $plain of $upper nets above the leaves without a non-default rule"
 
 # cfg_clk, whose registers form one set
 sta::redirect_string_begin
