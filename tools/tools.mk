@@ -56,8 +56,8 @@ FLOORPLAN_CHECK = CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def CHECK_NETLIST=$(FLO
 # register clock pins at the slow corner comes to about 45 ps at the typical
 # corner, against sign-off's limit of 60 there. The skew bound is the timing
 # plan's 30 ps, which the tree builder counts with its reserve for routing.
-# The builder starts below the trunk that clock_tree.tcl builds, and its
-# default rule leaves the upper half of its levels with double spacing.
+# The builder starts below the trunk that clock_tree.tcl builds, and gives
+# its double-spacing rule to the nets at its top.
 export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30
 
 # Stages after global placement
