@@ -429,6 +429,40 @@ alone, so the block was closed with at least 6 ps of hold at every endpoint
 by the router's own timing of the extracted wires. A flat top sees other clock arrivals than the
 block saw alone, so it should still check hold into the block flat.
 
+Release 1.2's candidate
+=======================
+
+Commit 1a774f6 builds a candidate for release 1.2 (run 12), which is not
+released, since some of release 1.1's figures came out worse. A top that
+takes its views instead of release 1.1's sees the same pins, budgets and
+supplies, and these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - candidate
+   * - ``clk`` arrival at SS and FF (late, nearest the mean)
+     - 231 ps and 144 ps
+     - 257 ps and 161 ps
+   * - ``cfg_clk`` arrival at SS and FF
+     - 76 ps and 44 ps
+     - 70 ps and 41 ps
+   * - RAM clock pins against the registers' mean
+     - with the registers
+     - planned 38 ps early at SS and 21 ps at FF, measured 28.7 to 47.2 ps
+       and 11.5 to 28.3 ps
+
+The RAMs are the one planned clock group, on a branch of their own, so
+that their write data meets the RAMs' 50 ps of hold with a third of the
+buffers. They lie on no port path, so the port budgets and sign-off's check
+of the registers on port paths do not see the offset, and the sign-off
+configuration lists none. Every other register is in one balanced set. The
+structure and the offset's derivation are in the specification's Clocking
+section.
+
 Estimates and what was not checked
 ==================================
 

@@ -394,6 +394,158 @@ on ``scan_en``. A gated register group that has a reset is enabled during reset.
 There are eight scan chains. Seven hold the flops on ``clk`` and are balanced
 by length, and one holds the flops on ``cfg_clk``. Scan shift runs at 100 MHz.
 
+Clocking
+========
+
+``clk`` enters on the south edge, about four fifths of the way east, and
+reaches 11,017 registers (6,406 of them behind no clock gate, 4,611 behind
+114 gates) and the ten RAM clock pins along the north edge. ``cfg_clk``
+reaches 69 registers and is left to the tree builder.
+
+Release 1.1's tree
+------------------
+
+Release 1.1's tree is the tree builder's own, with the RAMs joined at the
+registers' arrival. Read on its routed block with derates off, by group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - group
+     - pins
+     - late arrival at SS, min / mean / max
+     - late arrival at FF, min / mean / max
+   * - registers behind no gate
+     - 6,078
+     - 212.3 / 219.6 / 228.7 ps
+     - 130.1 / 138.4 / 146.7 ps
+   * - registers behind a gate
+     - 4,611
+     - 208.1 / 219.5 / 227.4 ps
+     - 130.3 / 137.2 / 144.9 ps
+   * - registers that capture the candidate ports
+     - 328
+     - 213.4 / 216.7 / 219.0 ps
+     - 134.0 / 136.0 / 138.5 ps
+   * - RAM clock pins
+     - 10
+     - 218.8 / 223.6 / 231.3 ps
+     - 139.2 / 142.0 / 148.7 ps
+
+The registers' late arrivals spread over 20.6 ps at SS, and their earliest
+early arrival lies 16 ps below the earliest late one, so the latest late
+against the earliest early arrival is 36.6 ps at SS and 24.9 ps at FF. Of
+the 2,079 hold buffers, 708 pad the RAM inputs, 508 the candidate lanes
+(the port registers and the registers that copy them), 587 other
+register inputs, 30 the crossings and 246 scan links.
+
+Distribution
+------------
+
+``flow/clock_tree.tcl`` builds the top of the tree before the tree builder
+runs, and finds its sinks by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - level
+     - cell
+     - place and wiring
+   * - root
+     - BUFx24
+     - at the ``clk`` pin, 2 um inside the core
+   * - trunk
+     - one net
+     - from the root to the centre, about 127 um, on M5 to M7 with twice
+       the width and spacing (rule ``clock_trunk``)
+   * - centre
+     - BUFx24
+     - at the centroid of the register and gate clock pins, about (98, 58) um
+   * - branches and leaves
+     - the tree builder's
+     - below the centre, gated and ungated registers balanced together, 60 ps
+       slew aim; nets that reach no register stay on M5 to M7, and the
+       builder gives its double-spacing rule to the nets at its top
+   * - RAM branch
+     - BUFx16f, then one buffer a RAM
+     - the row buffer at the centroid of the ten RAM clock pins, fed from
+       the branch net that brings the RAMs nearest their aim; each RAM's
+       buffer at its pin, sized to the aim
+
+The root and the centre take the places of the builder's own two top
+cells in release 1.1, so we expected the registers' arrival near release
+1.1's and a smaller spread, since the trunk's wide wires on the upper layers
+are faster and the same for every branch. The spread came down by about
+3 ps, but the builder put a level of its own below the centre, and the
+registers arrive about 27 ps later than in release 1.1 (run 12). Clock
+gates are ICGx4, since below an ICGx1 the builder hangs a buffer and the
+gated registers come one stage late. Every register pin outside a
+planned group is in the balanced set. The RAMs are the one planned group.
+
+We also built the whole tree ourselves, down to leaf buffers of at most 26
+registers and balanced by size level by level, and a top of our own with the
+builder building below sixteen region nets. Neither balanced the gated
+registers against the others, because a clock gate driving its leaf
+buffers is about as slow as two buffers and the gates differ in load. The
+runs are recorded in run 12.
+
+RAM clock offset
+----------------
+
+The RAM view asks for 50 ps of hold at every corner. At FF a write-data path
+from a register to a RAM input meets hold with the flow's 10 ps margin when
+its data delay D satisfies
+
+.. code-block:: text
+
+   D >= 50 (RAM hold) + 10 (uncertainty) + 10 (margin) - 0.95 x 33 (clock to output)
+        - (0.95 x B_launch - 1.05 x B_RAM)
+
+where B_launch and B_RAM are the launching register's and the RAM's clock
+delays from the point where their branches split, with the 5% derates of
+each side. With the RAM early by O at FF, B_launch = B_RAM + O, and with
+B_RAM about 30 ps the condition becomes D >= 41 - 0.95 O. Release 1.1 had
+the RAMs 4 ps late at FF. Traced at the RAM pins of release 1.1, 121 pins
+carry 262 hold buffers in chains at the pin, and the gain of an offset of
+21 ps at FF, about 24 ps, would leave about 9 to 27 of those 262. The rest
+of the class stands further up on shared nets, so we expect the RAM class
+to fall to about a third, below 250 buffers.
+
+The RAM branch splits from the register tree at the centre. Below it the
+registers' delay at SS is about 1.6 to 1.8 times that at FF, so an offset of
+21 ps at FF is 34 to 38 ps at SS. The RAM input paths had 80 ps of setup
+slack at SS at 1.1 GHz (router's timing, run 10), and an early RAM clock
+takes about 1.05 times the offset from them. We plan the RAMs 21 ps early at
+FF and 38 ps early at SS, each within 10 ps, which leaves those paths about
+40 ps, at the release's worst slack. A larger offset would make them the
+block's worst paths.
+
+Candidate port registers
+------------------------
+
+The 328 registers that capture the candidate ports take their hold
+padding from the locked 0 ps minimum input delay. Clocking them 20 ps early
+at FF would save most of that class's 508 buffers, but 353 register inputs
+outside the group (the ``a_mode``, ``a_sse`` and ``a_rate`` copies in the
+ingest lanes and the pass start among them) would then miss hold with the
+margin, 294 at 10 ps and 493 at 25 ps, each needing one buffer or more. At
+SS the port paths, the block's worst at 1.1 GHz, would lose about 30 ps. So
+there is no second group, and those registers are in the balanced set.
+
+Measure
+-------
+
+``tests/netlist/clock_targets.tcl`` finds the groups by the same query as
+the clock script (``flow/clock_groups.tcl``, which also holds the planned
+offsets) and measures the routed block at SS and at FF, with derates off.
+The balanced set passes when its latest late arrival lies at most 30 ps
+after its earliest early arrival. Each RAM pin passes when its late arrival
+lies within 10 ps of the planned offset from the balanced set's mean. The
+spread over every register and RAM pin, the measure of release 1.1, is
+printed beside it and not judged.
+
 Floorplan
 =========
 

@@ -118,3 +118,13 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,948
+   * - `12 <r12_clock_plan.rst>`_
+     - 98162bc, 1a774f6
+     - eight attempts at the clock plan; GDS and whole sign-off at both
+       grades of release 1.2's candidate, not released
+     - +47.2 ps at 1.1 GHz, +138.2 ps at 1.0 GHz
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 8,939
