@@ -177,6 +177,12 @@ The project's own checks on the routed block::
         -21.0 ps within 10 ps
    PASS SS and FF cfg_clk spread 5.6 and 3.2 ps
 
+``make signoff`` took 83 minutes and exited with an error after running
+every part, because the spread at SS stays open. The views of the candidate
+passed their checks (LEF PASS, SDC PASS for the nine handed files, MODEL
+PASS at SS and FF with the constraints of both grades), and every damaged
+view was reported by its check.
+
 The check of commit 86ae0b9, which also judges the arrival and the wire
 rule, run afterwards by hand on the same routed block::
 
