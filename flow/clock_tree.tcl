@@ -3,8 +3,9 @@
 # The clk pin sits on the south edge, about four fifths of the way east, and
 # the registers fill the core below the macro row. A root buffer at the pin
 # drives the trunk to a centre buffer at the centroid of the register clock
-# pins, on M5 to M7 with double width and spacing. The tree builder builds
-# the branches and leaf clusters below the centre. The RAM clock pins are
+# pins, on M5 to M7 with double spacing. The tree builder builds the
+# branches and leaf clusters below the centre, with its own double-spacing
+# rule on every net above the leaves. The RAM clock pins are
 # held back here and joined in cts.tcl at their planned early offset.
 
 source [file join [file dirname [info script]] clock_groups.tcl]
@@ -63,7 +64,11 @@ $root setPlacementStatus PLACED
 [$centre findITerm A] connect $trunk_net
 
 # Wire rule and layers
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
-assign_ndr -ndr clock_trunk -net clock_trunk
+# Double spacing at the default width: the router writes a wider wire on M5
+# to M7 as a taper without the rule's spacing, since its cuts would have to
+# be as wide as the metal, and so run 12's trunk, at double width, was
+# routed as a taper with neither its width nor its spacing.
+create_ndr -name clock_spacing -spacing {M5:M7 *2}
+assign_ndr -ndr clock_spacing -net clock_trunk
 set_routing_layers -clock M5-M7
 set_dont_touch {clock_root clock_centre}

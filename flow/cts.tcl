@@ -48,9 +48,9 @@ set mean [expr {$total / $count}]
 # buffer at each pin. The row buffer is fed from the branch net of the
 # register tree that brings the RAMs nearest their aim, and each pin's
 # buffer is sized to its own aim.
-# The branch's wires are priced on M5 here and routed on M5 to M7 at twice
-# the width, where the RAMs came 4 ps earlier than aimed in run 12, so the
-# aim lies 4 ps after the plan.
+# The branch's wires are priced on M5 here and routed on M5 to M7, where
+# the RAMs came 4 ps earlier than aimed in run 12, so the aim lies 4 ps
+# after the plan.
 set ram_offset [dict get $::clock_group_offsets ram SS]
 set aim [expr {$mean + $ram_offset + 4.0}]
 set db [ord::get_db]
@@ -139,6 +139,8 @@ foreach entry [lrange [lsort -integer -index 0 $feeds] 0 5] {
   [$row findITerm A] disconnect
 }
 [$row findITerm A] connect $best_feed
+# The row net lies above the RAMs' own nets and takes the trunk's rule.
+assign_ndr -ndr clock_spacing -net [[[$row findITerm Y] getNet] getName]
 estimate_parasitics -placement
 size_ram_buffers $ram_buffers $aim
 puts [format "Clock plan: balanced registers at %.1f ps, RAM row fed from %s" $mean [$best_feed getName]]
