@@ -57,8 +57,10 @@ FLOORPLAN_CHECK = CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def CHECK_NETLIST=$(FLO
 # corner, against sign-off's limit of 60 there. The skew bound is the timing
 # plan's 30 ps, which the tree builder counts with its reserve for routing.
 # The builder starts below the trunk that clock_tree.tcl builds, and gives
-# its double-spacing rule to the nets at its top.
-export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30
+# its double-spacing rule to every net above the leaves (-apply_ndr full);
+# by default it rules only the upper half of its levels, which left 210 of
+# the 219 nets above the leaves without a rule in run 12.
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30 -apply_ndr full
 
 # Stages after global placement
 # Each stage saves its database in the results folder, and each target runs
@@ -77,11 +79,11 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 
 # Routing ends with the ECO on the filled database (5_3_fillcell.odb), whose
 # result (5_4_eco.odb) the finishing steps take as 5_route.odb.
-STAMP_FILES_route = flow/eco.tcl
+STAMP_FILES_route = tools/eco.tcl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha1
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	@grep -E '^ECO:|^worst slack|^== ' $(FLOW_WORK)/logs/asap7/pse/base/5_4_eco.log
 	@grep -q '^ECO:' $(FLOW_WORK)/logs/asap7/pse/base/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
