@@ -458,28 +458,38 @@ runs, and finds its sinks by query.
      - at the ``clk`` pin, 2 um inside the core
    * - trunk
      - one net
-     - from the root to the centre, about 127 um, on M5 to M7 with twice
-       the width and spacing (rule ``clock_trunk``)
+     - from the root to the centre, about 127 um, on M5 to M7 with double
+       spacing at the default width (rule ``clock_spacing``); the router
+       writes a doubled width on these layers as a taper without the rule's
+       spacing, as run 12's trunk was
    * - centre
      - BUFx24
      - at the centroid of the register and gate clock pins, about (98, 58) um
    * - branches and leaves
      - the tree builder's
      - below the centre, gated and ungated registers balanced together, 60 ps
-       slew aim; nets that reach no register stay on M5 to M7, and the
-       builder gives its double-spacing rule to the nets at its top
+       slew aim; nets that reach no register stay on M5 to M7 with the
+       builder's double-spacing rule, every level above the leaves
    * - RAM branch
      - BUFx16f, then one buffer a RAM
      - the row buffer at the centroid of the ten RAM clock pins, fed from
-       the branch net that brings the RAMs nearest their aim; each RAM's
-       buffer at its pin, sized to the aim
+       the branch net that brings the RAMs nearest their aim, its net on
+       rule ``clock_spacing``; each RAM's buffer at its pin, sized to the
+       aim
 
 The root and the centre take the places of the builder's own two top
-cells in release 1.1, so we expected the registers' arrival near release
-1.1's and a smaller spread, since the trunk's wide wires on the upper layers
+cells in release 1.1, so the plan expected the registers' arrival near release
+1.1's and a smaller spread, since the trunk's wires on the upper layers
 are faster and the same for every branch. The spread came down by about
 3 ps, but the builder put a level of its own below the centre, and the
-registers arrive about 27 ps later than in release 1.1 (run 12). Clock
+registers arrive about 27 ps later than in release 1.1 (run 12). What is
+left of the spread at SS is the builder's balance: from cluster to cluster
+the late arrivals spread over about 16 ps, 8 to 13 ps within each class of
+register (gated or not, six or seven cells from the pin), on the placement
+estimate that the builder balances on as on the routed block; and one pin's
+early arrival lies 15 to 17 ps before its late one, more at stages with
+slow edges. A sharper slew aim narrows that gap but costs clock power, and
+sizing cells of the built tree did not balance it (run 13). Clock
 gates are ICGx4, since below an ICGx1 the builder hangs a buffer and the
 gated registers come one stage late. Every register pin outside a
 planned group is in the balanced set. The RAMs are the one planned group.
@@ -541,10 +551,13 @@ Measure
 the clock script (``flow/clock_groups.tcl``, which also holds the planned
 offsets) and measures the routed block at SS and at FF, with derates off.
 The balanced set passes when its latest late arrival lies at most 30 ps
-after its earliest early arrival. Each RAM pin passes when its late arrival
-lies within 10 ps of the planned offset from the balanced set's mean. The
-spread over every register and RAM pin, the measure of release 1.1, is
-printed beside it and not judged.
+after its earliest early arrival, and when that latest arrival comes before
+release 1.1's. Each RAM pin passes when its late arrival lies within 10 ps
+of the planned offset from the balanced set's mean. Every clock net above
+the leaves must carry a non-default rule; the check reads the rule given to
+the net, not the spacing of the routed wire, so the router's log is read for
+wires written as a taper. The spread over every register and RAM pin, the
+measure of release 1.1, is printed beside it and not judged.
 
 Floorplan
 =========
