@@ -128,3 +128,13 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,939
+   * - `13 <r13_clock_rule.rst>`_
+     - fad496f
+     - seven trials on the clock wire rule and the spread; GDS, whole
+       sign-off and release bars at both grades: release 1.2
+     - +46.2 ps at 1.1 GHz, +137.2 ps at 1.0 GHz
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 8,911
