@@ -4,7 +4,7 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 57,048 placed standard cells and
+edges and its supply pins on M9. It holds 56,994 placed standard cells and
 ten SRAM macros, and the same layout is signed off at SS in two speed
 grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
@@ -12,9 +12,11 @@ what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.1, built from commit 088d709. Its figures come from the
-release run, run 11 of ``runs/``. Release 1.0 (commit e9a49ac, run 9) was
-built for 1.0 GHz alone, and the two layouts differ.
+This is release 1.2, built from commit fad496f. Its figures come from the
+release run, run 13 of ``runs/``. Release 1.1 (commit 088d709, run 11) has
+the same RTL, pins, outline and budgets with another clock tree, and its
+differences are listed at the end. Release 1.0 (commit e9a49ac, run 9) was
+built for 1.0 GHz alone.
 
 Speed grades
 ============
@@ -64,11 +66,11 @@ Clocks
    * - ``clk``
      - 1.0 ns or 909 ps
      - 10 ns
-     - 231 ps and 144 ps
+     - 258 ps and 161 ps
    * - ``cfg_clk``
      - 4.0 ns
      - 10 ns
-     - 76 ps and 44 ps
+     - 70 ps and 41 ps
 
 The two clocks are asynchronous to each other, and every path between them
 is a synchronized request and acknowledge or a held field that is sampled
@@ -367,12 +369,13 @@ Using the timing models
 * The writer leaves out the block's exceptions on the resets, so the models
   carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
   not time. Treat both as asynchronous at the top.
-* The models follow the router's timing of the block within 1.7 ps on
+* The models follow the router's timing of the block within 2.2 ps on
   every port check, at both grades, and no port check gives more than 3 ps
   more slack than the sign-off timer with the project's constraints. Against
-  the sign-off run, the worst slack of an interface is up to 7 ps more
-  pessimistic in the models (CU stream setup at SS) and up to 1.9 ps more
-  optimistic (candidate lane hold at FF), as the tables below show.
+  the sign-off run, the worst slack of an interface is up to 5.7 ps more
+  pessimistic in the models (register port setup at SS) and up to 4.5 ps
+  more optimistic (CU stream hold at SS, 3.6 ps at FF), as the tables below
+  show. A top should keep that much hold margin on the CU outputs.
 
 Final reports
 =============
@@ -382,21 +385,21 @@ Worst slack of the release run in every mode and corner, at 1.0 GHz
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
-   1.0 GHz  func    SS          0.1289    0.0276
-   1.0 GHz  func    TT          0.2433    0.0147
-   1.0 GHz  func    FF          0.3043    0.0078
-   1.1 GHz  func    SS          0.0379    0.0276
-   1.1 GHz  func    TT          0.1523    0.0147
-   1.1 GHz  func    FF          0.2133    0.0078
-   both     shift   SS          5.7697    0.0276
-   both     shift   TT          5.8292    0.0147
-   both     shift   FF          5.8624    0.0078
+   1.0 GHz  func    SS          0.1372    0.0294
+   1.0 GHz  func    TT          0.2506    0.0178
+   1.0 GHz  func    FF          0.3104    0.0100
+   1.1 GHz  func    SS          0.0462    0.0294
+   1.1 GHz  func    TT          0.1596    0.0178
+   1.1 GHz  func    FF          0.2194    0.0100
+   both     shift   SS          5.7700    0.0294
+   both     shift   TT          5.8306    0.0178
+   both     shift   FF          5.8632    0.0100
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   1.0 GHz  VDD: 1.3943 % (at most 3), 9.76 mV
-            VSS: 1.5183 % (at most 3), 10.6 mV
-   1.1 GHz  VDD: 1.5119 % (at most 3), 10.6 mV
-            VSS: 1.6443 % (at most 3), 11.5 mV
+   1.0 GHz  VDD: 1.373 % (at most 3), 9.61 mV
+            VSS: 1.4939 % (at most 3), 10.5 mV
+   1.1 GHz  VDD: 1.4589 % (at most 3), 10.2 mV
+            VSS: 1.6183 % (at most 3), 11.3 mV
 
 Worst port slack by interface at SS and FF, in ps, from the model checks
 (``work/check/model_ss.txt``, ``model_ff.txt`` and the same with ``-1100``).
@@ -406,36 +409,34 @@ the Liberty model in a one-cell top. Hold and the register port do not
 depend on the grade::
 
    SS  interface        check   1.0 GHz: sign-off  ours  router  model    1.1 GHz: sign-off  ours  router  model
-       candidate lanes  setup            128.9   126.3   125.1   125.4             37.9    35.3    34.1    34.4
-       candidate lanes  hold              29.0    28.7    28.5    29.0             29.0    28.7    28.5    29.0
-       CU stream        setup            209.6   203.2   203.0   202.6            118.6   112.2   112.0   111.6
-       CU stream        hold              40.3    40.5    40.4    41.7             40.3    40.5    40.4    41.7
-       register port    setup           1579.7  1573.9  1573.5  1574.3           1579.7  1573.9  1573.5  1574.3
-       register port    hold              32.7    33.0    33.0    33.3             32.7    33.0    33.0    33.3
-       scan             setup            369.7   367.5   367.6   368.0            315.1   312.9   313.0   313.4
-       scan             hold              27.6    27.3    27.3    28.1             27.6    27.3    27.3    28.1
+       candidate lanes  setup            139.1   137.5   134.4   135.1             48.1    46.5    43.4    44.1
+       candidate lanes  hold              48.3    50.4    50.0    50.5             48.3    50.4    50.0    50.5
+       CU stream        setup            199.4   196.1   196.0   195.8            108.4   105.1   105.0   104.8
+       CU stream        hold              53.8    56.6    56.7    58.3             53.8    56.6    56.7    58.3
+       register port    setup           1583.1  1577.0  1576.7  1577.4           1583.1  1577.0  1576.7  1577.4
+       register port    hold              33.2    33.8    33.6    34.4             33.2    33.8    33.6    34.4
+       scan             setup            370.0   365.5   365.5   365.8            315.4   310.9   310.9   311.2
+       scan             hold              34.6    34.8    34.8    35.6             34.6    34.8    34.8    35.6
 
-   FF  candidate lanes  setup            304.3   303.4   301.2   301.4            213.3   212.4   210.2   210.4
-       candidate lanes  hold               7.8     8.9     8.7     9.7              7.8     8.9     8.7     9.7
-       CU stream        setup            369.0   365.6   365.6   365.6            278.0   274.6   274.6   274.6
-       CU stream        hold              15.4    15.9    15.8    16.7             15.4    15.9    15.8    16.7
-       register port    setup           1765.6  1762.7  1762.6  1763.1           1765.6  1762.7  1762.6  1763.1
-       register port    hold               9.4     9.5     9.5     9.6              9.4     9.5     9.5     9.6
-       scan             setup            462.4   461.5   461.5   461.7            407.8   406.9   406.9   407.1
-       scan             hold               9.1     9.0     9.0     9.4              9.1     9.0     9.0     9.4
+   FF  candidate lanes  setup            310.4   310.3   309.0   309.2            219.4   219.3   218.0   218.2
+       candidate lanes  hold              16.5    18.1    17.8    18.1             16.5    18.1    17.8    18.1
+       CU stream        setup            365.0   362.8   362.7   362.8            274.0   271.8   271.7   271.8
+       CU stream        hold              18.9    21.3    21.3    22.5             18.9    21.3    21.3    22.5
+       register port    setup           1767.6  1764.6  1764.5  1765.0           1767.6  1764.6  1764.5  1765.0
+       register port    hold              10.0    10.3    10.3    10.4             10.0    10.3    10.3    10.4
+       scan             setup            463.2   461.6   461.5   461.4            408.6   407.0   406.9   406.8
+       scan             hold              12.7    13.1    13.1    13.6             12.7    13.1    13.1    13.6
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
 alone, so the block was closed with at least 6 ps of hold at every endpoint
 by the router's own timing of the extracted wires. A flat top sees other clock arrivals than the
 block saw alone, so it should still check hold into the block flat.
 
-Release 1.2's candidate
-=======================
+Release 1.2 against release 1.1
+===============================
 
-Commit 1a774f6 builds a candidate for release 1.2 (run 12), which is not
-released, since some of release 1.1's figures came out worse. A top that
-takes its views instead of release 1.1's sees the same pins, budgets and
-supplies, and these differences:
+A top that takes release 1.2's views instead of release 1.1's sees the
+same pins, budgets and supplies, and these differences:
 
 .. list-table::
    :header-rows: 1
@@ -443,22 +444,27 @@ supplies, and these differences:
 
    * - figure
      - release 1.1
-     - candidate
+     - release 1.2
    * - ``clk`` arrival at SS and FF (late, nearest the mean)
      - 231 ps and 144 ps
-     - 257 ps and 161 ps
+     - 258 ps and 161 ps
    * - ``cfg_clk`` arrival at SS and FF
      - 76 ps and 44 ps
      - 70 ps and 41 ps
    * - RAM clock pins against the registers' mean
      - with the registers
-     - planned 38 ps early at SS and 21 ps at FF, measured 28.7 to 47.2 ps
-       and 11.5 to 28.3 ps
+     - planned 38 ps early at SS and 21 ps at FF, measured 31.4 to 46.8 ps
+       and 13.6 to 28.3 ps
+   * - clock nets above the leaves
+     - the tree builder's, 19 of 196 with a non-default rule
+     - on M5 to M7, every one with double spacing
 
-The RAMs are the one planned clock group, on a branch of their own, so
-that their write data meets the RAMs' 50 ps of hold with a third of the
-buffers. They lie on no port path, so the port budgets and sign-off's check
-of the registers on port paths do not see the offset, and the sign-off
+A top balanced to release 1.1's ``clk`` arrival must move its tap for the
+block about 27 ps earlier at SS and 17 ps at FF. The RAMs are the one
+planned clock group, on a branch of their own, so that their write data
+meets the RAMs' 50 ps of hold with less than a third of the buffers. They
+lie on no port path, so the port budgets and sign-off's check of the
+registers on port paths do not see the offset, and the sign-off
 configuration lists none. Every other register is in one balanced set. The
 structure and the offset's derivation are in the specification's Clocking
 section.
@@ -477,5 +483,5 @@ Not checked: the block in a top-level floorplan, flat timing of a top with
 the block in it at either grade, the DRC deck on all of the die (sign-off runs it on a
 sample of windows), LVS of devices (the kit has no LVS deck, so sign-off
 traces metal and vias to the cells' pins), and the clock spread target of
-the timing plan at SS, which is still open (39.2 ps against 30 ps, see the
-README).
+the timing plan at SS, which is still open (33.7 ps by the balanced set's
+measure against 30 ps, see the README).
