@@ -7,6 +7,13 @@
 # branches and leaf clusters below the centre, with its own double-spacing
 # rule on every net above the leaves. The RAM clock pins are
 # held back here and joined in cts.tcl at their planned early offset.
+#
+# Every cell of the clock tree is SLVT: the root, the centre, the clock
+# gates, the tree builder's buffers (its buffer list) and the RAM branch.
+# Cell delay is about 85% of the insertion delay, and an SLVT buffer is about
+# 16% faster than its LVT twin at SS, so the registers arrive about 45 ps
+# earlier than on an LVT tree (run 14). The ECO stage then delays early
+# branches by swapping cells back to LVT (flow/clock_trim.tcl).
 
 source [file join [file dirname [info script]] clock_groups.tcl]
 set block [ord::get_db_block]
@@ -20,12 +27,12 @@ foreach name [ram_sinks] {
   lappend ::ram_clock_pins $name
 }
 
-# Clock gates at drive 4
+# Clock gates at drive 4, SLVT
 # With ICGx1 the tree builder hangs a buffer below each gate, so that the
 # gated registers sit one stage deeper than the others.
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   }
 }
 
@@ -48,14 +55,14 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $centre_net
 }
-set centre [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clock_centre]
+set centre [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_centre]
 $centre setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
 $centre setPlacementStatus PLACED
 [$centre findITerm Y] connect $centre_net
 
 set trunk_net [odb::dbNet_create $block clock_trunk]
 $trunk_net setSigType CLOCK
-set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clock_root]
+set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_root]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + 2 * $dbu}]
 $root setPlacementStatus PLACED

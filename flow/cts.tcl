@@ -46,13 +46,16 @@ set mean [expr {$total / $count}]
 # the corner that these arrivals are timed at. The ten RAMs get a branch of
 # their own: a row buffer at the centroid of their clock pins drives one
 # buffer at each pin. The row buffer is fed from the branch net of the
-# register tree that brings the RAMs nearest their aim, and each pin's
-# buffer is sized to its own aim.
-# The branch's wires are priced on M5 here and routed on M5 to M7, where
-# the RAMs came 4 ps earlier than aimed in run 12, so the aim lies 4 ps
-# after the plan.
+# register tree, or from a feed buffer on the trunk, whichever brings the
+# RAMs nearest their aim, and each pin's buffer is sized and given the
+# threshold voltage that brings it to its own aim. On the SLVT tree of
+# run 14 no branch net is early enough, and the trunk feeds the row.
+# The branch aims at the plan on placement estimates, which missed the
+# routed arrivals by up to 10 ps either way in run 14's trials; the ECO
+# stage then gives each of its cells the threshold voltage that brings the
+# RAMs nearest the plan on the extracted wires (flow/clock_trim.tcl).
 set ram_offset [dict get $::clock_group_offsets ram SS]
-set aim [expr {$mean + $ram_offset + 4.0}]
+set aim [expr {$mean + $ram_offset}]
 set db [ord::get_db]
 
 proc new_clock_buffer {name master x y} {
@@ -78,11 +81,11 @@ foreach ram_name $::ram_clock_pins {
 }
 set row_x [expr {round($sum_x / [llength $ram_pins])}]
 set row_y [expr {round($sum_y / [llength $ram_pins])}]
-set row [new_clock_buffer clock_ram_row BUFx16f_ASAP7_75t_L $row_x $row_y]
+set row [new_clock_buffer clock_ram_row BUFx16f_ASAP7_75t_SL $row_x $row_y]
 set ram_buffers {}
 foreach entry $ram_pins {
   lassign $entry ram_name pin x y
-  set buffer [new_clock_buffer clock_ram_[llength $ram_buffers] BUFx8_ASAP7_75t_L $x $y]
+  set buffer [new_clock_buffer clock_ram_[llength $ram_buffers] BUFx8_ASAP7_75t_SL $x $y]
   $pin connect [[$buffer findITerm Y] getNet]
   [$buffer findITerm A] connect [[$row findITerm Y] getNet]
   lappend ram_buffers [list $buffer $ram_name]
@@ -95,14 +98,16 @@ proc size_ram_buffers {ram_buffers aim} {
     lassign $entry buffer ram_name
     set best_error inf
     foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
-      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-      set error [expr {abs([get_property [get_pins $ram_name/clk] arrival_max_rise] - $aim)}]
-      if {$error < $best_error} {
-        set best $size
-        set best_error $error
+      foreach flavor {SL L} {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+        set error [expr {abs([get_property [get_pins $ram_name/clk] arrival_max_rise] - $aim)}]
+        if {$error < $best_error} {
+          set best ${size}_ASAP7_75t_$flavor
+          set best_error $error
+        }
       }
     }
-    $buffer swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+    $buffer swapMaster [[ord::get_db] findMaster $best]
     set worst [expr {max($worst, $best_error)}]
   }
   return $worst
@@ -137,6 +142,34 @@ foreach entry [lrange [lsort -integer -index 0 $feeds] 0 5] {
     set best_feed $net
   }
   [$row findITerm A] disconnect
+}
+
+# One more way in: a feed buffer beside the centre buffer, on the trunk,
+# which reaches the row earlier than any branch net of the register tree,
+# tried at each size
+set centre [$block findInst clock_centre]
+set feed [new_clock_buffer clock_ram_feed BUFx24_ASAP7_75t_SL {*}[$centre getLocation]]
+[$feed findITerm A] connect [[$centre findITerm A] getNet]
+[$row findITerm A] connect [[$feed findITerm Y] getNet]
+set feed_size ""
+foreach size {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+  $feed swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+  estimate_parasitics -placement
+  set worst [size_ram_buffers $ram_buffers $aim]
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_feed [[$feed findITerm Y] getNet]
+    set feed_size $size
+  }
+}
+[$row findITerm A] disconnect
+if {$feed_size eq ""} {
+  set feed_net [[$feed findITerm Y] getNet]
+  odb::dbInst_destroy $feed
+  odb::dbNet_destroy $feed_net
+} else {
+  $feed swapMaster [$db findMaster ${feed_size}_ASAP7_75t_SL]
+  assign_ndr -ndr clock_spacing -net [$best_feed getName]
 }
 [$row findITerm A] connect $best_feed
 # The row net lies above the RAMs' own nets and takes the trunk's rule.
