@@ -30,6 +30,18 @@ extract_parasitics -for_timing -ext_model_file $rules
 set before [cell_list]
 report_state "before the ECO"
 
+# The clock tree trimmed on the extracted wires by flow/clock_trim.tcl,
+# with the derates off as the clock targets measure it, and then the
+# constraints again
+source [file join [file dirname [info script]] .. flow clock_trim.tcl]
+unset_timing_derate
+set trimmed [trim_clock 28.5]
+puts "ECO: [llength $trimmed] clock cells swapped from SLVT to LVT"
+set ram_miss [trim_ram_branch]
+puts [format "ECO: RAM clock pins at most %.1f ps from their planned offsets" $ram_miss]
+source $::env(PSE_SDC_FILE)
+report_state "after the clock trim"
+
 # The flow's repairs work on estimated wires, so the routed block can come
 # out with less hold slack than they aimed at. Hold inside a block reads 4 to
 # 6 ps worse in flat timing at the top than alone, so every endpoint is

@@ -59,8 +59,10 @@ FLOORPLAN_CHECK = CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def CHECK_NETLIST=$(FLO
 # The builder starts below the trunk that clock_tree.tcl builds, and gives
 # its double-spacing rule to every net above the leaves (-apply_ndr full);
 # by default it rules only the upper half of its levels, which left 210 of
-# the 219 nets above the leaves without a rule in run 12.
-export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30 -apply_ndr full
+# the 219 nets above the leaves without a rule in run 12. Its buffer list is
+# SLVT alone, like the rest of the clock tree (flow/clock_tree.tcl); left to
+# itself it takes the first flavour, LVT.
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30 -apply_ndr full -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Stages after global placement
 # Each stage saves its database in the results folder, and each target runs
@@ -79,7 +81,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 
 # Routing ends with the ECO on the filled database (5_3_fillcell.odb), whose
 # result (5_4_eco.odb) the finishing steps take as 5_route.odb.
-STAMP_FILES_route = tools/eco.tcl
+STAMP_FILES_route = tools/eco.tcl flow/clock_trim.tcl flow/clock_groups.tcl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha1
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
