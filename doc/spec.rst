@@ -444,7 +444,7 @@ Distribution
 ------------
 
 ``flow/clock_tree.tcl`` builds the top of the tree before the tree builder
-runs, and finds its sinks by query.
+runs, and finds its sinks by query. Every cell of the clock tree is SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +454,7 @@ runs, and finds its sinks by query.
      - cell
      - place and wiring
    * - root
-     - BUFx24
+     - BUFx24, SLVT
      - at the ``clk`` pin, 2 um inside the core
    * - trunk
      - one net
@@ -463,36 +463,55 @@ runs, and finds its sinks by query.
        writes a doubled width on these layers as a taper without the rule's
        spacing, as run 12's trunk was
    * - centre
-     - BUFx24
+     - BUFx24, SLVT
      - at the centroid of the register and gate clock pins, about (98, 58) um
    * - branches and leaves
-     - the tree builder's
+     - the tree builder's, from SLVT buffers
      - below the centre, gated and ungated registers balanced together, 60 ps
        slew aim; nets that reach no register stay on M5 to M7 with the
        builder's double-spacing rule, every level above the leaves
+   * - clock gates
+     - ICGx4, SLVT
+     - where placement put them
    * - RAM branch
-     - BUFx16f, then one buffer a RAM
+     - a feed buffer, a BUFx16f, then one buffer a RAM
      - the row buffer at the centroid of the ten RAM clock pins, fed from
-       the branch net that brings the RAMs nearest their aim, its net on
-       rule ``clock_spacing``; each RAM's buffer at its pin, sized to the
-       aim
+       the branch net or from a feed buffer on the trunk beside the centre,
+       whichever brings the RAMs nearest their aim (the trunk, in run 14);
+       its nets on rule ``clock_spacing``; each RAM's buffer at its pin,
+       sized to the aim
+   * - trim on the routed block
+     - LVT twins
+     - ``flow/clock_trim.tcl``, in the ECO stage on the extracted wires:
+       early branches and the RAM branch's cells take the LVT twin of their
+       cell
 
 The root and the centre take the places of the builder's own two top
-cells in release 1.1, so the plan expected the registers' arrival near release
-1.1's and a smaller spread, since the trunk's wires on the upper layers
-are faster and the same for every branch. The spread came down by about
-3 ps, but the builder put a level of its own below the centre, and the
-registers arrive about 27 ps later than in release 1.1 (run 12). What is
-left of the spread at SS is the builder's balance: from cluster to cluster
-the late arrivals spread over about 16 ps, 8 to 13 ps within each class of
-register (gated or not, six or seven cells from the pin), on the placement
-estimate that the builder balances on as on the routed block; and one pin's
-early arrival lies 15 to 17 ps before its late one, more at stages with
-slow edges. A sharper slew aim narrows that gap but costs clock power, and
-sizing cells of the built tree did not balance it (run 13). Clock
-gates are ICGx4, since below an ICGx1 the builder hangs a buffer and the
-gated registers come one stage late. Every register pin outside a
-planned group is in the balanced set. The RAMs are the one planned group.
+cells in release 1.1, so the plan expected the registers' arrival near
+release 1.1's and a smaller spread, since the trunk's wires on the upper
+layers are faster and the same for every branch. On LVT cells the spread
+came down by about 3 ps, but the builder put a level of its own below the
+centre, and the registers arrived about 27 ps later than in release 1.1
+(run 12). Sizing cells of that tree did not balance it (run 13).
+
+Two properties of the kit's cells settle both. Cell delay is about 85% of
+the insertion delay (216 of 256 ps on the latest path of release 1.2), and
+an SLVT cell is about 16% faster than its LVT twin at SS (a BUFx12f, 33.5
+against 40.0 ps at a 20 ps input edge and 46 fF), with the same footprint,
+the same pins and an input capacitance within 4%. So the tree is built of
+SLVT cells, and the builder, with fewer levels, brings the registers about
+45 ps earlier than on LVT cells (run 14). Then the LVT twin serves as a
+delay that changes no wire and no neighbour's load: on the routed block
+the ECO stage swaps the lowest cell above each early branch to LVT, 5 to
+15 ps later at SS by its load, and undoes a swap that takes any register
+of its branch past the tree's latest arrival at SS or at FF, until the
+measure below is at most 28.5 ps at SS. Since the swaps change no wire,
+the extraction that they are judged on is the one that the block is
+signed off with. What remains of the spread is one pin's early arrival 12
+to 16 ps before its late one, from the cells' input capacitance ranges.
+The 547 clock cells, 482 of them SLVT after the trim, leak 12 uW at TT,
+11 uW more than their LVT twins would, against about 1.4 mW for the block. Every register pin outside a planned group is in the
+balanced set. The RAMs are the one planned group.
 
 We also built the whole tree ourselves, down to leaf buffers of at most 26
 registers and balanced by size level by level, and a top of our own with the
@@ -515,22 +534,28 @@ its data delay D satisfies
 
 where B_launch and B_RAM are the launching register's and the RAM's clock
 delays from the point where their branches split, with the 5% derates of
-each side. With the RAM early by O at FF, B_launch = B_RAM + O, and with
-B_RAM about 30 ps the condition becomes D >= 41 - 0.95 O. Release 1.1 had
-the RAMs 4 ps late at FF. Traced at the RAM pins of release 1.1, 121 pins
-carry 262 hold buffers in chains at the pin, and the gain of an offset of
-21 ps at FF, about 24 ps, would leave about 9 to 27 of those 262. The rest
-of the class stands further up on shared nets, so we expect the RAM class
-to fall to about a third, below 250 buffers.
+each side. With the RAM early by O at FF, B_launch = B_RAM + O, and the
+condition becomes D >= 39 + 0.1 B_RAM - 0.95 O. Release 1.1 had the RAMs 4
+ps late at FF. Traced at the RAM pins of release 1.1, 121 pins carry 262
+hold buffers in chains at the pin, and the gain of an offset of 21 ps at
+FF, about 24 ps, would leave about 9 to 27 of those 262. The rest of the
+class stands further up on shared nets, so with the branch split at the
+centre (B_RAM about 30 ps, D >= 42 - 0.95 O) we expected the RAM class to
+fall to about a third, below 250 buffers. On the SLVT tree the RAM row is
+fed from the trunk, so the branches split at the centre's input and B_RAM
+is 70 to 81 ps at FF (run 14): the term grows to about 47 - 0.95 O, about
+5 ps more for every RAM input path, and the class came to 265.
 
-The RAM branch splits from the register tree at the centre. Below it the
-registers' delay at SS is about 1.6 to 1.8 times that at FF, so an offset of
-21 ps at FF is 34 to 38 ps at SS. The RAM input paths had 80 ps of setup
+Below the split the registers' delay at SS is about 1.5 to 1.8 times that at
+FF, so an offset of 21 ps at FF is 32 to 38 ps at SS. The RAM input paths had 80 ps of setup
 slack at SS at 1.1 GHz (router's timing, run 10), and an early RAM clock
 takes about 1.05 times the offset from them. We plan the RAMs 21 ps early at
 FF and 38 ps early at SS, each within 10 ps, which leaves those paths about
 40 ps, at the release's worst slack. A larger offset would make them the
-block's worst paths.
+block's worst paths. The branch aims at the plan on placement estimates;
+on the routed block the ECO stage gives the feed, the row buffer and each
+RAM's buffer the threshold voltage that leaves the largest miss from the
+plan at SS and FF smallest.
 
 Candidate port registers
 ------------------------
