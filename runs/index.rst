@@ -138,3 +138,13 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,911
+   * - `14 <r14_slvt_clock.rst>`_
+     - c253157
+     - eight trials of an SLVT clock tree trimmed by threshold voltage;
+       GDS, whole sign-off and release bars at both grades: release 1.3
+     - +46.4 ps at 1.1 GHz, +137.4 ps at 1.0 GHz
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 8,853
