@@ -4,7 +4,7 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 56,994 placed standard cells and
+edges and its supply pins on M9. It holds 56,301 placed standard cells and
 ten SRAM macros, and the same layout is signed off at SS in two speed
 grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
@@ -12,10 +12,10 @@ what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.2, built from commit fad496f. Its figures come from the
-release run, run 13 of ``runs/``. Release 1.1 (commit 088d709, run 11) has
-the same RTL, pins, outline and budgets with another clock tree, and its
-differences are listed at the end. Release 1.0 (commit e9a49ac, run 9) was
+This is release 1.3, built from commit c253157. Its figures come from the
+release run, run 14 of ``runs/``. Releases 1.2 (commit fad496f, run 13) and
+1.1 (commit 088d709, run 11) have the same RTL, pins, outline and budgets
+with other clock trees, and their differences are listed at the end. Release 1.0 (commit e9a49ac, run 9) was
 built for 1.0 GHz alone.
 
 Speed grades
@@ -66,11 +66,11 @@ Clocks
    * - ``clk``
      - 1.0 ns or 909 ps
      - 10 ns
-     - 258 ps and 161 ps
+     - 212 ps and 144 ps
    * - ``cfg_clk``
      - 4.0 ns
      - 10 ns
-     - 70 ps and 41 ps
+     - 65 ps and 40 ps
 
 The two clocks are asynchronous to each other, and every path between them
 is a synchronized request and acknowledge or a held field that is sampled
@@ -284,8 +284,8 @@ Every strap runs the full height of the die. The straps are the block's
 supply pins, and the top feeds them from above or joins them at the north
 and south edges. The specification's static IR-drop limit of 3% per rail
 (18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
-from its own M9 pins. The block used 1.39% (9.8 mV) on VDD and 1.52% (10.6 mV) on
-VSS at 1.0 GHz in the release run, and 1.51% (10.6 mV) and 1.64% (11.5 mV)
+from its own M9 pins. The block used 1.37% (9.6 mV) on VDD and 1.55% (10.8 mV) on
+VSS at 1.0 GHz in the release run, and 1.46% (10.2 mV) and 1.67% (11.7 mV)
 at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
 the top must fit its own share beside the block's. The analysis assumes
 1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
@@ -369,12 +369,12 @@ Using the timing models
 * The writer leaves out the block's exceptions on the resets, so the models
   carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
   not time. Treat both as asynchronous at the top.
-* The models follow the router's timing of the block within 2.2 ps on
+* The models follow the router's timing of the block within 2.1 ps on
   every port check, at both grades, and no port check gives more than 3 ps
   more slack than the sign-off timer with the project's constraints. Against
-  the sign-off run, the worst slack of an interface is up to 5.7 ps more
-  pessimistic in the models (register port setup at SS) and up to 4.5 ps
-  more optimistic (CU stream hold at SS, 3.6 ps at FF), as the tables below
+  the sign-off run, the worst slack of an interface is up to 6.0 ps more
+  pessimistic in the models (register port setup at SS) and up to 2.7 ps
+  more optimistic (CU stream hold at SS; at most 0.6 ps at FF), as the tables below
   show. A top should keep that much hold margin on the CU outputs.
 
 Final reports
@@ -385,21 +385,21 @@ Worst slack of the release run in every mode and corner, at 1.0 GHz
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
-   1.0 GHz  func    SS          0.1372    0.0294
-   1.0 GHz  func    TT          0.2506    0.0178
-   1.0 GHz  func    FF          0.3104    0.0100
-   1.1 GHz  func    SS          0.0462    0.0294
-   1.1 GHz  func    TT          0.1596    0.0178
-   1.1 GHz  func    FF          0.2194    0.0100
-   both     shift   SS          5.7700    0.0294
-   both     shift   TT          5.8306    0.0178
-   both     shift   FF          5.8632    0.0100
+   1.0 GHz  func    SS          0.1374    0.0283
+   1.0 GHz  func    TT          0.2478    0.0149
+   1.0 GHz  func    FF          0.3084    0.0090
+   1.1 GHz  func    SS          0.0464    0.0283
+   1.1 GHz  func    TT          0.1568    0.0149
+   1.1 GHz  func    FF          0.2174    0.0090
+   both     shift   SS          5.7353    0.0283
+   both     shift   TT          5.8036    0.0149
+   both     shift   FF          5.8434    0.0090
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   1.0 GHz  VDD: 1.373 % (at most 3), 9.61 mV
-            VSS: 1.4939 % (at most 3), 10.5 mV
-   1.1 GHz  VDD: 1.4589 % (at most 3), 10.2 mV
-            VSS: 1.6183 % (at most 3), 11.3 mV
+   1.0 GHz  VDD: 1.3731 % (at most 3), 9.61 mV
+            VSS: 1.5456 % (at most 3), 10.8 mV
+   1.1 GHz  VDD: 1.459 % (at most 3), 10.2 mV
+            VSS: 1.675 % (at most 3), 11.7 mV
 
 Worst port slack by interface at SS and FF, in ps, from the model checks
 (``work/check/model_ss.txt``, ``model_ff.txt`` and the same with ``-1100``).
@@ -409,65 +409,74 @@ the Liberty model in a one-cell top. Hold and the register port do not
 depend on the grade::
 
    SS  interface        check   1.0 GHz: sign-off  ours  router  model    1.1 GHz: sign-off  ours  router  model
-       candidate lanes  setup            139.1   137.5   134.4   135.1             48.1    46.5    43.4    44.1
-       candidate lanes  hold              48.3    50.4    50.0    50.5             48.3    50.4    50.0    50.5
-       CU stream        setup            199.4   196.1   196.0   195.8            108.4   105.1   105.0   104.8
-       CU stream        hold              53.8    56.6    56.7    58.3             53.8    56.6    56.7    58.3
-       register port    setup           1583.1  1577.0  1576.7  1577.4           1583.1  1577.0  1576.7  1577.4
-       register port    hold              33.2    33.8    33.6    34.4             33.2    33.8    33.6    34.4
-       scan             setup            370.0   365.5   365.5   365.8            315.4   310.9   310.9   311.2
-       scan             hold              34.6    34.8    34.8    35.6             34.6    34.8    34.8    35.6
+       candidate lanes  setup            140.1   137.5   136.8   137.2             49.1    46.5    45.8    46.2
+       candidate lanes  hold              44.4    45.0    44.9    45.4             44.4    45.0    44.9    45.4
+       CU stream        setup            208.1   203.6   203.5   203.8            117.1   112.6   112.5   112.8
+       CU stream        hold              55.7    57.2    57.1    58.4             55.7    57.2    57.1    58.4
+       register port    setup           1592.7  1586.4  1586.0  1586.7           1592.7  1586.4  1586.0  1586.7
+       register port    hold              35.1    35.4    35.4    35.8             35.1    35.4    35.4    35.8
+       scan             setup            335.3   334.3   334.5   334.6            280.7   279.7   279.9   280.0
+       scan             hold              28.3    28.6    28.6    29.5             28.3    28.6    28.6    29.5
 
-   FF  candidate lanes  setup            310.4   310.3   309.0   309.2            219.4   219.3   218.0   218.2
-       candidate lanes  hold              16.5    18.1    17.8    18.1             16.5    18.1    17.8    18.1
-       CU stream        setup            365.0   362.8   362.7   362.8            274.0   271.8   271.7   271.8
-       CU stream        hold              18.9    21.3    21.3    22.5             18.9    21.3    21.3    22.5
-       register port    setup           1767.6  1764.6  1764.5  1765.0           1767.6  1764.6  1764.5  1765.0
-       register port    hold              10.0    10.3    10.3    10.4             10.0    10.3    10.3    10.4
-       scan             setup            463.2   461.6   461.5   461.4            408.6   407.0   406.9   406.8
-       scan             hold              12.7    13.1    13.1    13.6             12.7    13.1    13.1    13.6
+   FF  candidate lanes  setup            308.4   306.1   305.7   306.0            217.4   215.1   214.7   215.0
+       candidate lanes  hold              15.5    15.6    15.5    15.7             15.5    15.6    15.5    15.7
+       CU stream        setup            370.0   369.1   369.2   369.3            279.0   278.1   278.2   278.3
+       CU stream        hold              23.5    23.6    22.7    23.6             23.5    23.6    22.7    23.6
+       register port    setup           1771.7  1768.5  1768.5  1769.0           1771.7  1768.5  1768.5  1769.0
+       register port    hold              10.2    10.4    10.4    10.5             10.2    10.4    10.4    10.5
+       scan             setup            443.4   444.3   444.3   444.3            388.8   389.7   389.7   389.7
+       scan             hold               9.0     9.1     9.1     9.6              9.0     9.1     9.1     9.6
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
 alone, so the block was closed with at least 6 ps of hold at every endpoint
 by the router's own timing of the extracted wires. A flat top sees other clock arrivals than the
 block saw alone, so it should still check hold into the block flat.
 
-Release 1.2 against release 1.1
-===============================
+Release 1.3 against releases 1.2 and 1.1
+========================================
 
-A top that takes release 1.2's views instead of release 1.1's sees the
-same pins, budgets and supplies, and these differences:
+A top that takes release 1.3's views instead of release 1.2's or 1.1's
+sees the same pins, budgets and supplies, and these differences:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - figure
      - release 1.1
      - release 1.2
+     - release 1.3
    * - ``clk`` arrival at SS and FF (late, nearest the mean)
      - 231 ps and 144 ps
      - 258 ps and 161 ps
+     - 212 ps and 144 ps
    * - ``cfg_clk`` arrival at SS and FF
      - 76 ps and 44 ps
      - 70 ps and 41 ps
+     - 65 ps and 40 ps
    * - RAM clock pins against the registers' mean
      - with the registers
      - planned 38 ps early at SS and 21 ps at FF, measured 31.4 to 46.8 ps
        and 13.6 to 28.3 ps
+     - the same plan, measured 30.5 to 40.8 ps and 19.1 to 29.8 ps
    * - clock nets above the leaves
      - the tree builder's, 19 of 196 with a non-default rule
      - on M5 to M7, every one with double spacing
+     - on M5 to M7, every one with double spacing
+   * - clock cells
+     - LVT
+     - LVT
+     - SLVT, 65 of them swapped to LVT to balance the tree
 
 A top balanced to release 1.1's ``clk`` arrival must move its tap for the
-block about 27 ps earlier at SS and 17 ps at FF. The RAMs are the one
+block about 19 ps later at SS and keep it at FF; one balanced to release
+1.2's, about 46 ps earlier at SS and 17 ps at FF. The RAMs are the one
 planned clock group, on a branch of their own, so that their write data
-meets the RAMs' 50 ps of hold with less than a third of the buffers. They
-lie on no port path, so the port budgets and sign-off's check of the
-registers on port paths do not see the offset, and the sign-off
-configuration lists none. Every other register is in one balanced set. The
-structure and the offset's derivation are in the specification's Clocking
-section.
+meets the RAMs' 50 ps of hold with fewer buffers. They lie on no port path,
+so the port budgets and sign-off's check of the registers on port paths do
+not see the offset, and the sign-off configuration lists none. Every other
+register is in one balanced set. The structure and the offset's derivation
+are in the specification's Clocking section.
 
 Estimates and what was not checked
 ==================================
@@ -482,6 +491,4 @@ the power and the IR drop, which rest on the assumed SRAM power.
 Not checked: the block in a top-level floorplan, flat timing of a top with
 the block in it at either grade, the DRC deck on all of the die (sign-off runs it on a
 sample of windows), LVS of devices (the kit has no LVS deck, so sign-off
-traces metal and vias to the cells' pins), and the clock spread target of
-the timing plan at SS, which is still open (33.7 ps by the balanced set's
-measure against 30 ps, see the README).
+traces metal and vias to the cells' pins).
