@@ -506,12 +506,13 @@ the ECO stage swaps the lowest cell above each early branch to LVT, 5 to
 15 ps later at SS by its load, and undoes a swap that takes any register
 of its branch past the tree's latest arrival at SS or at FF, until the
 measure below is at most 28.5 ps at SS. Since the swaps change no wire,
-the extraction that they are judged on is the one that the block is
-signed off with. What remains of the spread is one pin's early arrival 12
+the extraction that they are judged on stays valid after them, and the
+clock target check reads the same one. What remains of the spread is one pin's early arrival 12
 to 16 ps before its late one, from the cells' input capacitance ranges.
 The 547 clock cells, 482 of them SLVT after the trim, leak 12 uW at TT,
-11 uW more than their LVT twins would, against about 1.4 mW for the block. Every register pin outside a planned group is in the
-balanced set. The RAMs are the one planned group.
+11 uW more than their LVT twins would, against about 1.4 mW for the block.
+Every register pin outside a planned group is in the balanced set. The
+RAMs are the one planned group.
 
 We also built the whole tree ourselves, down to leaf buffers of at most 26
 registers and balanced by size level by level, and a top of our own with the
