@@ -58,12 +58,13 @@ module pse_bank_set (
     end
 
     pse_sram_256x34 u_ram (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (write),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (ram_data)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (enable),
+      .write       (write),
+      .address     (address),
+      .write_data  (write_data),
+      .read_data   (ram_data)
     );
 
     always_ff @(posedge clk) begin
@@ -111,12 +112,13 @@ module pse_bank_set (
   end
 
   pse_sram_256x64 u_decision_ram (
-    .clk        (clk),
-    .enable     (decision_enable),
-    .write      (decision_write),
-    .address    (decision_address),
-    .write_data (reduce_decision_write_data),
-    .read_data  (decision_ram_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (decision_enable),
+    .write       (decision_write),
+    .address     (decision_address),
+    .write_data  (reduce_decision_write_data),
+    .read_data   (decision_ram_data)
   );
 
   always_ff @(posedge clk) begin
