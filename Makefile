@@ -57,7 +57,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 	$(SIGNOFF) $(GRADE_1100) --early $(PLACED_DEF) --out build/signoff/early-1100
 
-ci: check-nodes docs function lanes lanes-faults check-floorplan check-floorplan-faults equivalence early
+ci: check-nodes docs function lanes lanes-faults ram-clock ram-clock-faults check-floorplan check-floorplan-faults equivalence early
 
 # Clock tree, routing, GDS and the layout pictures
 layout: layout-gds layout-images
