@@ -92,7 +92,7 @@ $(SIM_CELLS): tests/netlist/cell_models.py
 	mkdir -p $(dir $@)
 	python3 $< $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
 
-netlist-checks: netlist-scan netlist-reset netlist-writeback netlist-workload netlist-targets
+netlist-checks: netlist-scan netlist-reset netlist-writeback netlist-workload netlist-ram-clock netlist-targets
 
 # Shift through every chain
 netlist-scan: $(GATE_NETLIST) $(SIM_CELLS)
@@ -159,7 +159,8 @@ netlist-checks-final:
 # Each netlist check once on a damaged netlist, where it must fail. The
 # targets fail on the placed layout when a clock tree is required.
 FAULTS := $(CHECKS_BUILD)/faults
-netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log
+netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log \
+		$(CHECK_OUT)/ramclock/open.log $(CHECK_OUT)/ramclock/drop.log
 	mkdir -p $(FAULTS)
 	chain=$$(sed -n 's/^chain 3: [0-9]* flops, \(\S*\) to .*/\1/p' $(CHAIN_REPORT)); \
 		python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/scan.v tie "$$chain" SE 0
@@ -173,6 +174,10 @@ netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log
 	sed -E 's/^FIGURE cycles_per_pass [0-9]+/FIGURE cycles_per_pass 2100/' $(CHECK_OUT)/bench/workload.log \
 		> $(FAULTS)/workload.log
 	! python3 tests/netlist/check_log.py $(FAULTS)/workload.log --figure 'FIGURE cycles_per_pass (\d+)' 2000
+	! $(RAMCLOCK_VERDICT) $(CHECK_OUT)/ramclock/open.log > /dev/null
+	grep -E $(RAMCLOCK_OPEN) $(CHECK_OUT)/ramclock/open.log
+	! $(RAMCLOCK_VERDICT) $(CHECK_OUT)/ramclock/drop.log > /dev/null
+	grep -E $(RAMCLOCK_DROP) $(CHECK_OUT)/ramclock/drop.log
 	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
 
 # The clock targets on the routed block against a plan moved by 40 ps
@@ -225,3 +230,40 @@ lanes: $(foreach seed,$(LANES_SEEDS),$(LANES_OUT)/disjoint_$(seed).log)
 lanes-faults: $(LANES_OUT)/alternate_1.log
 	! $(LANES_VERDICT) $<
 	grep -E '^FIGURE stalled_lane_cycles [1-9]' $<
+
+# RAM clock pulses against accesses, on the RTL with the workload. The held-open
+# gate and the dropped access must each fail it, for its own reason.
+RAMCLOCK_OUT ?= build/checks/ramclock
+RAMCLOCK_VERDICT = python3 tests/netlist/check_log.py --require 'RAMCLOCK PASS'
+RAMCLOCK_OPEN = '^RAMCLOCK FAIL .*g_bank_set\[0\]\.g_cost\[0\]: [0-9]+ extra pulses'
+RAMCLOCK_DROP = '^RAMCLOCK FAIL .*g_bank_set\[0\]\.g_cost\[0\]: 1 dropped accesses'
+
+.PHONY: ram-clock ram-clock-faults netlist-ram-clock
+$(RAMCLOCK_OUT)/ram_clock.f: tb/bench.f
+	mkdir -p $(dir $@)
+	cp $< $@
+	echo tests/netlist/ram_clock_tb.sv >> $@
+
+$(RAMCLOCK_OUT)/rtl/%.log: $(RAMCLOCK_OUT)/ram_clock.f tests/netlist/ram_clock_tb.sv $(RTL_FILES) \
+		tb/pse_tb.sv tb/pse_model_pkg.sv tb/pse_stim_pkg.sv
+	mkdir -p $(dir $@)
+	$(SIMULATOR) sim -f $< --top ram_clock_tb +test=workload +seed=1 +fault=$* > $@ 2>&1 || true
+
+ram-clock: $(RAMCLOCK_OUT)/rtl/none.log
+	$(RAMCLOCK_VERDICT) $<
+	grep '^RAMCLOCK ' $<
+
+ram-clock-faults: $(RAMCLOCK_OUT)/rtl/open.log $(RAMCLOCK_OUT)/rtl/drop.log
+	! $(RAMCLOCK_VERDICT) $(word 1,$^) > /dev/null
+	grep -E $(RAMCLOCK_OPEN) $(word 1,$^)
+	! $(RAMCLOCK_VERDICT) $(word 2,$^) > /dev/null
+	grep -E $(RAMCLOCK_DROP) $(word 2,$^)
+
+# The same on the netlist, with its escaped names
+$(CHECK_OUT)/ramclock/%.log: $(GATE_NETLIST) $(SIM_CELLS) tests/netlist/ram_clock_tb.sv tb/pse_tb.sv
+	mkdir -p $(dir $@)
+	$(NETLIST_SIM) $(BENCH_PACKAGES) tb/pse_tb.sv tests/netlist/ram_clock_tb.sv --top ram_clock_tb \
+		+define+NETLIST +test=workload +seed=1 +fault=$* > $@ 2>&1 || true
+
+netlist-ram-clock: $(CHECK_OUT)/ramclock/none.log
+	$(RAMCLOCK_VERDICT) $<
