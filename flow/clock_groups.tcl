@@ -20,6 +20,25 @@ proc ram_sinks {} {
   return [lsort $names]
 }
 
+# Clock gates of the RAMs, one in each SRAM wrapper, by the RAM that each
+# drives
+proc ram_gates {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach name [ram_sinks] {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [list [[$iterm getInst] getName] $name]
+      }
+    }
+  }
+  if {[llength $gates] != [llength [ram_sinks]]} {
+    error "[llength $gates] RAM clock gates found for [llength [ram_sinks]] RAMs"
+  }
+  return $gates
+}
+
 # Registers that capture the candidate ports
 # A register belongs here when a candidate port reaches its D pin through
 # logic alone, since its hold check is set by the port's 0 ps minimum input

@@ -5,11 +5,13 @@
 # drives the trunk to a centre buffer at the centroid of the register clock
 # pins, on M5 to M7 with double spacing. The tree builder builds the
 # branches and leaf clusters below the centre, with its own double-spacing
-# rule on every net above the leaves. The RAM clock pins are
-# held back here and joined in cts.tcl at their planned early offset.
+# rule on every net above the leaves. The RAMs' clock gates are held back
+# here and joined in cts.tcl, so that the RAMs come at their planned early
+# offset.
 #
 # Every cell of the clock tree is SLVT: the root, the centre, the clock
-# gates, the tree builder's buffers (its buffer list) and the RAM branch.
+# gates, the tree builder's buffers (its buffer list) and the RAM branch
+# with the RAMs' gates.
 # Cell delay is about 85% of the insertion delay, and an SLVT buffer is about
 # 16% faster than its LVT twin at SS, so the registers arrive about 45 ps
 # earlier than on an LVT tree (run 14). The ECO stage then delays early
@@ -20,18 +22,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# RAM clock pins off the clock net
-set ::ram_clock_pins {}
-foreach name [ram_sinks] {
-  [[$block findInst $name] findITerm clk] disconnect
-  lappend ::ram_clock_pins $name
+# RAM clock gates off the clock net
+set ::ram_gates [ram_gates]
+set ram_gate_names {}
+foreach entry $::ram_gates {
+  set gate [$block findInst [lindex $entry 0]]
+  [$gate findITerm CLK] disconnect
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  lappend ram_gate_names [$gate getName]
 }
 
-# Clock gates at drive 4, SLVT
+# Register clock gates at drive 4, SLVT
 # With ICGx1 the tree builder hangs a buffer below each gate, so that the
-# gated registers sit one stage deeper than the others.
+# gated registers sit one stage deeper than the others. The RAM gates are
+# sized with their branch in cts.tcl.
 foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+  if {[string match ICGx1_* [[$inst getMaster] getName]] && [$inst getName] ni $ram_gate_names} {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   }
 }

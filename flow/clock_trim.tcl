@@ -155,9 +155,9 @@ proc trim_clock {aim} {
 # The RAM branch brought to its planned offsets
 # Each RAM pin's late arrival at SS and at FF against the balanced set's
 # mean late arrival there, as the clock targets measure it. The feed and the
-# row buffer take the threshold voltage that, with each pin's buffer at its
-# own best, leaves the largest miss from the plan smallest; each pin's
-# buffer takes the better of its two. Returns the largest miss in ps.
+# row buffers take the threshold voltages that, with each RAM's gate at its
+# own best, leaves the largest miss from the plan smallest; each RAM's gate
+# takes the better of its two. Returns the largest miss in ps.
 proc trim_ram_branch {} {
   set block [ord::get_db_block]
   set reading [trim_reading [balanced_sinks {}]]
@@ -166,29 +166,45 @@ proc trim_ram_branch {} {
   set aim_slow [expr {$mean_slow + [dict get $::clock_group_offsets ram SS]}]
   set aim_fast [expr {$mean_fast + [dict get $::clock_group_offsets ram FF]}]
   set common {}
-  foreach name {clock_ram_feed clock_ram_row} {
-    if {[$block findInst $name] ne "NULL"} {
-      lappend common [$block findInst $name]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_ram_row_* [$inst getName]]} {
+      lappend rows $inst
     }
   }
+  if {[$block findInst clock_ram_feed] ne "NULL"} {
+    lappend common [$block findInst clock_ram_feed]
+  }
+  lappend common {*}$rows
   set pins {}
-  foreach iterm [[[[$block findInst clock_ram_row] findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set buffer [$iterm getInst]
-      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend pins [list $buffer [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+  foreach row $rows {
+    foreach iterm [[[$row findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+        set output [expr {[string match ICG* [[$buffer getMaster] getName]] ? "GCLK" : "Y"}]
+        foreach load [[[$buffer findITerm $output] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pins [list $buffer [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+          }
         }
       }
     }
+  }
+  set combos {{}}
+  foreach cell $common {
+    set longer {}
+    foreach combo $combos {
+      lappend longer [concat $combo SL] [concat $combo L]
+    }
+    set combos $longer
   }
   set best_worst inf
   set flavors {}
   foreach cell $common {
     lappend flavors [expr {[string match *_ASAP7_75t_SL [[$cell getMaster] getName]] ? "SL" : "L"}]
   }
-  foreach combo {{SL SL} {SL L} {L SL} {L L}} {
-    foreach cell $common flavor [lrange $combo 0 [expr {[llength $common] - 1}]] {
+  foreach combo $combos {
+    foreach cell $common flavor $combo {
       set now [expr {[string match *_ASAP7_75t_SL [[$cell getMaster] getName]] ? "SL" : "L"}]
       if {$now ne $flavor} {
         swap_flavor $cell $now $flavor
@@ -220,7 +236,7 @@ proc trim_ram_branch {} {
       set best_choice $choice
     }
   }
-  foreach cell $common flavor [lrange $best_combo 0 [expr {[llength $common] - 1}]] {
+  foreach cell $common flavor $best_combo {
     set now [expr {[string match *_ASAP7_75t_SL [[$cell getMaster] getName]] ? "SL" : "L"}]
     if {$now ne $flavor} {
       swap_flavor $cell $now $flavor

@@ -44,13 +44,13 @@ set mean [expr {$total / $count}]
 # RAM clock pins at their planned offset
 # The offset is derived in the specification (Clocking) for the slow corner,
 # the corner that these arrivals are timed at. The ten RAMs get a branch of
-# their own: a row buffer at the centroid of their clock pins drives one
-# buffer at each pin. The row buffer is fed from the branch net of the
-# register tree, or from a feed buffer on the trunk, whichever brings the
-# RAMs nearest their aim, and each pin's buffer is sized and given the
-# threshold voltage that brings it to its own aim. On the SLVT tree of
-# run 14 no branch net is early enough, and the trunk feeds the row.
-# The branch aims at the plan on placement estimates, which missed the
+# their own: two row buffers, each at the centroid of its half of the row,
+# drive each RAM's clock gate, which is moved to its RAM's clock pin. The
+# row buffers are fed from the branch net of the register tree, or from a feed buffer on the
+# trunk, whichever brings the RAMs nearest their aim, and each gate is sized
+# and given the threshold voltage that brings its RAM to its own aim. On the
+# SLVT tree of run 14 no branch net is early enough, and the trunk feeds the
+# row. The branch aims at the plan on placement estimates, which missed the
 # routed arrivals by up to 10 ps either way in run 14's trials; the ECO
 # stage then gives each of its cells the threshold voltage that brings the
 # RAMs nearest the plan on the extracted wires (flow/clock_trim.tcl).
@@ -69,37 +69,68 @@ proc new_clock_buffer {name master x y} {
   return $inst
 }
 
-set sum_x 0.0
-set sum_y 0.0
+# Two halves of the row, west and east, each with its own row buffer
+# With one row buffer for all ten, the row net spanned 180 um and its wire
+# alone brought the farthest gate 30 ps after the nearest. Four row
+# buffers, BUFx24 row buffers, smaller gates and gates fed without row
+# buffers all brought the RAMs later than this (run 15).
 set ram_pins {}
-foreach ram_name $::ram_clock_pins {
-  set pin [[$block findInst $ram_name] findITerm clk]
-  set box [$pin getBBox]
-  lappend ram_pins [list $ram_name $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+foreach entry $::ram_gates {
+  lassign $entry gate_name ram_name
+  set box [[[$block findInst $ram_name] findITerm clk] getBBox]
+  lappend ram_pins [list $gate_name $ram_name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set row_x [expr {round($sum_x / [llength $ram_pins])}]
-set row_y [expr {round($sum_y / [llength $ram_pins])}]
-set row [new_clock_buffer clock_ram_row BUFx16f_ASAP7_75t_SL $row_x $row_y]
+set ram_pins [lsort -integer -index 2 $ram_pins]
+set row_groups 2
+set parts {}
+for {set group 0} {$group < $row_groups} {incr group} {
+  lappend parts [lrange $ram_pins [expr {$group * [llength $ram_pins] / $row_groups}] \
+    [expr {($group + 1) * [llength $ram_pins] / $row_groups - 1}]]
+}
+set rows {}
 set ram_buffers {}
-foreach entry $ram_pins {
-  lassign $entry ram_name pin x y
-  set buffer [new_clock_buffer clock_ram_[llength $ram_buffers] BUFx8_ASAP7_75t_SL $x $y]
-  $pin connect [[$buffer findITerm Y] getNet]
-  [$buffer findITerm A] connect [[$row findITerm Y] getNet]
-  lappend ram_buffers [list $buffer $ram_name]
+foreach part $parts {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $part {
+    set sum_x [expr {$sum_x + [lindex $entry 2]}]
+    set sum_y [expr {$sum_y + [lindex $entry 3]}]
+  }
+  set row [new_clock_buffer clock_ram_row_[llength $rows] BUFx16f_ASAP7_75t_SL \
+    [expr {round($sum_x / [llength $part])}] [expr {round($sum_y / [llength $part])}]]
+  lappend rows $row
+  foreach entry $part {
+    lassign $entry gate_name ram_name x y
+    set gate [$block findInst $gate_name]
+    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$row findITerm Y] getNet]
+    lappend ram_buffers [list $gate $ram_name]
+  }
+}
+set row_x [expr {round([tcl::mathop::+ {*}[lmap row $rows {lindex [$row getLocation] 0}]] / double([llength $rows]))}]
+set row_y [lindex [[lindex $rows 0] getLocation] 1]
+
+proc connect_rows {rows net} {
+  foreach row $rows {
+    if {$net eq "NULL"} {
+      [$row findITerm A] disconnect
+    } else {
+      [$row findITerm A] connect $net
+    }
+  }
 }
 
-# Each pin's buffer sized to the aim, and the largest miss returned
+# Each RAM's gate sized to the aim, and the largest miss returned
 proc size_ram_buffers {ram_buffers aim} {
   set worst 0.0
   foreach entry $ram_buffers {
-    lassign $entry buffer ram_name
+    lassign $entry gate ram_name
     set best_error inf
-    foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
+    foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC} {
       foreach flavor {SL L} {
-        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+        $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
         set error [expr {abs([get_property [get_pins $ram_name/clk] arrival_max_rise] - $aim)}]
         if {$error < $best_error} {
           set best ${size}_ASAP7_75t_$flavor
@@ -107,7 +138,7 @@ proc size_ram_buffers {ram_buffers aim} {
         }
       }
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
+    $gate swapMaster [[ord::get_db] findMaster $best]
     set worst [expr {max($worst, $best_error)}]
   }
   return $worst
@@ -134,14 +165,14 @@ foreach net [$block getNets] {
 set best_worst inf
 foreach entry [lrange [lsort -integer -index 0 $feeds] 0 5] {
   lassign $entry distance net
-  [$row findITerm A] connect $net
+  connect_rows $rows $net
   estimate_parasitics -placement
   set worst [size_ram_buffers $ram_buffers $aim]
   if {$worst < $best_worst} {
     set best_worst $worst
     set best_feed $net
   }
-  [$row findITerm A] disconnect
+  connect_rows $rows NULL
 }
 
 # One more way in: a feed buffer beside the centre buffer, on the trunk,
@@ -150,7 +181,7 @@ foreach entry [lrange [lsort -integer -index 0 $feeds] 0 5] {
 set centre [$block findInst clock_centre]
 set feed [new_clock_buffer clock_ram_feed BUFx24_ASAP7_75t_SL {*}[$centre getLocation]]
 [$feed findITerm A] connect [[$centre findITerm A] getNet]
-[$row findITerm A] connect [[$feed findITerm Y] getNet]
+connect_rows $rows [[$feed findITerm Y] getNet]
 set feed_size ""
 foreach size {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
   $feed swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
@@ -162,7 +193,7 @@ foreach size {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
     set feed_size $size
   }
 }
-[$row findITerm A] disconnect
+connect_rows $rows NULL
 if {$feed_size eq ""} {
   set feed_net [[$feed findITerm Y] getNet]
   odb::dbInst_destroy $feed
@@ -171,15 +202,17 @@ if {$feed_size eq ""} {
   $feed swapMaster [$db findMaster ${feed_size}_ASAP7_75t_SL]
   assign_ndr -ndr clock_spacing -net [$best_feed getName]
 }
-[$row findITerm A] connect $best_feed
-# The row net lies above the RAMs' own nets and takes the trunk's rule.
-assign_ndr -ndr clock_spacing -net [[[$row findITerm Y] getNet] getName]
+connect_rows $rows $best_feed
+# The row nets lie above the RAMs' own nets and take the trunk's rule.
+foreach row $rows {
+  assign_ndr -ndr clock_spacing -net [[[$row findITerm Y] getNet] getName]
+}
 estimate_parasitics -placement
 size_ram_buffers $ram_buffers $aim
 puts [format "Clock plan: balanced registers at %.1f ps, RAM row fed from %s" $mean [$best_feed getName]]
 foreach entry $ram_buffers {
-  lassign $entry buffer ram_name
-  puts [format "Clock plan: %s %s, %+.1f ps from the balanced mean" $ram_name [[$buffer getMaster] getName] \
+  lassign $entry gate ram_name
+  puts [format "Clock plan: %s %s, %+.1f ps from the balanced mean" $ram_name [[$gate getMaster] getName] \
     [expr {[get_property [get_pins $ram_name/clk] arrival_max_rise] - $mean}]]
 }
 global_connect

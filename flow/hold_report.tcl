@@ -12,8 +12,8 @@ proc is_hold_buffer {inst} {
   return [string match hold* [$inst getName]]
 }
 
-# First register or RAM pin downstream of a net, through up to eight levels
-# of logic
+# First register, RAM or clock gate enable pin downstream of a net, through
+# up to eight levels of logic
 proc endpoint {net} {
   set front [list $net]
   for {set level 0} {$level < 8} {incr level} {
@@ -28,6 +28,9 @@ proc endpoint {net} {
         set pin [[$iterm getMTerm] getName]
         if {[$master isBlock]} {
           return [list ram $pin $inst]
+        }
+        if {[string match ICG* [$master getName]] && $pin eq "ENA"} {
+          return [list gate $pin $inst]
         }
         if {[string match SDF* [$master getName]]} {
           return [list flop $pin $inst]
@@ -109,6 +112,14 @@ foreach inst [$block getInsts] {
     }
     ram {
       set class "RAM input"
+    }
+    gate {
+      set class "clock gate enable of registers"
+      foreach load [[[$target findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          set class "clock gate enable of a RAM"
+        }
+      }
     }
     port {
       set class "output port"

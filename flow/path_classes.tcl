@@ -34,6 +34,7 @@ set classes {
   {"CU stream and ready ports"              *                             {cu_* cand*_ready}}
   {"configuration into the lanes"           {u_config.*}                  *}
   {"RAM read into the logic"                {*u_ram*}                     *}
+  {"RAM clock gate enables"                 *                             {*u_ram.u_clock_gate* *u_decision_ram.u_clock_gate*}}
   {"RAM address, data and enables"          *                             {*u_ram*}}
   {"crossbar, bank read to lane operand"    *                             {u_reduce.g_lane*g_operand*}}
   {"reduction lane, child sums"             *                             {*g_present.left_a* *g_present.right_a* *g_present.total_b*}}
