@@ -257,3 +257,54 @@ proc trim_ram_branch {} {
   }
   return $best_worst
 }
+
+# The latest registers' leaf buffers one size up
+# The trim above can only delay, so the latest arrival is the routed tree's.
+# Where the latest registers hang on a heavily loaded leaf buffer, a size up
+# brings them earlier, and its parent's other loads a little later. Each
+# round tries the leaf buffers of the registers within 0.5 ps of the latest
+# at SS one at a time and keeps the one that lowers the latest arrival at SS
+# most without raising it at FF. The ECO's repair that follows legalizes and
+# routes the larger cells.
+proc hasten_latest {} {
+  set block [ord::get_db_block]
+  set larger {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
+  set sinks [balanced_sinks {}]
+  set reading [trim_reading $sinks]
+  set kept 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set latest [dict get $reading latest_slow]
+    set leaves {}
+    foreach name $sinks {
+      if {[lindex [corner_arrivals [get_pins $name/CLK] slow] 1] > $latest - 0.5} {
+        set leaf [clock_driver [[$block findInst $name] findITerm CLK]]
+        if {$leaf ne "" && $leaf ni $leaves && [dict exists $larger [lindex [split [[$leaf getMaster] getName] _] 0]]} {
+          lappend leaves $leaf
+        }
+      }
+    }
+    set best ""
+    foreach leaf $leaves {
+      set master [[$leaf getMaster] getName]
+      set size [lindex [split $master _] 0]
+      $leaf swapMaster [[ord::get_db] findMaster [string map [list $size [dict get $larger $size]] $master]]
+      set next [trim_reading $sinks]
+      if {[dict get $next latest_slow] < $latest - 0.1 && [dict get $next latest_fast] <= [dict get $reading latest_fast]
+          && ($best eq "" || [dict get $next latest_slow] < [dict get $best_reading latest_slow])} {
+        set best $leaf
+        set best_master [[$leaf getMaster] getName]
+        set best_reading $next
+      }
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {$best eq ""} {
+      break
+    }
+    $best swapMaster [[ord::get_db] findMaster $best_master]
+    set reading $best_reading
+    incr kept
+    puts [format "Clock trim: %s to %s, latest %.1f ps at SS (was %.1f), %.1f ps at FF" \
+      [$best getName] $best_master [dict get $reading latest_slow] $latest [dict get $reading latest_fast]]
+  }
+  return $kept
+}
