@@ -37,6 +37,7 @@ source [file join [file dirname [info script]] .. flow clock_trim.tcl]
 unset_timing_derate
 set trimmed [trim_clock 28.5]
 puts "ECO: [llength $trimmed] clock cells swapped from SLVT to LVT"
+puts "ECO: [hasten_latest] leaf buffers of the latest registers one size up"
 set ram_miss [trim_ram_branch]
 puts [format "ECO: RAM clock pins at most %.1f ps from their planned offsets" $ram_miss]
 source $::env(PSE_SDC_FILE)
