@@ -4,8 +4,9 @@ Okahandja-PSE design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. The first seven cases below are that review's
-findings. The last five come from a second review of the plan, made by
-reading the plan and the requirements against each other.
+findings. The next five come from a second review of the plan, made by
+reading the plan and the requirements against each other, and the last
+three from the power plan (specification, Power).
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -120,6 +121,31 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - ``candN_ready`` output 450 ps and ``cu_ready`` input 400 ps are in the
        constraints and the interface, to be agreed with the neighbors.
      - sign-off run (port budgets)
+   * - A clock gate in front of a RAM is clocked ahead of the RAM by its
+       own delay, so its enable has about 35 ps less than the RAM's
+       ``ce_in``; the traceback decides its read in the same cycle, from
+       the read register and ``cu_ready``, and could not be made a cycle
+       earlier.
+     - medium
+     - None needed. The enables had at least +252 ps at SS at 1.1 GHz on
+       release 1.3, so each gate takes the macro's own enable and opens
+       only in accessed cycles, the traceback's reads included.
+     - path class of the RAM clock gate enables in each run record, and
+       the RAM clock check on the RTL and the routed netlist
+   * - The gate adds a cell with its own early and late delay below the
+       point where the RAM branch splits from the registers', which costs
+       the RAM input paths hold margin at FF at the planned offset.
+     - medium
+     - The RAM offset is derived again with the gate in place (specification,
+       Clocking), within the setup margin of the RAM inputs.
+     - clock target check at SS and FF, hold buffer classes in run 15
+   * - Gating more register groups would add gated branches to a tree with
+       1.5 ps of spread left at SS, which the trim, delaying only, could
+       not correct.
+     - low
+     - No register group is gated, since the RAM gates alone meet the
+       power target. The groups left ungated are listed with their reasons.
+     - power check at both grades, clock target check
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest

@@ -131,7 +131,9 @@ a cycle, a read returns its word on the next cycle, and there is no write mask.
 Each bank has a bank read register. A request presented in cycle t is sampled
 at the end of t, the RAM output is valid in t + 1, and the read register holds
 it in t + 2. The RAM's output is unknown after a cycle without a read, so the
-read register loads only after one.
+read register loads only after one. Each RAM's wrapper also holds a clock
+gate that clocks the macro only in the cycles in which it is accessed (see
+Power).
 
 Node placement
 --------------
@@ -399,7 +401,8 @@ Clocking
 
 ``clk`` enters on the south edge, about four fifths of the way east, and
 reaches 11,017 registers (6,406 of them behind no clock gate, 4,611 behind
-114 gates) and the ten RAM clock pins along the north edge. ``cfg_clk``
+114 gates) and, each through a clock gate of its own, the ten RAM clock pins
+along the north edge. ``cfg_clk``
 reaches 69 registers and is left to the tree builder.
 
 Release 1.1's tree
@@ -474,12 +477,12 @@ runs, and finds its sinks by query. Every cell of the clock tree is SLVT.
      - ICGx4, SLVT
      - where placement put them
    * - RAM branch
-     - a feed buffer, a BUFx16f, then one buffer a RAM
+     - a feed buffer, a BUFx16f, then each RAM's clock gate
      - the row buffer at the centroid of the ten RAM clock pins, fed from
        the branch net or from a feed buffer on the trunk beside the centre,
        whichever brings the RAMs nearest their aim (the trunk, in run 14);
-       its nets on rule ``clock_spacing``; each RAM's buffer at its pin,
-       sized to the aim
+       its nets on rule ``clock_spacing``; each RAM's gate, which takes the
+       place of release 1.3's buffer, at its RAM's pin, sized to the aim
    * - trim on the routed block
      - LVT twins
      - ``flow/clock_trim.tcl``, in the ECO stage on the extracted wires:
@@ -557,6 +560,26 @@ block's worst paths. The branch aims at the plan on placement estimates;
 on the routed block the ECO stage gives the feed, the row buffer and each
 RAM's buffer the threshold voltage that leaves the largest miss from the
 plan at SS and FF smallest.
+
+With a clock gate in front of each RAM (see Power) the branch ends in the
+gates, each at its RAM's pin and sized to its aim, and the plan keeps its
+offsets, which come from the RAM inputs' setup and hold. The gate lies
+below the split. Its delay, 28.5 ps at SS and 15.5 ps at FF for an SLVT
+ICGx8DC driving the RAM's 25 fF pin, is no more than release 1.3's buffers
+took (30 to 49 ps at SS), but each RAM pin's early arrival now lies 6.0 to
+7.6 ps before its late one at FF, against 4.0 to 5.4 ps behind a buffer,
+which takes about 2 ps of hold margin from every RAM input path. Keeping
+release 1.3's margin would take about 3.5 ps more offset at FF, -24.5 ps,
+or about -44 ps at SS, which the RAM inputs' setup (+59.6 ps at SS at 1.1
+GHz, run 15) would allow. The branch cannot reach it. Its cells are at
+their fastest, the gates at their largest, and each gate's 6 fF clock input
+puts 35 ps on a row buffer that drives five of them. Four row buffers,
+larger row buffers, smaller gates and gates fed straight from the feed all
+brought the RAMs later (run 15). The RAMs arrive 35 to 41 ps early at SS
+and 18 to 24 ps at FF whatever the aim, within the plan of -38 and -21 ps,
+which therefore stands. The RAM hold class came to 337 buffers, against
+265 in release 1.3, whose RAMs lay about 4 ps earlier at FF on average
+(-24.4 against -20.5 ps from the balanced mean).
 
 Candidate port registers
 ------------------------
@@ -658,6 +681,201 @@ block's M9 supply pins, which run along each M9 strap. The macros count
 1.5 mW each (256x34) and 2.5 mW each (256x64), 17 mW in all. Over the macro
 row's strip of 197 x 42 um that is about 2.1 W/mm2, so the M8 and M9 pitch
 over the row is chosen for that density.
+
+Power
+=====
+
+Sign-off's power check simulates the sustained workload on the routed
+netlist (13,333 cycles, six passes and the start) and sums the cells' power
+at the typical corner with that activity. To the macros' Liberty power it
+adds the specification's flat 1.5 mW a 256x34 RAM and 2.5 mW a 256x64 RAM,
+17.0 mW in all, whatever the activity. ``scripts/power_reading.py`` splits a
+run's figures by part and by register group. Release 1.3 (run 14) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - part
+     - 1.0 GHz
+     - 1.1 GHz
+   * - RAM clock pins (1.345 pJ on each edge, no condition on ``ce_in``)
+     - 26.90 mW
+     - 29.56 mW
+   * - RAM other pins and leakage
+     - 1.50 mW
+     - 1.52 mW
+   * - RAM flat figure
+     - 17.00 mW
+     - 17.00 mW
+   * - registers behind no gate (6,406), of which clock pins
+     - 8.95 mW, 7.91 mW
+     - 9.83 mW, 8.70 mW
+   * - gated registers (4,611) and those on ``cfg_clk`` (69)
+     - 0.76 mW
+     - 0.83 mW
+   * - clock tree buffers and the 114 gates
+     - 3.83 mW
+     - 4.21 mW
+   * - other logic and hold buffers
+     - 4.71 mW
+     - 5.16 mW
+   * - all, of which leakage
+     - 63.65 mW, 1.39 mW
+     - 68.11 mW, 1.39 mW
+
+The RAM clock pins are 58% of what the workload itself sets. A RAM is
+accessed in a cycle when its enable is high at the clock edge. In the
+workload a cost bank is accessed in 51% of the cycles (6,756 to 6,804 of
+13,332) and a decision bank in 21% (2,802 and 2,839), counted at the pins
+by the RAM clock check below. Every other edge is spent on an idle macro.
+Note that a real SRAM also draws clock power when deselected, though less
+than these views charge, so on silicon the saving will differ from what
+these views give.
+
+RAM clock gates
+---------------
+
+Each SRAM wrapper holds a clock gate (``pse_clock_gate``) in front of its
+macro's clock pin. Its enable is the macro's own enable, and its test enable
+is ``scan_en``, as for every other gate, so the macro's clock pin pulses in
+exactly the cycles in which the macro is accessed, and in every cycle of
+scan shift. The read register of each bank loads only in the cycle after a
+read, so the read data that a macro holds while its clock stops is never
+used.
+
+The gate's clock pin lies on the RAM branch ahead of the RAM pin by the
+gate's own delay, about 31 ps at SS, and the gate's setup adds to that, so
+the enable has about 35 ps less than the RAM's ``ce_in`` has. On release
+1.3's routed block (router's timing, SS, 1.1 GHz) the enables had at least
++471 ps at the cost banks and +252 ps at the decision banks, whose
+traceback read is decided in the same cycle from the bank read register and
+``cu_ready``. Each gate therefore keeps more than +200 ps, and no enable
+has to be made a cycle earlier, which would take a register and a copy of
+the next cycle's logic for each bank. This also lets the decision banks'
+gates open only for an actual read rather than in every cycle in which a
+read can be decided. The planned count of pulses without an access is zero
+for every macro, and on run 15's layout the gate enables' worst setup slack
+is +146 ps at SS at 1.1 GHz.
+
+``tests/netlist/ram_clock_tb.sv`` runs the workload inside the top-level
+testbench and counts, for each macro, the accessed cycles, the clock pulses,
+the accesses without a pulse and the pulses without an access. It passes
+when no access is dropped and no macro pulses more often without an access
+than the plan allows (zero), on the RTL in ``make ci`` and on the routed
+netlist in ``make signoff``. It is run once with one gate held open and
+once with one access dropped, and must fail both.
+
+Expected power
+--------------
+
+With every RAM clock pin pulsing only in its accessed cycles, the clock
+pins take 12.09 mW at 1.0 GHz and 13.25 mW at 1.1 GHz, 14.8 and 16.3 mW
+less, and the ten gates are taken to draw about what the ten buffers they
+replace drew. Nothing else changes in the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - part
+     - 1.3, 1.0 GHz
+     - plan, 1.0 GHz
+     - 1.3, 1.1 GHz
+     - plan, 1.1 GHz
+   * - RAMs (flat figure included)
+     - 45.40
+     - 30.59
+     - 48.08
+     - 31.78
+   * - registers
+     - 9.71
+     - 9.71
+     - 10.66
+     - 10.66
+   * - other cells
+     - 4.71
+     - 4.71
+     - 5.16
+     - 5.16
+   * - clock network
+     - 3.83
+     - 3.85
+     - 4.21
+     - 4.23
+   * - all (mW)
+     - 63.65
+     - 48.9
+     - 68.11
+     - 51.8
+   * - of which leakage
+     - 1.39
+     - 1.39
+     - 1.39
+     - 1.39
+
+That is 23% and 24% below release 1.3, and under the 54.0 and 57.8 mW
+that the power plan allows. The figures depend on the workload's access
+share and on the RAM views, and on silicon the saving will differ.
+
+Registers left ungated
+----------------------
+
+The RAM gates alone bring the block about 5 mW under its power target, so
+no register group is gated in this release. A new gate pays off only where
+its group is idle in most cycles and its own clock pin, enable logic and
+leaf buffers cost less than it saves, and it adds a gated branch to a tree
+whose spread at SS is 28.5 ps against 30. The trim can only delay
+branches, so a gated branch that arrives later or spreads wider than its
+neighbours cannot be corrected. The largest groups behind no gate, from
+run 14's workload (change share is the share of cycles in which one bit
+changes, mean and largest over the group):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 14 24
+
+   * - group
+     - flops
+     - power, mW
+     - change share
+     - why left ungated
+   * - ingest visited bits (``u_writer.visited_bits``)
+     - 1,024
+     - 1.22
+     - 0.2%, 0.2%
+     - a gate for each set, opened by each write into the set and by its
+       clear, would save up to about 0.9 mW; not needed for the target and
+       left for a later release
+   * - reduction child sums (``g_present.total_b``, ``left_a``)
+     - 1,281
+     - 1.60
+     - 1.9%, 9.9%
+     - load whenever their lane takes operands, in many small groups that
+       would each need a gate and an enable of their own
+   * - ingest write queue (``bank_write_data``, ``rmw_key``, ``queue_key``,
+       ``bank_address``)
+     - 566
+     - 0.96
+     - 14 to 28%, 41%
+     - load in nearly every ingest cycle
+   * - reduction winner and result (``winner_key_c``, ``result_cost``)
+     - 417
+     - 0.53
+     - 2.7 to 4.3%, 15%
+     - load with every compare of their lane
+   * - flag cost and rate shadows (``u_reduce.flag_cost``,
+       ``u_config.shadow_rate``)
+     - 240
+     - 0.30
+     - 0%
+     - too small, 0.3 mW
+   * - lane skid records (``skid_record``, both lanes)
+     - 158
+     - 0.20
+     - 0%
+     - too small; the skid register is loaded only under back-pressure,
+       which the workload never applies
 
 Timing budget
 =============
@@ -773,6 +991,9 @@ ready budgets added.
      - one CTU pass of up to 4,000 records per 2,000 cycles
    * - results
      - CU stream bit-exact against the reference model
+   * - workload power (release 1.4's power plan)
+     - at most 54.0 mW at 1.0 GHz and 57.8 mW at 1.1 GHz, an estimate on
+       the kit's RAM views
 
 Verifying the write-back bound
 ==============================
