@@ -1,31 +1,31 @@
 name,figure,value
 pse,bench_cycles_per_pass,2000
 pse,bench_cycles_per_pass_unordered,5797
-pse,cell_area_um2,8853.3
+pse,cell_area_um2,8859.9
 pse,core_area_um2,27147.2
 pse,die_area_um2,27883.9
 pse,excepted_endpoints,832
 pse,exceptions,14
-pse,hold_slack_ns,0.009015
+pse,hold_slack_ns,0.009665
 pse,max_delays_ns,11
 pse,period_ns,1
-pse,power_mw,63.6534
-pse,setup_slack_ns,0.137431
-pse,synth_cells,51968
-pse,timed_endpoints,45704
-pse,wire_length_um,443558
+pse,power_mw,48.6908
+pse,setup_slack_ns,0.137747
+pse,synth_cells,51717
+pse,timed_endpoints,45724
+pse,wire_length_um,446020
 pse-1100,bench_cycles_per_pass,2000
 pse-1100,bench_cycles_per_pass_unordered,5797
-pse-1100,cell_area_um2,8853.3
+pse-1100,cell_area_um2,8859.9
 pse-1100,core_area_um2,27147.2
 pse-1100,die_area_um2,27883.9
 pse-1100,excepted_endpoints,832
 pse-1100,exceptions,14
-pse-1100,hold_slack_ns,0.009015
+pse-1100,hold_slack_ns,0.009665
 pse-1100,max_delays_ns,10.909
 pse-1100,period_ns,0.909
-pse-1100,power_mw,68.1066
-pse-1100,setup_slack_ns,0.046431
-pse-1100,synth_cells,51968
-pse-1100,timed_endpoints,45704
-pse-1100,wire_length_um,443558
+pse-1100,power_mw,51.6287
+pse-1100,setup_slack_ns,0.046747
+pse-1100,synth_cells,51717
+pse-1100,timed_endpoints,45724
+pse-1100,wire_length_um,446020
