@@ -4,19 +4,21 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 56,301 placed standard cells and
-ten SRAM macros, and the same layout is signed off at SS in two speed
+edges and its supply pins on M9. It holds 56,070 placed standard cells and
+ten SRAM macros, each clocked through a gate of its own, and the same layout is signed off at SS in two speed
 grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
 what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.3, built from commit c253157. Its figures come from the
-release run, run 14 of ``runs/``. Releases 1.2 (commit fad496f, run 13) and
-1.1 (commit 088d709, run 11) have the same RTL, pins, outline and budgets
-with other clock trees, and their differences are listed at the end. Release 1.0 (commit e9a49ac, run 9) was
-built for 1.0 GHz alone.
+This is release 1.4, built from commit f510dcb. Its figures come from the
+release run, run 15 of ``runs/``. Release 1.3 (commit c253157, run 14) has
+the same pins, outline and budgets without the RAM clock gates, and the
+differences that a top sees are listed at the end. Releases 1.2 (commit
+fad496f, run 13) and 1.1 (commit 088d709, run 11) differ from release 1.3
+in their clock trees, as run 14's record gives, and release 1.0 (commit
+e9a49ac, run 9) was built for 1.0 GHz alone.
 
 Speed grades
 ============
@@ -66,11 +68,11 @@ Clocks
    * - ``clk``
      - 1.0 ns or 909 ps
      - 10 ns
-     - 212 ps and 144 ps
+     - 213 ps and 145 ps
    * - ``cfg_clk``
      - 4.0 ns
      - 10 ns
-     - 65 ps and 40 ps
+     - 62 ps and 37 ps
 
 The two clocks are asynchronous to each other, and every path between them
 is a synchronized request and acknowledge or a held field that is sampled
@@ -284,8 +286,8 @@ Every strap runs the full height of the die. The straps are the block's
 supply pins, and the top feeds them from above or joins them at the north
 and south edges. The specification's static IR-drop limit of 3% per rail
 (18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
-from its own M9 pins. The block used 1.37% (9.6 mV) on VDD and 1.55% (10.8 mV) on
-VSS at 1.0 GHz in the release run, and 1.46% (10.2 mV) and 1.67% (11.7 mV)
+from its own M9 pins. The block used 1.46% (10.2 mV) on VDD and 1.47% (10.3 mV) on
+VSS at 1.0 GHz in the release run, and 1.58% (11.1 mV) and 1.59% (11.1 mV)
 at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
 the top must fit its own share beside the block's. The analysis assumes
 1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
@@ -385,98 +387,108 @@ Worst slack of the release run in every mode and corner, at 1.0 GHz
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
-   1.0 GHz  func    SS          0.1374    0.0283
-   1.0 GHz  func    TT          0.2478    0.0149
-   1.0 GHz  func    FF          0.3084    0.0090
-   1.1 GHz  func    SS          0.0464    0.0283
-   1.1 GHz  func    TT          0.1568    0.0149
-   1.1 GHz  func    FF          0.2174    0.0090
-   both     shift   SS          5.7353    0.0283
-   both     shift   TT          5.8036    0.0149
-   both     shift   FF          5.8434    0.0090
+   1.0 GHz  func    SS          0.1377    0.0288
+   1.0 GHz  func    TT          0.2502    0.0167
+   1.0 GHz  func    FF          0.3093    0.0097
+   1.1 GHz  func    SS          0.0467    0.0288
+   1.1 GHz  func    TT          0.1592    0.0167
+   1.1 GHz  func    FF          0.2183    0.0097
+   both     shift   SS          5.7330    0.0288
+   both     shift   TT          5.8016    0.0167
+   both     shift   FF          5.8387    0.0097
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   1.0 GHz  VDD: 1.3731 % (at most 3), 9.61 mV
-            VSS: 1.5456 % (at most 3), 10.8 mV
-   1.1 GHz  VDD: 1.459 % (at most 3), 10.2 mV
-            VSS: 1.675 % (at most 3), 11.7 mV
+   1.0 GHz  VDD: 1.4563 % (at most 3), 10.2 mV
+            VSS: 1.4667 % (at most 3), 10.3 mV
+   1.1 GHz  VDD: 1.5806 % (at most 3), 11.1 mV
+            VSS: 1.5879 % (at most 3), 11.1 mV
 
-Worst port slack by interface at SS and FF, in ps, from the model checks
-(``work/check/model_ss.txt``, ``model_ff.txt`` and the same with ``-1100``).
-The columns are the sign-off run, the project's timing of the block with
-its own constraints, the router's timing with the handed constraints, and
-the Liberty model in a one-cell top. Hold and the register port do not
-depend on the grade::
+Worst port slack by interface at SS and FF at 1.0 GHz, in ps, from the
+model checks (``work/check/model_ss.txt`` and ``model_ff.txt``). The
+columns are the sign-off run, the project's timing of the block with its
+own constraints, the router's timing with the handed constraints, and the
+Liberty model in a one-cell top. Hold and the register port do not depend
+on the grade, and the candidate lanes' and CU stream's setup are 91 ps
+less at 1.1 GHz::
 
-   SS  interface        check   1.0 GHz: sign-off  ours  router  model    1.1 GHz: sign-off  ours  router  model
-       candidate lanes  setup            140.1   137.5   136.8   137.2             49.1    46.5    45.8    46.2
-       candidate lanes  hold              44.4    45.0    44.9    45.4             44.4    45.0    44.9    45.4
-       CU stream        setup            208.1   203.6   203.5   203.8            117.1   112.6   112.5   112.8
-       CU stream        hold              55.7    57.2    57.1    58.4             55.7    57.2    57.1    58.4
-       register port    setup           1592.7  1586.4  1586.0  1586.7           1592.7  1586.4  1586.0  1586.7
-       register port    hold              35.1    35.4    35.4    35.8             35.1    35.4    35.4    35.8
-       scan             setup            335.3   334.3   334.5   334.6            280.7   279.7   279.9   280.0
-       scan             hold              28.3    28.6    28.6    29.5             28.3    28.6    28.6    29.5
+   SS  interface        check   sign-off    ours  router   model
+       candidate lanes  setup      138.2   138.2   137.5   138.1
+       candidate lanes  hold        44.6    45.9    46.0    46.8
+       CU stream        setup      223.4   220.1   220.2   220.4
+       CU stream        hold        57.8    61.1    61.1    62.5
+       register port    setup     1624.6  1621.2  1620.7  1621.6
+       register port    hold        32.6    32.8    32.7    33.4
+       scan             setup      333.0   335.9   335.8   336.3
+       scan             hold        30.1    30.1    30.1    31.1
 
-   FF  candidate lanes  setup            308.4   306.1   305.7   306.0            217.4   215.1   214.7   215.0
-       candidate lanes  hold              15.5    15.6    15.5    15.7             15.5    15.6    15.5    15.7
-       CU stream        setup            370.0   369.1   369.2   369.3            279.0   278.1   278.2   278.3
-       CU stream        hold              23.5    23.6    22.7    23.6             23.5    23.6    22.7    23.6
-       register port    setup           1771.7  1768.5  1768.5  1769.0           1771.7  1768.5  1768.5  1769.0
-       register port    hold              10.2    10.4    10.4    10.5             10.2    10.4    10.4    10.5
-       scan             setup            443.4   444.3   444.3   444.3            388.8   389.7   389.7   389.7
-       scan             hold               9.0     9.1     9.1     9.6              9.0     9.1     9.1     9.6
+   FF  candidate lanes  setup      309.3   308.9   306.9   307.2
+       candidate lanes  hold        15.7    16.7    16.7    17.2
+       CU stream        setup      381.0   379.7   379.7   379.6
+       CU stream        hold        20.8    22.3    22.2    23.2
+       register port    setup     1787.7  1786.1  1786.0  1786.6
+       register port    hold         9.7     9.7     9.6     9.8
+       scan             setup      438.7   441.6   441.6   441.7
+       scan             hold        10.6    10.6    10.6    11.1
+
+The model check fails on one port: ``scan_in[3]`` has 52.4 ps of hold at
+SS in the router's timing and 58.2 ps in the model (22.5 and 27.2 ps at
+FF), more than the 3 ps that the check allows, and it is listed in
+``tb/pending``. Every other port lies within 3 ps. A top should take the
+block's own hold figure for that port, or keep 6 ps of margin on it.
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
 alone, so the block was closed with at least 6 ps of hold at every endpoint
 by the router's own timing of the extracted wires. A flat top sees other clock arrivals than the
 block saw alone, so it should still check hold into the block flat.
 
-Release 1.3 against releases 1.2 and 1.1
-========================================
+Release 1.4 against release 1.3
+===============================
 
-A top that takes release 1.3's views instead of release 1.2's or 1.1's
-sees the same pins, budgets and supplies, and these differences:
+A top that takes release 1.4's views instead of release 1.3's sees the
+same pins, port budgets, supplies and outline, and these differences:
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 34 33 33
 
    * - figure
-     - release 1.1
-     - release 1.2
      - release 1.3
+     - release 1.4
    * - ``clk`` arrival at SS and FF (late, nearest the mean)
-     - 231 ps and 144 ps
-     - 258 ps and 161 ps
-     - 212 ps and 144 ps
+     - 212.2 ps and 144.4 ps
+     - 213.4 ps and 144.6 ps
    * - ``cfg_clk`` arrival at SS and FF
-     - 76 ps and 44 ps
-     - 70 ps and 41 ps
-     - 65 ps and 40 ps
-   * - RAM clock pins against the registers' mean
-     - with the registers
-     - planned 38 ps early at SS and 21 ps at FF, measured 31.4 to 46.8 ps
-       and 13.6 to 28.3 ps
-     - the same plan, measured 30.5 to 40.8 ps and 19.1 to 29.8 ps
-   * - clock nets above the leaves
-     - the tree builder's, 19 of 196 with a non-default rule
-     - on M5 to M7, every one with double spacing
-     - on M5 to M7, every one with double spacing
-   * - clock cells
-     - LVT
-     - LVT
-     - SLVT, 65 of them swapped to LVT to balance the tree
+     - 64.7 ps and 39.9 ps
+     - 61.9 ps and 36.7 ps
+   * - RAM clocks
+     - every cycle
+     - only in the cycles in which each RAM is accessed, and in every
+       cycle of scan shift
+   * - RAM clock pins against the registers' mean, SS and FF
+     - 30.5 to 40.8 ps and 19.1 to 29.8 ps early
+     - 34.9 to 40.9 ps and 17.7 to 24.1 ps early
+   * - workload power at 1.0 and 1.1 GHz (estimate)
+     - 63.65 mW and 68.11 mW
+     - 48.69 mW and 51.63 mW
+   * - worst static IR drop at 1.0 and 1.1 GHz (estimate)
+     - 1.55% and 1.67%
+     - 1.47% and 1.59%
 
-A top balanced to release 1.1's ``clk`` arrival must move its tap for the
-block about 19 ps later at SS and keep it at FF; one balanced to release
-1.2's, about 46 ps earlier at SS and 17 ps at FF. The RAMs are the one
-planned clock group, on a branch of their own, so that their write data
-meets the RAMs' 50 ps of hold with fewer buffers. They lie on no port path,
-so the port budgets and sign-off's check of the registers on port paths do
-not see the offset, and the sign-off configuration lists none. Every other
-register is in one balanced set. The structure and the offset's derivation
-are in the specification's Clocking section.
+A top balanced to release 1.3's ``clk`` arrival can keep its tap: the block
+arrives 1.2 ps later at SS and 0.2 ps at FF. Each RAM's wrapper holds a
+clock gate whose enable is the RAM's own enable and whose test enable is
+``scan_en``, as for every other gate. The gates are internal, sit on the
+RAMs' own branch of the clock tree, and lie on no port path, so nothing
+changes at the ports. The RAMs are still the one planned clock group; the
+structure, the offsets and why they stay are in the specification's
+Clocking section, and the power reading and plan in its Power section.
+
+The workload power falls by 15 mW at 1.0 GHz, almost all of it at the RAM
+clock pins, measured on the kit's abstract RAM views, which charge the
+clock pin on every edge whatever the enable. A real SRAM also draws clock
+power while deselected, though less than these views charge, so the
+top's figure for the real memories will differ, and the top's power grid
+and IR budget should take the real macros' figures.
 
 Estimates and what was not checked
 ==================================

@@ -818,6 +818,12 @@ That is 23% and 24% below release 1.3, and under the 54.0 and 57.8 mW
 that the power plan allows. The figures depend on the workload's access
 share and on the RAM views, and on silicon the saving will differ.
 
+Release 1.4 (run 15) measured 48.69 mW at 1.0 GHz and 51.63 mW at 1.1 GHz:
+RAMs 30.55 and 31.72 mW, their clock pins 12.09 and 13.25 mW as planned,
+registers 9.77 and 10.73, other cells 4.65 and 5.09, and the clock network
+3.72 and 4.09 mW, in which the ten gates draw about 0.1 mW more than the
+buffers they replaced and the tree has 31 buffers fewer.
+
 Registers left ungated
 ----------------------
 

@@ -148,3 +148,14 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,853
+   * - `15 <r15_ram_clock_gates.rst>`_
+     - f510dcb
+     - a clock gate at each RAM and nine attempts at its branch and the
+       latest arrival; GDS, whole sign-off and release bars at both
+       grades: release 1.4
+     - +46.7 ps at 1.1 GHz, +137.7 ps at 1.0 GHz
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 8,860
