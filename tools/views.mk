@@ -5,6 +5,10 @@
 # runs the checks on damaged copies, each of which must fail.
 
 VIEWS ?= build/views
+
+# The layout that is handed over: the flow's final results, or those of the
+# ECO that follows them
+FINAL_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_WORK = $(VIEWS)/work
 
 # The whole sign-off runs on this layout at 1.0 and 1.1 GHz, whose reports
@@ -62,19 +66,19 @@ VIEWS_CHECKS := $(VIEWS_WORK)/check/lef.txt $(foreach case,$(VIEWS_CASES),$(VIEW
 
 # Layout, netlist and parasitics as the flow wrote them
 # The extraction rules hold one RC model, so one SPEF serves every corner.
-$(VIEWS)/pse_top.gds: $(FLOW_RESULTS)/6_final.gds
-$(VIEWS)/pse_top.v: $(FLOW_RESULTS)/6_final.v
-$(VIEWS)/pse_top.spef: $(FLOW_RESULTS)/6_final.spef
+$(VIEWS)/pse_top.gds: $(FINAL_RESULTS)/6_final.gds
+$(VIEWS)/pse_top.v: $(FINAL_RESULTS)/6_final.v
+$(VIEWS)/pse_top.spef: $(FINAL_RESULTS)/6_final.spef
 $(VIEWS)/pin_order.txt: flow/pin_order.txt
 $(VIEWS)/pse_top.gds $(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/pin_order.txt:
 	mkdir -p $(dir $@)
 	cp $< $@
 
 # The flow writes these with its DEF.
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.def ;
+$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef: $(FINAL_RESULTS)/6_final.def ;
 
 # Abstract
-$(VIEWS)/pse_top.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract_lef.tcl
+$(VIEWS)/pse_top.lef: $(FINAL_RESULTS)/6_final.odb flow/abstract_lef.tcl
 	mkdir -p $(VIEWS_WORK)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@.part timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init flow/abstract_lef.tcl \
 		> $(VIEWS_WORK)/abstract_lef.log
@@ -83,14 +87,14 @@ $(VIEWS)/pse_top.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract_lef.tcl
 # Timing with the project's own constraints, as sign-off reads them
 # A session that stops early takes its folder with it, so that the next
 # run starts it again.
-VIEWS_TIMING_INPUTS := $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef flow/port_timing.tcl flow/port_slacks.tcl
+VIEWS_TIMING_INPUTS := $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef flow/port_timing.tcl flow/port_slacks.tcl
 $(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/original_%/arrivals.tsv \
 $(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt: $(VIEWS_TIMING_INPUTS) \
 		constraints/pse.sdc constraints/func.sdc constraints/func-1100.sdc constraints/shift.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
-		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/$(call views_mode,$*).sdc \
+	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v \
+		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=constraints/$(call views_mode,$*).sdc \
 		TIMING_ORIGINAL=1 TIMING_ROOT=$(CURDIR) TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
@@ -106,8 +110,8 @@ $(VIEWS)/sdc/%.sdc: $(VIEWS_WORK)/timing/original_%/arrivals.tsv scripts/handoff
 $(VIEWS_WORK)/timing/handed_%/ports.tsv: $(VIEWS)/sdc/%.sdc $(VIEWS_TIMING_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
-		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v \
+		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
@@ -125,9 +129,9 @@ $(VIEWS_WORK)/sdc/model_%.sdc: $(VIEWS)/sdc/func_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/pse_top_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/model_%.sdc \
+$(VIEWS)/pse_top_%.lib: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/model_%.sdc \
 		flow/timing_model.tcl
-	MODEL_LIBS="$(call views_libs,$*)" MODEL_DB=$< MODEL_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	MODEL_LIBS="$(call views_libs,$*)" MODEL_DB=$< MODEL_SPEF=$(FINAL_RESULTS)/6_final.spef \
 		MODEL_SDC=$(VIEWS_WORK)/sdc/model_$*.sdc MODEL_LIBRARY=pse_top_$* MODEL_OUT=$@.part \
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/timing_model.tcl \
 		> $(VIEWS_WORK)/timing_model_$*.log
@@ -135,20 +139,20 @@ $(VIEWS)/pse_top_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 # The router's own timing of the block with the handed constraints, which
 # the models follow
-$(VIEWS_WORK)/timing/router_%/ports.tsv: $(VIEWS)/sdc/func_%.sdc $(FLOW_RESULTS)/6_final.odb $(VIEWS_TIMING_INPUTS)
+$(VIEWS_WORK)/timing/router_%/ports.tsv: $(VIEWS)/sdc/func_%.sdc $(FINAL_RESULTS)/6_final.odb $(VIEWS_TIMING_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FLOW_RESULTS)/6_final.odb \
-		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FINAL_RESULTS)/6_final.odb \
+		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
-$(VIEWS_WORK)/timing/router-1100_%/ports.tsv: $(VIEWS)/sdc/func-1100_%.sdc $(FLOW_RESULTS)/6_final.odb \
+$(VIEWS_WORK)/timing/router-1100_%/ports.tsv: $(VIEWS)/sdc/func-1100_%.sdc $(FINAL_RESULTS)/6_final.odb \
 		$(VIEWS_TIMING_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FLOW_RESULTS)/6_final.odb \
-		TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FINAL_RESULTS)/6_final.odb \
+		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
@@ -190,22 +194,22 @@ $(VIEWS_WORK)/check/model_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timing/rou
 $(VIEWS_WORK)/check/lef.txt: $(VIEWS)/pse_top.lef rtl/pse_top.sv flow/pin_order.txt flow/check_views.py
 	mkdir -p $(@D)
 	python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $< --pin-order flow/pin_order.txt \
-		--def $(FLOW_RESULTS)/6_final.def > $@.part || (cat $@.part; false)
+		--def $(FINAL_RESULTS)/6_final.def > $@.part || (cat $@.part; false)
 	mv $@.part $@
 
 # Final timing and IR reports, from the sign-off run and our own timing
 $(VIEWS)/reports/summary.txt: $(wildcard $(SIGNOFF_OUT)/report.json) scripts/views_reports.py \
 		$(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/timing/original_$(case)/ports.rpt)
-	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT) --def $(FLOW_RESULTS)/6_final.def \
-		--gds $(FLOW_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes func shift \
+	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT) --def $(FINAL_RESULTS)/6_final.def \
+		--gds $(FINAL_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes func shift \
 		--corners $(call views_upper,$(VIEWS_CORNERS)) --out $(@D) > $(VIEWS_WORK)/reports.log \
 		|| (tail -5 $(VIEWS_WORK)/reports.log; false)
 
 # The same at 1.1 GHz, where mode func is our func-1100
 $(VIEWS)/reports-1100/summary.txt: $(wildcard $(SIGNOFF_OUT_1100)/report.json) scripts/views_reports.py \
 		$(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/timing/original_$(case)/ports.rpt)
-	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT_1100) --def $(FLOW_RESULTS)/6_final.def \
-		--gds $(FLOW_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes func shift --own-modes func-1100 shift \
+	python3 scripts/views_reports.py --signoff $(SIGNOFF_OUT_1100) --def $(FINAL_RESULTS)/6_final.def \
+		--gds $(FINAL_RESULTS)/6_final.gds --own $(VIEWS_WORK)/timing --modes func shift --own-modes func-1100 shift \
 		--corners $(call views_upper,$(VIEWS_CORNERS)) --out $(@D) > $(VIEWS_WORK)/reports-1100.log \
 		|| (tail -5 $(VIEWS_WORK)/reports-1100.log; false)
 
@@ -230,7 +234,7 @@ $(VIEWS_FAULTS)/damaged.txt: $(VIEWS)/pse_top_ss.lib $(VIEWS)/pse_top_ff.lib $(V
 $(VIEWS_FAULTS)/handed/ports.tsv: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_TIMING_INPUTS)
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call views_libs,$(call views_corner,$(VIEWS_FAULT_CASE)))" \
-		TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef \
 		TIMING_SDC=$(VIEWS_FAULTS)/$(VIEWS_FAULT_CASE).sdc TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl > $(@D).log 2>&1 || true
 	touch $@
@@ -243,10 +247,10 @@ views-faults: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/handed/ports.tsv $(VIE
 		$(call views_model_check,$(VIEWS)/pse_top_ss.lib,ff,$(VIEWS_FAULTS)/swapped)
 	$(views_expect) --name "abstract with two pins swapped" --pattern "follow the pin order" -- \
 		python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $(VIEWS_FAULTS)/swapped.lef \
-		--pin-order flow/pin_order.txt --def $(FLOW_RESULTS)/6_final.def
+		--pin-order flow/pin_order.txt --def $(FINAL_RESULTS)/6_final.def
 	$(views_expect) --name "abstract with a pin off its edge" --pattern "touch the edge" -- \
 		python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $(VIEWS_FAULTS)/off_edge.lef \
-		--pin-order flow/pin_order.txt --def $(FLOW_RESULTS)/6_final.def
+		--pin-order flow/pin_order.txt --def $(FINAL_RESULTS)/6_final.def
 	$(views_expect) --name "handed constraints with a shifted arrival" --pattern "over 1.0 ps" -- \
 		python3 flow/check_views.py sdc --sdc $(VIEWS_FAULTS)/$(VIEWS_FAULT_CASE).sdc \
 		--log $(VIEWS_FAULTS)/handed.log --original $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/ports.tsv \
