@@ -152,9 +152,9 @@ netlist-targets:
 # The same checks on the routed block, for the sign-off run. Its chains are
 # those stitched under the clock tree.
 netlist-checks-final:
-	$(MAKE) --no-print-directory netlist-checks GATE_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final \
+	$(MAKE) --no-print-directory netlist-checks GATE_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final \
 		CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/pse/base/scan_chains_tree.txt \
-		TARGETS_DB=$(FLOW_RESULTS)/6_final.odb TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required
+		TARGETS_DB=$(FINAL_RESULTS)/6_final.odb TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required
 
 # Each netlist check once on a damaged netlist, where it must fail. The
 # targets fail on the placed layout when a clock tree is required.
@@ -182,13 +182,32 @@ netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log \
 
 # The clock targets on the routed block against a plan moved by 40 ps
 clock-targets-faults:
-	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FLOW_RESULTS)/6_final.odb \
-		TARGETS_SPEF=$(FLOW_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_PLAN_SHIFT=40
+	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
+		TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_PLAN_SHIFT=40
 
 # The floorplan and scan check on the routed block, whose chains were
 # stitched again under the clock tree
-check-floorplan-final: $(FLOW_RESULTS)/6_final.def
+check-floorplan-final: $(FINAL_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_NETLIST) $(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
+
+# Every port buffer within the specification's bound of its pin on the
+# routed block, and the same check on the ECO's start (release 1.4's
+# layout), where it must fail
+PORT_BUFFERS_OUT := $(CHECKS_BUILD)/final/port_buffers
+PORT_BUFFERS_CHECK = PORT_BUFFER_BOUND=$(PORT_BUFFER_BOUND) openroad -exit -no_init flow/check_port_buffers.tcl
+.PHONY: port-buffers port-buffers-faults
+port-buffers: $(FINAL_RESULTS)/6_final.def
+	mkdir -p $(PORT_BUFFERS_OUT)
+	PORT_DEF=$< PORT_BUFFERS_OUT=$(PORT_BUFFERS_OUT)/final.tsv $(PORT_BUFFERS_CHECK) > $(PORT_BUFFERS_OUT)/final.log 2>&1 \
+		|| (grep -E '^(FAIL|    )|rror' $(PORT_BUFFERS_OUT)/final.log; false)
+	grep -E '^PASS' $(PORT_BUFFERS_OUT)/final.log
+
+port-buffers-faults: $(ECO_START)
+	mkdir -p $(PORT_BUFFERS_OUT)
+	status=0; PORT_DEF=$< PORT_BUFFERS_OUT=$(PORT_BUFFERS_OUT)/start.tsv $(PORT_BUFFERS_CHECK) \
+		> $(PORT_BUFFERS_OUT)/start.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|    )' $(PORT_BUFFERS_OUT)/start.log; \
+		test $$status -ne 0 && grep -q '^FAIL .* port buffers beyond' $(PORT_BUFFERS_OUT)/start.log
 
 # The same check on a placed DEF with two south pins exchanged and the first
 # scan input of chain 3 taken off its net. It passes only when the check

@@ -13,8 +13,8 @@ VIEWS_WORK = $(VIEWS)/work
 
 # The whole sign-off runs on this layout at 1.0 and 1.1 GHz, whose reports
 # are handed over
-SIGNOFF_OUT ?= build/signoff/pse
-SIGNOFF_OUT_1100 ?= build/signoff/pse-1100
+SIGNOFF_OUT ?= build/signoff/pse-eco
+SIGNOFF_OUT_1100 ?= build/signoff/pse-eco-1100
 
 # Each session takes VIEWS_THREADS threads: give 1 with make -j 4.
 VIEWS_THREADS ?= 4
