@@ -7,7 +7,8 @@
 # mean. The spread over every register and RAM pin, the measure of release
 # 1.1, is printed for comparison and not judged. The balanced set must also
 # arrive before release 1.1's latest arrival, and every clock net above the
-# leaves must carry a non-default rule.
+# leaves must carry a non-default rule. An ECO's layout is also held to the
+# bars of the release that it changes (CLOCK_BARS).
 
 set project [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -90,6 +91,30 @@ set all_early $early
 set release_latest [dict get {SS 231.3 FF 148.7} $corner]
 verdict [expr {[tcl::mathfunc::max {*}$late] < $release_latest}] [format "%s clk balanced set: latest arrival %.1f ps, below release 1.1's %.1f ps" \
   $corner [tcl::mathfunc::max {*}$late] $release_latest]
+
+# Bars of a released layout, for an ECO that must keep them: CLOCK_BARS
+# holds the latest arrival and the spread at each corner, as in
+# "SS 210.8 27.6 FF 144.1 20.2", and CLOCK_BAR_TOLERANCE what rerouted wires
+# may add to either.
+if {[info exists ::env(CLOCK_BARS)] && $::env(CLOCK_BARS) ne ""} {
+  set bars [dict create]
+  foreach {name latest_bar spread_bar} $::env(CLOCK_BARS) {
+    dict set bars $name [list $latest_bar $spread_bar]
+  }
+  if {![dict exists $bars $corner]} {
+    verdict 0 "$corner: no bars in CLOCK_BARS ($::env(CLOCK_BARS))"
+  } else {
+    lassign [dict get $bars $corner] latest_bar spread_bar
+    set tolerance $::env(CLOCK_BAR_TOLERANCE)
+    set latest [tcl::mathfunc::max {*}$late]
+    verdict [expr {$latest <= $latest_bar + $tolerance}] [format \
+      "%s clk balanced set: latest arrival %.2f ps, at most the release's %.1f ps with %.1f ps for rerouted wires" \
+      $corner $latest $latest_bar $tolerance]
+    verdict [expr {$spread <= $spread_bar + $tolerance}] [format \
+      "%s clk balanced set: spread %.2f ps, at most the release's %.1f ps with %.1f ps for rerouted wires" \
+      $corner $spread $spread_bar $tolerance]
+  }
+}
 
 # Planned groups
 # CLOCK_PLAN_SHIFT moves every planned offset, so that the check can be
