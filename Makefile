@@ -92,7 +92,7 @@ signoff: layout
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_GRADE_JOBS) -O signoff-grades || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	$(MAKE) port-buffers port-buffers-faults || status=1; \
+	$(MAKE) port-buffers port-buffers-faults eco-faults || status=1; \
 	$(MAKE) netlist-checks-final || status=1; \
 	$(MAKE) -j 4 VIEWS_THREADS=1 views views-faults || status=1; \
 	test $$status -eq 0

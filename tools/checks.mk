@@ -132,6 +132,11 @@ TARGETS_CLOCK_TREE ?= optional
 # The clock targets are measured on a routed block (TARGETS_CLOCK_TREE=required)
 # at SS and at FF, one corner a run; CLOCK_PLAN_SHIFT moves the planned offsets.
 CLOCK_PLAN_SHIFT ?= 0
+# The ECO's layout keeps release 1.4's latest arrival and spread at SS and
+# FF, with 0.5 ps for the wires that it routes again.
+CLOCK_BARS ?=
+CLOCK_BAR_TOLERANCE ?= 0.5
+RELEASE_CLOCK_BARS := SS 210.8 27.6 FF 144.1 20.2
 netlist-targets:
 	status=0; \
 	TARGETS_FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD_EXE) -exit -no_init tests/netlist/floorplan_targets.tcl \
@@ -141,6 +146,7 @@ netlist-targets:
 	if [ "$(TARGETS_CLOCK_TREE)" = required ]; then \
 		for corner in SS FF; do \
 			TARGETS_CORNER=$$corner TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) CLOCK_PLAN_SHIFT=$(CLOCK_PLAN_SHIFT) \
+				CLOCK_BARS="$(CLOCK_BARS)" CLOCK_BAR_TOLERANCE=$(CLOCK_BAR_TOLERANCE) \
 				$(OPENROAD_EXE) -exit -no_init tests/netlist/clock_targets.tcl | grep -E '^(PASS|FAIL|INFO)|targets missed' \
 				|| status=1; \
 		done; \
@@ -154,7 +160,8 @@ netlist-targets:
 netlist-checks-final:
 	$(MAKE) --no-print-directory netlist-checks GATE_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final \
 		CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/pse/base/scan_chains_tree.txt \
-		TARGETS_DB=$(FINAL_RESULTS)/6_final.odb TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required
+		TARGETS_DB=$(FINAL_RESULTS)/6_final.odb TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required \
+		CLOCK_BARS="$(RELEASE_CLOCK_BARS)"
 
 # Each netlist check once on a damaged netlist, where it must fail. The
 # targets fail on the placed layout when a clock tree is required.
@@ -180,10 +187,14 @@ netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log \
 	grep -E $(RAMCLOCK_DROP) $(CHECK_OUT)/ramclock/drop.log
 	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
 
-# The clock targets on the routed block against a plan moved by 40 ps
+# The clock targets on the routed block against a plan moved by 40 ps, and
+# against bars that put the latest arrival at SS at 205 ps
 clock-targets-faults:
 	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
 		TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_PLAN_SHIFT=40
+	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
+		TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_BAR_TOLERANCE=0 \
+		CLOCK_BARS="SS 205.0 27.6 FF 144.1 20.2"
 
 # The floorplan and scan check on the routed block, whose chains were
 # stitched again under the clock tree
@@ -208,6 +219,20 @@ port-buffers-faults: $(ECO_START)
 		> $(PORT_BUFFERS_OUT)/start.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL|    )' $(PORT_BUFFERS_OUT)/start.log; \
 		test $$status -ne 0 && grep -q '^FAIL .* port buffers beyond' $(PORT_BUFFERS_OUT)/start.log
+
+# The ECO with routing blockages over the pin of a port whose buffer it
+# moves: it must stop on the router's violations and write no database.
+ECO_FAULT_RESULTS := $(FLOW_WORK)/results/asap7/pse/eco_fault
+ECO_FAULT_LOG := $(FLOW_WORK)/logs/asap7/pse/eco_fault/6_0_eco.log
+.PHONY: eco-faults
+eco-faults: $(FLOW_RESULTS)/6_final.def
+	rm -rf $(ECO_FAULT_RESULTS) $(ECO_FAULT_LOG)
+	$(FLOW_MAKE) FLOW_VARIANT=eco_fault PORT_BUFFER_BOUND=$(PORT_BUFFER_BOUND) run \
+		RUN_SCRIPT=$(abspath tests/faults/eco_blocked_pin.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || true
+	grep -E '^FAULT:|^ECO: round|violations remain' $(ECO_FAULT_LOG)
+	grep -q 'ECO: [0-9]* routing violations remain' $(ECO_FAULT_LOG)
+	! grep -q '^ECO: done' $(ECO_FAULT_LOG)
+	test ! -e $(ECO_FAULT_RESULTS)/5_route.odb
 
 # The same check on a placed DEF with two south pins exchanged and the first
 # scan input of chain 3 taken off its net. It passes only when the check
