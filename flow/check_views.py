@@ -265,6 +265,53 @@ def read_slacks(path):
     return slacks
 
 
+def read_signoff(path):
+    """Port slacks of a sign-off run in ps, and each endpoint's slack and
+    startpoint, as two dicts keyed by (name, check).
+
+    The run records the worst path of each endpoint. An output is its own
+    endpoint, while an input gets the worst of the endpoints whose worst path
+    starts at it, which is above its own worst slack, or no figure, where a
+    worse path from elsewhere ends at every endpoint that it reaches."""
+    ports = {}
+    ends = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7 or fields[1] not in ("max", "min"):
+            raise SystemExit(f"{path}: cannot read: {line}")
+        _, side, _, at_port, slack, end, start = fields
+        check = "setup" if side == "max" else "hold"
+        slack = float(slack) * 1000
+        ends[(end, check)] = min(ends.get((end, check), (slack, start)), (slack, start))
+        port = end if at_port == "1" else start
+        if "/" not in port:
+            ports[(port, check)] = min(ports.get((port, check), slack), slack)
+    if not ports:
+        raise SystemExit(f"{path}: no port paths")
+    return ports, ends
+
+
+def hidden(key, ours, signoff, tolerance):
+    """Whether the run records, at the endpoint of our worst path from an
+    input, a path from elsewhere with no more slack than ours."""
+    ports, ends, wires = signoff
+    end = ends.get((wires.get(key, {}).get("far"), key[1]))
+    return end is not None and end[1] != key[0] and end[0] <= ours + tolerance
+
+
+def read_wires(path):
+    wires = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[2] not in ("setup", "hold"):
+            raise SystemExit(f"{path}: cannot read: {line}")
+        name, _, check, pin, cell, delay, far = fields
+        wires[(name, check)] = {"pin": pin, "cell": cell, "delay": float(delay), "far": far}
+    return wires
+
+
 def session_log(checks, path, done):
     text = Path(path).read_text()
     begin, end = text.find("SDC BEGIN"), text.find("SDC END")
@@ -313,8 +360,40 @@ def check_sdc(args):
     checks.check(not sourced, f"{len(sourced)} lines source a file or call the helper"
                  + "".join(f"\n    {line}" for line in sourced[:5]))
     session_log(checks, args.log, "PORT TIMING DONE")
-    compare(checks, read_slacks(args.original), read_slacks(args.handed), args.tolerance,
+    original = read_slacks(args.original)
+    compare(checks, original, read_slacks(args.handed), args.tolerance,
             "port slacks against the original constraints")
+
+    # Our timing with the original constraints against the sign-off run
+    # An input whose worst path is hidden at its endpoint in the run's record
+    # is held to that endpoint's figure instead.
+    ports, ends = read_signoff(args.signoff_tsv)
+    signoff = (ports, ends, read_wires(args.wires))
+    timed = [key for key in sorted(original) if original[key]["slack"] is not None]
+    worst = (0.0, None)
+    differ = []
+    behind = 0
+    for key in timed:
+        ours = original[key]["slack"]
+        figure = ports.get(key)
+        if figure is not None and abs(ours - figure) <= args.signoff_tolerance:
+            if abs(ours - figure) > worst[0]:
+                worst = (abs(ours - figure), key)
+            continue
+        if original[key]["direction"] == "input" and (figure is None or figure > ours) \
+                and hidden(key, ours, signoff, args.signoff_tolerance):
+            behind += 1
+            continue
+        differ.append(f"{key[0]} {key[1]}: ours {ours:.3f}, sign-off "
+                      + ("none" if figure is None else f"{figure:.3f}") + " ps")
+    missing = [f"{key[0]} {key[1]}: sign-off {figure:.3f} ps, ours none" for key, figure in sorted(ports.items())
+               if original.get(key, {}).get("slack") is None]
+    checks.check(not differ and not missing,
+                 f"our port slacks against the sign-off run: {len(timed) - behind} port checks, worst difference "
+                 f"{worst[0]:.3f} ps" + (f" at {worst[1][0]} {worst[1][1]}" if worst[1] else "")
+                 + f", {len(differ) + len(missing)} over {args.signoff_tolerance} ps or on one side only; "
+                 f"{behind} input checks hidden in the run behind worse paths to the same endpoints"
+                 + "".join(f"\n    {line}" for line in (differ + missing)[:10]))
     return checks.verdict("SDC")
 
 
@@ -398,22 +477,26 @@ def write_wrapper(ports, path):
                     "endmodule\n")
 
 
-def signoff_slacks(path):
-    """Worst port slack by interface and check, from the sign-off run's endpoints."""
-    worst = {}
-    for line in Path(path).read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] != "slack":
-            continue
-        check = "setup" if fields[1] == "max" else "hold"
-        port = fields[5] if fields[3] == "1" else fields[6]
-        if "/" in port or "." in port:
-            continue
-        key = (interface_of(port), check)
-        worst[key] = min(worst.get(key, float("inf")), float(fields[4]) * 1000)
-    if not worst:
-        raise SystemExit(f"{path}: no port paths")
-    return worst
+def write_table(path, block, original, model, signoff):
+    """Every port check of the model side by side with the block's timings,
+    and the worst path's wire at the port in our timing. A sign-off figure
+    marked hidden is not the port's own worst path."""
+    def figure(value):
+        return "" if value is None else f"{value:.3f}"
+
+    ports, _, wires = signoff
+    lines = ["\t".join(("port", "direction", "check", "clock", "signoff", "ours", "router", "model",
+                        "model_over_signoff", "signoff_note", "cell_pin", "cell", "wire_delay", "far_end"))]
+    for key in sorted(block):
+        slacks = [ports.get(key)] + [table.get(key, {}).get("slack") for table in (original, block, model)]
+        wire = wires.get(key, {})
+        over = slacks[3] - slacks[0] if None not in (slacks[0], slacks[3]) else None
+        note = "hidden" if slacks[1] is not None and hidden(key, slacks[1], signoff, 0.1) else ""
+        lines.append("\t".join([key[0], block[key]["direction"], key[1], block[key]["clock"]]
+                               + [figure(value) for value in slacks + [over]] + [note]
+                               + [wire.get("pin", ""), wire.get("cell", ""), figure(wire.get("delay")),
+                                  wire.get("far", "")]))
+    path.write_text("\n".join(lines) + "\n")
 
 
 def check_model(args):
@@ -473,15 +556,26 @@ def check_model(args):
     clocked = [key for key, port in block.items() if port["clock"]]
     compare(checks, block, model, args.tolerance, f"{corner} port slacks against the router on the routed block",
             clocked)
-    optimistic = [f"{key[0]} {key[1]}: model {model[key]['slack']:.2f}, sign-off timer {original[key]['slack']:.2f} ps"
-                  for key in clocked if model.get(key, {}).get("slack") is not None
-                  and original.get(key, {}).get("slack") is not None
-                  and model[key]["slack"] > original[key]["slack"] + args.tolerance]
-    checks.check(not optimistic, f"{corner} model above the sign-off timer on {len(optimistic)} port checks"
+    ports, ends = read_signoff(args.signoff_tsv)
+    unnamed = sorted({name for name, _ in clocked} - {name for name, _ in ports})
+    checks.check(not unnamed, f"{corner} sign-off run names {len({name for name, _ in clocked}) - len(unnamed)} of "
+                 f"{len({name for name, _ in clocked})} clocked ports" + (f", not {unnamed[:10]}" if unnamed else ""))
+    above = sorted(((model[key]["slack"] - ports[key], key) for key in clocked if key in ports
+                    and model.get(key, {}).get("slack") is not None), reverse=True)
+    optimistic = [f"{key[0]} {key[1]}: model {model[key]['slack']:.2f}, sign-off run {ports[key]:.2f} ps"
+                  for gap, key in above if gap > args.tolerance]
+    checks.check(not optimistic, f"{corner} model above the sign-off run by more than {args.tolerance} ps on "
+                 f"{len(optimistic)} of {len(above)} port checks"
+                 + (f", most {above[0][0]:.2f} ps at {above[0][1][0]} {above[0][1][1]}" if above else "")
                  + "".join(f"\n    {line}" for line in optimistic[:10]))
+    if args.table:
+        write_table(Path(args.table), block, original, model, (ports, ends, read_wires(args.wires)))
 
     # By interface, with the sign-off run's figures beside them
-    signoff = signoff_slacks(args.signoff_tsv)
+    signoff = {}
+    for (name, check), slack in ports.items():
+        key = (interface_of(name), check)
+        signoff[key] = min(signoff.get(key, slack), slack)
     print(f"{corner} worst port slack in ps: sign-off run, our timing with the original constraints,"
           " the router with the handed ones, and the model")
     print(f"  {'interface':16} {'check':6} {'sign-off':>9} {'ours':>9} {'router':>9} {'model':>9}")
@@ -536,6 +630,9 @@ def main():
     sdc.add_argument("--original", required=True, help="port slacks with the original constraints")
     sdc.add_argument("--handed", required=True, help="port slacks with the handed file")
     sdc.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    sdc.add_argument("--signoff-tsv", required=True, help="the sign-off run's timing facts in this mode and corner")
+    sdc.add_argument("--wires", required=True, help="the wire at each port in our timing")
+    sdc.add_argument("--signoff-tolerance", type=float, default=0.1, help="ps")
 
     model = commands.add_parser("model", help="a Liberty model read back in a one-cell top")
     model.add_argument("--lib", required=True)
@@ -552,11 +649,15 @@ def main():
     model.add_argument("--original", required=True, help="port slacks with the original constraints at this corner")
     model.add_argument("--signoff-tsv", required=True, help="the sign-off run's timing facts at this corner")
     model.add_argument("--driver-libs", nargs="+", required=True, help="Liberty of the port driver")
+    model.add_argument("--table", help="write every port check of the model beside the block's to this file")
+    model.add_argument("--wires", help="the wire at each port in our timing, for the table")
     model.add_argument("--work", required=True)
     model.add_argument("--tolerance", type=float, default=3.0, help="ps")
     model.add_argument("--timeout", type=int, default=600, help="s")
 
     args = parser.parse_args()
+    if args.command == "model" and args.table and not args.wires:
+        parser.error("--table needs --wires")
     return {"lef": check_lef, "sdc": check_sdc, "model": check_model}[args.command](args)
 
 

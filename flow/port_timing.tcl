@@ -7,7 +7,18 @@ file mkdir $out
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
-if {[info exists ::env(TIMING_DB)]} {
+if {[info exists ::env(TIMING_DEF)]} {
+  # The layout from its DEF, with the macros' LEFs, so that the mean-arrival
+  # helper leaves the RAMs out as sign-off does
+  set platform $::env(TIMING_PLATFORM)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_256x34.lef
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_def $::env(TIMING_DEF)
+} elseif {[info exists ::env(TIMING_DB)]} {
   read_db $::env(TIMING_DB)
 } else {
   read_verilog $::env(TIMING_NETLIST)
@@ -68,6 +79,9 @@ if {$original} {
 }
 
 set ::env(TIMING_SLACKS) $out/ports.tsv
+if {$original} {
+  set ::env(TIMING_WIRES) $out/wires.tsv
+}
 source $here/port_slacks.tcl
 
 # Reports of the project's own constraints

@@ -36,6 +36,27 @@ def remove_arc(text, pin, timing_type):
     raise SystemExit(f"{pin} has no {timing_type} arc")
 
 
+def loosen_hold(text, pin, picoseconds):
+    """Lower every value of the pin's hold constraints, which gives it more hold slack."""
+    if 'time_unit : "1ps";' not in text:
+        raise SystemExit("the model's time unit is not 1 ps")
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise SystemExit(f"no pin {pin} in the model")
+    end = block_end(text, start)
+    body = text[start:end]
+    for match in re.finditer(r"timing\(\)\s*\{", body):
+        group_end = block_end(body, match.start())
+        group = body[match.start():group_end]
+        if "timing_type : hold_rising;" in group:
+            group = re.sub(r"values\((.*?)\);", lambda values: re.sub(
+                r"-?\d+(\.\d*)?", lambda number: f"{float(number.group()) - picoseconds:g}", values.group()),
+                group, flags=re.S)
+            body = body[:match.start()] + group + body[group_end:]
+            return text[:start] + body + text[end:]
+    raise SystemExit(f"{pin} has no hold_rising arc")
+
+
 def pin_rect(text, pin):
     match = re.search(rf"PIN {re.escape(pin)}\n.*?RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", text, re.S)
     if not match:
@@ -49,9 +70,11 @@ def damage(args):
     out.mkdir(parents=True, exist_ok=True)
     lines = ["Faults planted in copies of the views"]
 
-    model = remove_arc((views / "pse_top_ss.lib").read_text(), "cand0_valid", "setup_rising")
-    (out / "pse_top_ss.lib").write_text(model)
+    model = (views / "pse_top_ss.lib").read_text()
+    (out / "pse_top_ss.lib").write_text(remove_arc(model, "cand0_valid", "setup_rising"))
     lines.append("pse_top_ss.lib: the setup_rising arc of cand0_valid removed")
+    (out / "pse_top_ss_hold.lib").write_text(loosen_hold(model, "cu_ready", 10))
+    lines.append("pse_top_ss_hold.lib: the hold constraints of cu_ready lowered by 10 ps")
     lines.append("pse_top_ss.lib as the FF model: the slow model given to the fast corner's check")
 
     lef = (views / "pse_top.lef").read_text()
@@ -85,14 +108,19 @@ def expect(args):
     output = result.stdout + result.stderr
     failures = []
     details = 0
+    reported = False
     for line in output.splitlines():
         if line.startswith("FAIL "):
             failures.append(line)
             details = 0
-        elif line.startswith("    ") and failures and details < 3:
-            failures.append(line)
-            details += 1
-    reported = result.returncode != 0 and any(args.pattern in line for line in failures if line.startswith("FAIL "))
+            matched = args.pattern in line
+            reported = reported or (matched and not args.detail)
+        elif line.startswith("    ") and failures:
+            reported = reported or (matched and args.detail is not None and args.detail in line)
+            if details < 3:
+                failures.append(line)
+                details += 1
+    reported = reported and result.returncode != 0
     with open(args.record, "a") as record:
         record.write(f"\n{args.name}: {'reported' if reported else 'NOT REPORTED'} (exit {result.returncode})\n")
         for line in failures or output.splitlines()[-5:]:
@@ -111,6 +139,7 @@ def main():
     judged = commands.add_parser("expect", help="run one check, which must fail on the damage")
     judged.add_argument("--name", required=True)
     judged.add_argument("--pattern", required=True, help="text that a FAIL line must hold")
+    judged.add_argument("--detail", help="text that one of that FAIL line's listed items must hold")
     judged.add_argument("--record", required=True)
     judged.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()

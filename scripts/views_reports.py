@@ -75,8 +75,8 @@ def main():
             for check in ("setup", "hold"):
                 copy(signoff / "timing" / mode / corner / f"{check}.rpt", out / "timing" / f"{case}_{check}.rpt",
                      f"{title}: worst {check} paths, in ns and fF.\n{source}{RAM_NOTE}", "slack")
-            own = (f"# Timed by flow/port_timing.tcl with the project's constraints, on the routed netlist\n"
-                   f"# and its SPEF, in ps and fF.\n")
+            own = (f"# Timed by flow/port_timing.tcl with the project's constraints, on the routed layout\n"
+                   f"# and the sign-off run's SPEF, in ps and fF.\n")
             copy(Path(args.own) / f"original_{case}" / "ports.rpt", out / "timing" / f"{case}_ports.rpt",
                  f"{title}: worst port paths of each interface.\n{own}{RAM_NOTE}", "slack")
             copy(Path(args.own) / f"original_{case}" / "clocks.rpt", out / "timing" / f"{case}_clocks.rpt",
