@@ -1,8 +1,9 @@
 # Hand-off views of the routed block. laypnr writes the LEF and the Liberty
 # models from the final database and times the block as the models see it.
-# OpenSTA (sta) times the block with the project's own and the handed
-# constraints, as sign-off does, and reads the models back. views-faults
-# runs the checks on damaged copies, each of which must fail.
+# OpenROAD times the block with the project's own constraints from the DEF,
+# as sign-off does, and OpenSTA (sta) reads the handed constraints and the
+# models back. Every session reads the sign-off run's extraction.
+# views-faults runs the checks on damaged copies, each of which must fail.
 
 VIEWS ?= build/views
 
@@ -21,6 +22,7 @@ VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 1800
 VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STA_EXE ?= sta
+VIEWS_OPENROAD ?= openroad
 
 # The constraints source this helper for the registers' mean clock arrival,
 # and the handed files replace it with measured numbers.
@@ -37,17 +39,31 @@ views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 views_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 views_other = $(if $(filter ss,$(1)),ff,ss)
+# The sign-off run's timing facts of a case
+views_signoff_tsv = $(if $(filter func-1100,$(call views_mode,$(1))),$(SIGNOFF_OUT_1100)/timing/func,$(SIGNOFF_OUT)/timing/$(call views_mode,$(1)))/$(call views_upper,$(call views_corner,$(1)))/sta.tsv
 
 # Libraries by corner
 # The RAM models are typical only and stand in every list.
 VIEWS_RAM_LIBS := $(VIEWS_LIB_DIR)/fakeram7_256x34.lib $(VIEWS_LIB_DIR)/fakeram_256x64.lib
+VIEWS_LIBERTY = $(VIEWS_WORK)/liberty
 views_libs = $(foreach flavor,LVT SLVT, \
 	$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_$(call views_upper,$(1))_nldm_211120.lib.gz \
 	$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_$(call views_upper,$(1))_nldm_220122.lib.gz \
 	$(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_$(call views_upper,$(1))_nldm_211120.lib.gz \
-	$(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(call views_upper,$(1))_nldm_220123.lib \
+	$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(flavor)_$(call views_upper,$(1))_nldm_220123.lib \
 	$(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_$(call views_upper,$(1))_nldm_211120.lib.gz) $(VIEWS_RAM_LIBS)
 views_driver_lib = $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(call views_upper,$(1))_nldm_220122.lib.gz
+
+# The kit's clock gates put a condition on their falling arc from CLK to
+# GCLK, which disables the default arc where scan_en holds a gate open, so
+# that no rising edge passes it in mode shift. Sign-off drops the condition,
+# and so do the views' copies of the sequential libraries.
+VIEWS_SEQ_LIBS := $(foreach flavor,LVT SLVT,$(foreach corner,SS TT FF, \
+	$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+$(VIEWS_LIBERTY)/%.lib: $(VIEWS_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.part
+	mv $@.part $@
 
 VIEWS_SDC := $(foreach case,$(VIEWS_CASES),$(VIEWS)/sdc/$(case).sdc)
 VIEWS_FILES := $(VIEWS)/pse_top.gds $(VIEWS)/pse_top.lef $(VIEWS)/pse_top_ss.lib $(VIEWS)/pse_top_ff.lib \
@@ -61,21 +77,28 @@ VIEWS_CHECKS := $(VIEWS_WORK)/check/lef.txt $(foreach case,$(VIEWS_CASES),$(VIEW
 # The timing results feed later checks and the fault runs, so make keeps them.
 .NOTINTERMEDIATE: $(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/handed_%/ports.tsv \
 	$(VIEWS_WORK)/timing/router_%/ports.tsv $(VIEWS_WORK)/timing/router-1100_%/ports.tsv \
-	$(VIEWS_WORK)/timing/original_%/arrivals.tsv \
+	$(VIEWS_WORK)/timing/original_%/arrivals.tsv $(VIEWS_WORK)/timing/original_%/wires.tsv \
 	$(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt $(VIEWS_WORK)/sdc/model_%.sdc
 
-# Layout, netlist and parasitics as the flow wrote them
-# The extraction rules hold one RC model, so one SPEF serves every corner.
+# Layout and netlist as the flow wrote them
 $(VIEWS)/pse_top.gds: $(FINAL_RESULTS)/6_final.gds
 $(VIEWS)/pse_top.v: $(FINAL_RESULTS)/6_final.v
-$(VIEWS)/pse_top.spef: $(FINAL_RESULTS)/6_final.spef
 $(VIEWS)/pin_order.txt: flow/pin_order.txt
-$(VIEWS)/pse_top.gds $(VIEWS)/pse_top.v $(VIEWS)/pse_top.spef $(VIEWS)/pin_order.txt:
+$(VIEWS)/pse_top.gds $(VIEWS)/pse_top.v $(VIEWS)/pin_order.txt:
 	mkdir -p $(dir $@)
 	cp $< $@
 
+# Parasitics of the sign-off run's own extraction, which every timing
+# session below reads. Its rules hold one RC model, so the SS file serves
+# every corner.
+VIEWS_SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/SS.spef
+$(VIEWS)/pse_top.spef: $(wildcard $(VIEWS_SIGNOFF_SPEF))
+	test -f $(VIEWS_SIGNOFF_SPEF) || (echo "$(VIEWS_SIGNOFF_SPEF) is missing: run sign-off on this layout first"; false)
+	mkdir -p $(dir $@)
+	cp $(VIEWS_SIGNOFF_SPEF) $@
+
 # The flow writes these with its DEF.
-$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef: $(FINAL_RESULTS)/6_final.def ;
+$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.v: $(FINAL_RESULTS)/6_final.def ;
 
 # Abstract
 $(VIEWS)/pse_top.lef: $(FINAL_RESULTS)/6_final.odb flow/abstract_lef.tcl
@@ -85,18 +108,22 @@ $(VIEWS)/pse_top.lef: $(FINAL_RESULTS)/6_final.odb flow/abstract_lef.tcl
 	mv $@.part $@
 
 # Timing with the project's own constraints, as sign-off reads them
-# A session that stops early takes its folder with it, so that the next
-# run starts it again.
-VIEWS_TIMING_INPUTS := $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef flow/port_timing.tcl flow/port_slacks.tcl
+# The session reads the DEF in OpenROAD as sign-off does, because the
+# mean-arrival helper leaves the RAMs out only where it finds the database,
+# and so picks sign-off's reference registers. A session that stops early
+# takes its folder with it, so that the next run starts it again.
+VIEWS_TIMING_INPUTS := $(FINAL_RESULTS)/6_final.v $(VIEWS)/pse_top.spef $(VIEWS_SEQ_LIBS) flow/port_timing.tcl \
+	flow/port_slacks.tcl
 $(VIEWS_WORK)/timing/original_%/ports.tsv $(VIEWS_WORK)/timing/original_%/arrivals.tsv \
-$(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt: $(VIEWS_TIMING_INPUTS) \
+$(VIEWS_WORK)/timing/original_%/ports.rpt $(VIEWS_WORK)/timing/original_%/clocks.rpt \
+$(VIEWS_WORK)/timing/original_%/wires.tsv: $(FINAL_RESULTS)/6_final.def $(VIEWS_TIMING_INPUTS) \
 		constraints/pse.sdc constraints/func.sdc constraints/func-1100.sdc constraints/shift.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v \
-		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=constraints/$(call views_mode,$*).sdc \
-		TIMING_ORIGINAL=1 TIMING_ROOT=$(CURDIR) TIMING_OUT=$(@D) \
-		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
+	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_DEF=$(FINAL_RESULTS)/6_final.def \
+		TIMING_PLATFORM=$(FLOW_HOME)/platforms/asap7 TIMING_SPEF=$(VIEWS)/pse_top.spef \
+		TIMING_SDC=constraints/$(call views_mode,$*).sdc TIMING_ORIGINAL=1 TIMING_ROOT=$(CURDIR) TIMING_OUT=$(@D) \
+		timeout $(VIEWS_TIMEOUT) $(VIEWS_OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
 # Handed constraints, with measured arrivals in place of the helper
@@ -106,20 +133,23 @@ $(VIEWS)/sdc/%.sdc: $(VIEWS_WORK)/timing/original_%/arrivals.tsv scripts/handoff
 		--helper $(SIGNOFF_HELPER) --mode $(call views_mode,$*) --corner $(call views_corner,$*) --out $@.part
 	mv $@.part $@
 
-# Each handed file read alone, and its port slacks against the original's
+# Each handed file read alone
 $(VIEWS_WORK)/timing/handed_%/ports.tsv: $(VIEWS)/sdc/%.sdc $(VIEWS_TIMING_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call views_libs,$(call views_corner,$*))" TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v \
-		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		TIMING_SPEF=$(VIEWS)/pse_top.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
+# Each handed file read alone against the original constraints, and our
+# timing with those against the sign-off run
 $(VIEWS_WORK)/check/sdc_%.txt: $(VIEWS_WORK)/timing/handed_%/ports.tsv $(VIEWS_WORK)/timing/original_%/ports.tsv \
-		flow/check_views.py
+		$(VIEWS_WORK)/timing/original_%/wires.tsv flow/check_views.py
 	mkdir -p $(@D)
 	python3 flow/check_views.py sdc --sdc $(VIEWS)/sdc/$*.sdc --log $(VIEWS_WORK)/timing/handed_$*.log \
-		--original $(VIEWS_WORK)/timing/original_$*/ports.tsv --handed $< > $@.part \
+		--original $(VIEWS_WORK)/timing/original_$*/ports.tsv --handed $< \
+		--signoff-tsv $(call views_signoff_tsv,$*) --wires $(VIEWS_WORK)/timing/original_$*/wires.tsv > $@.part \
 		|| (cat $@.part; false)
 	mv $@.part $@
 
@@ -129,9 +159,9 @@ $(VIEWS_WORK)/sdc/model_%.sdc: $(VIEWS)/sdc/func_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/pse_top_%.lib: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/model_%.sdc \
-		flow/timing_model.tcl
-	MODEL_LIBS="$(call views_libs,$*)" MODEL_DB=$< MODEL_SPEF=$(FINAL_RESULTS)/6_final.spef \
+$(VIEWS)/pse_top_%.lib: $(FINAL_RESULTS)/6_final.odb $(VIEWS)/pse_top.spef $(VIEWS_SEQ_LIBS) \
+		$(VIEWS_WORK)/sdc/model_%.sdc flow/timing_model.tcl
+	MODEL_LIBS="$(call views_libs,$*)" MODEL_DB=$< MODEL_SPEF=$(VIEWS)/pse_top.spef \
 		MODEL_SDC=$(VIEWS_WORK)/sdc/model_$*.sdc MODEL_LIBRARY=pse_top_$* MODEL_OUT=$@.part \
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/timing_model.tcl \
 		> $(VIEWS_WORK)/timing_model_$*.log
@@ -143,7 +173,7 @@ $(VIEWS_WORK)/timing/router_%/ports.tsv: $(VIEWS)/sdc/func_%.sdc $(FINAL_RESULTS
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FINAL_RESULTS)/6_final.odb \
-		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		TIMING_SPEF=$(VIEWS)/pse_top.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
@@ -152,11 +182,12 @@ $(VIEWS_WORK)/timing/router-1100_%/ports.tsv: $(VIEWS)/sdc/func-1100_%.sdc $(FIN
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call views_libs,$*)" TIMING_DB=$(FINAL_RESULTS)/6_final.odb \
-		TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
+		TIMING_SPEF=$(VIEWS)/pse_top.spef TIMING_SDC=$< TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) flow/port_timing.tcl \
 		> $(@D).log 2>&1 && grep -q "PORT TIMING DONE" $(@D).log || (rm -rf $(@D); tail -20 $(@D).log; false)
 
-# Each model read back in a one-cell top
+# Each model read back in a one-cell top, with every port check beside the
+# block's timings in ports_CORNER.tsv of the work folder
 views_model_check = python3 flow/check_views.py model --lib $(1) --corner $(2) --rtl rtl/pse_top.sv \
 	--config signoff/pse.toml --constraints $(VIEWS)/sdc/func_$(2).sdc \
 	--arrivals $(VIEWS_WORK)/timing/original_func_$(2)/arrivals.tsv \
@@ -164,7 +195,8 @@ views_model_check = python3 flow/check_views.py model --lib $(1) --corner $(2) -
 	--other-block $(VIEWS_WORK)/timing/router_$(call views_other,$(2))/ports.tsv \
 	--original $(VIEWS_WORK)/timing/original_func_$(2)/ports.tsv \
 	--signoff-tsv $(SIGNOFF_OUT)/timing/func/$(call views_upper,$(2))/sta.tsv \
-	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT)
+	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT) \
+	--table $(3)/ports_$(2).tsv --wires $(VIEWS_WORK)/timing/original_func_$(2)/wires.tsv
 
 # The same at 1.1 GHz, with the faster grade's constraints and sign-off run
 views_model_check_1100 = python3 flow/check_views.py model --lib $(1) --corner $(2) --rtl rtl/pse_top.sv \
@@ -185,7 +217,7 @@ $(VIEWS_WORK)/check/model-1100_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timin
 
 $(VIEWS_WORK)/check/model_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timing/router_ss/ports.tsv \
 		$(VIEWS_WORK)/timing/router_ff/ports.tsv $(VIEWS_WORK)/timing/original_func_%/ports.tsv \
-		flow/check_views.py flow/check_timing_model.tcl flow/port_slacks.tcl signoff/pse.toml
+		$(VIEWS_WORK)/timing/original_func_%/wires.tsv flow/check_views.py flow/check_timing_model.tcl flow/port_slacks.tcl signoff/pse.toml
 	mkdir -p $(@D)
 	$(call views_model_check,$<,$*,$(VIEWS_WORK)/check) > $@.part || (cat $@.part; false)
 	mv $@.part $@
@@ -234,15 +266,23 @@ $(VIEWS_FAULTS)/damaged.txt: $(VIEWS)/pse_top_ss.lib $(VIEWS)/pse_top_ff.lib $(V
 $(VIEWS_FAULTS)/handed/ports.tsv: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_TIMING_INPUTS)
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call views_libs,$(call views_corner,$(VIEWS_FAULT_CASE)))" \
-		TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef \
+		TIMING_NETLIST=$(FINAL_RESULTS)/6_final.v TIMING_SPEF=$(VIEWS)/pse_top.spef \
 		TIMING_SDC=$(VIEWS_FAULTS)/$(VIEWS_FAULT_CASE).sdc TIMING_ORIGINAL=0 TIMING_OUT=$(@D) \
 		timeout $(VIEWS_TIMEOUT) $(STA_EXE) -no_init -exit -threads $(VIEWS_THREADS) flow/port_timing.tcl > $(@D).log 2>&1 || true
 	touch $@
 
-views-faults: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/handed/ports.tsv $(VIEWS_CHECKS)
+# The faults need the timing that the checks read, but not their verdicts.
+VIEWS_FAULT_INPUTS := $(foreach corner,ss ff,$(VIEWS_WORK)/timing/router_$(corner)/ports.tsv \
+	$(VIEWS_WORK)/timing/original_func_$(corner)/ports.tsv $(VIEWS_WORK)/timing/original_func_$(corner)/wires.tsv) \
+	$(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/ports.tsv $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/wires.tsv \
+	$(VIEWS_WORK)/timing/handed_$(VIEWS_FAULT_CASE)/ports.tsv
+
+views-faults: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/handed/ports.tsv $(VIEWS_FAULT_INPUTS)
 	cp $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/record.txt
 	$(views_expect) --name "model without an arc" --pattern "timed on one side only" -- \
 		$(call views_model_check,$(VIEWS_FAULTS)/pse_top_ss.lib,ss,$(VIEWS_FAULTS)/model)
+	$(views_expect) --name "model with a loosened hold" --pattern "above the sign-off run" --detail "cu_ready hold" -- \
+		$(call views_model_check,$(VIEWS_FAULTS)/pse_top_ss_hold.lib,ss,$(VIEWS_FAULTS)/hold)
 	$(views_expect) --name "slow model in place of the fast one" --pattern "clock-to-output" -- \
 		$(call views_model_check,$(VIEWS)/pse_top_ss.lib,ff,$(VIEWS_FAULTS)/swapped)
 	$(views_expect) --name "abstract with two pins swapped" --pattern "follow the pin order" -- \
@@ -251,8 +291,16 @@ views-faults: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/handed/ports.tsv $(VIE
 	$(views_expect) --name "abstract with a pin off its edge" --pattern "touch the edge" -- \
 		python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $(VIEWS_FAULTS)/off_edge.lef \
 		--pin-order flow/pin_order.txt --def $(FINAL_RESULTS)/6_final.def
+	$(views_expect) --name "our 1.0 GHz timing against the 1.1 GHz sign-off run" --pattern "against the sign-off run" -- \
+		python3 flow/check_views.py sdc --sdc $(VIEWS)/sdc/$(VIEWS_FAULT_CASE).sdc \
+		--log $(VIEWS_WORK)/timing/handed_$(VIEWS_FAULT_CASE).log \
+		--original $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/ports.tsv \
+		--handed $(VIEWS_WORK)/timing/handed_$(VIEWS_FAULT_CASE)/ports.tsv \
+		--signoff-tsv $(call views_signoff_tsv,func-1100_$(call views_corner,$(VIEWS_FAULT_CASE))) \
+		--wires $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/wires.tsv
 	$(views_expect) --name "handed constraints with a shifted arrival" --pattern "over 1.0 ps" -- \
 		python3 flow/check_views.py sdc --sdc $(VIEWS_FAULTS)/$(VIEWS_FAULT_CASE).sdc \
 		--log $(VIEWS_FAULTS)/handed.log --original $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/ports.tsv \
-		--handed $(VIEWS_FAULTS)/handed/ports.tsv
+		--handed $(VIEWS_FAULTS)/handed/ports.tsv --signoff-tsv $(call views_signoff_tsv,$(VIEWS_FAULT_CASE)) \
+		--wires $(VIEWS_WORK)/timing/original_$(VIEWS_FAULT_CASE)/wires.tsv
 	cat $(VIEWS_FAULTS)/record.txt
