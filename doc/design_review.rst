@@ -5,8 +5,10 @@ Okahandja-PSE design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. The first seven cases below are that review's
 findings. The next five come from a second review of the plan, made by
-reading the plan and the requirements against each other, and the last
-three from the power plan (specification, Power).
+reading the plan and the requirements against each other, the next three
+from the power plan (specification, Power), and the last seven from the
+plan of the port-buffer ECO (specification, Port buffers and the timing
+models).
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -146,6 +148,70 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - No register group is gated, since the RAM gates alone meet the
        power target. The groups left ungated are listed with their reasons.
      - power check at both grades, clock target check
+   * - The frozen check compares the final layout with its start, which
+       OpenROAD must read, and the ECO's finishing steps write the same
+       names as the start's: a start read from the flow's results would be
+       the router's database, which OpenROAD can't read, or be compared
+       with itself.
+     - high
+     - ``make`` copies release 1.4's final DEF to ``build/flow/start``
+       before the ECO runs, and the ECO and its finishing steps write into
+       the results of a flow variant of their own, which the ECO's
+       configuration names.
+     - ``frozen`` in the sign-off runs of run 16
+   * - A moved buffer changes the delay of every path through its nets; a
+       rule that looks at the port checks alone would miss the shift paths
+       and the register-to-register paths that share a driver.
+     - high
+     - Every pin of the nets whose pins moved is judged, setup at SS and hold
+       at FF, on the router's extraction with the flow's constraints
+       (``scan_en`` free): broken below 6 ps of hold or more than 1 ps
+       under release 1.4's setup, repaired in the ECO and listed.
+     - the ECO's log in run 16, sign-off ``func`` and ``shift`` at FF and
+       ``func`` at SS at 1.1 GHz
+   * - The detailed route of an ECO can stop on nets that nobody touched, or
+       end with violations that later checks would find only as DRC
+       errors.
+     - medium
+     - The ECO fails unless the router reports 0 violations after each
+       round; a stop (DRT-1231) clears the wires of the nets it names and
+       routes once more, and those nets are listed. The stop has not been
+       seen: no round of the ECO stopped, and no fault makes one.
+     - the ECO's log, ``make eco-faults`` (blockages over a moved port's
+       pin: the ECO stops on the router's violations and writes no
+       database), ``drc`` and ``routing`` in the sign-off runs
+   * - An ECO can move clock wires: the router may reroute neighbours, and a
+       resized register has its own clock pin shape, so its leaf net must
+       be routed again, which moves that leaf's arrivals.
+     - medium
+     - Every rerouted net is listed with clock nets named; the clock target
+       check runs on the ECO's layout against release 1.4's figures with a
+       tolerance of 0.5 ps for rerouted wires.
+     - clock target check at SS and FF in run 16, ``clock_tree`` in
+       ``frozen``
+   * - A model that gives an input pin the port net's whole capacitance,
+       timed from a port with no driver, makes the top's driver slower than
+       the block's RC wire does: more hold slack and less setup slack than
+       the block has, the first the wrong side for a top.
+     - high
+     - Port buffers within a bound derived from the error (specification,
+       Port buffers and the timing models); the mechanism tested on one
+       line of the SS model.
+     - port-buffer check, and the model check against the router and the
+       sign-off run at every port, SS and FF, both grades
+   * - The release 1.4 record counted two FF port checks over 3 ps, and only
+       one was named.
+     - low
+     - Both are at ``scan_in[3]``: hold 4.75 ps above the router and setup
+       3.53 ps below it, from the same lumped load.
+     - model check at FF
+   * - A port that stays over 3 ps after three attempts would leave
+       ``make signoff`` failing, and the release without a rule.
+     - medium
+     - Such a port is listed with its best figure, cause and the margin a
+       top keeps there; the release ships only when every other target is
+       met and ``make signoff`` fails on that listed check alone.
+     - README and run 16
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest

@@ -883,6 +883,130 @@ changes, mean and largest over the group):
      - too small; the skid register is loaded only under back-pressure,
        which the workload never applies
 
+Port buffers and the timing models
+==================================
+
+A top times the block through the Liberty models, so each port check of a
+model must read what the block reads: at most 3 ps apart from the router's
+timing and never more than 3 ps above the sign-off run's (the views' model
+check). Release 1.4 failed that at one port, and its reading, on the routed
+block at SS and FF, sets a bound on how far a port's buffer may lie from its
+pin. The figures of every port are in run 16.
+
+Reading of release 1.4
+----------------------
+
+Every signal port reaches one cell: an input its buffer (or, on the
+candidate lanes, the hold buffer that repair put ahead of it), an output the
+buffer that drives it. Measured from the centre of the pin to the centre of
+that cell's pin on the port net, 268 of the 271 lay within 52.3 um; three
+lay beyond: ``scan_in[3]`` at 92.8 um (17 um in release 1.3),
+``scan_out[0]`` at 78.1 um and ``scan_out[5]`` at 133.2 um.
+
+The models read the outputs right at any of these distances: an output's
+wire lies between its buffer and its pin, inside the arc that the model
+writer times against the top's load, and no output check differed from the
+router's by more than 0.9 ps at SS or FF, nor by more than 0.4 ps beyond
+40 um, 133 um included. The inputs read more slack for hold and less for
+setup the farther their buffer lies. The hold difference at SS was 0.3 to
+0.6 ps for the 152 inputs within 10 um, 0.6 to 1.0 ps from 10 to 20 um,
+0.7 to 1.2 ps from 20 to 30 um, 0.9 to 1.4 ps from 30 to 40 um
+(``cu_ready``, 39.8 um: 1.35 ps) and 5.79 ps at ``scan_in[3]``. Its two FF
+checks are the two over 3 ps that the record counts: hold 27.20 ps in the
+model against 22.45 ps in the router's timing, setup 469.73 against
+473.26 ps.
+
+The cause is in how the model gives the input pin its load. The writer
+lumps the port net's whole capacitance, 93 um of wire and the buffer, into
+the pin (``capacitance : 11.5691`` at ``scan_in[3]``) and times the
+constraint from a port with no driver, as the models are written without a
+driving cell (``flow/timing_model.tcl``, which keeps the clock port's
+driver out of every arc). The top's driver then sees 11.6 fF as one load,
+without the wire's resistance shielding the far part of it, and is slower
+than in the block's own timing, which drives the wire as RC. A later
+arrival reads more hold slack and less setup slack, the sign seen; a missing
+capacitance or a missing driver resistance would read less hold, so neither
+is the cause. Tested on that one line of the SS model: with the pin's
+capacitance set to the buffer's 0.53 fF the model's hold fell from 58.16 to
+23.65 ps, with 6.0 fF to 42.12 ps, about 3.1 ps a femtofarad; the router's
+52.38 ps matches an effective load about 1.9 fF below the lumped one.
+
+The CU stream's hold at SS read 57.8 ps in the sign-off run and 61.1 ps in
+the views' own timing, at ``cu_ready``. Neither drive nor load differs (both
+drive the port with BUFx2 and load outputs with 5 fF) nor the derates. Two
+causes, found by timing the path in each setting:
+
+- parasitics, 2.0 ps: the sign-off run extracts the layout itself with its
+  own cut resistances, where the views took the flow's SPEF; with the
+  flow's SPEF in the sign-off run's setting the path reads 59.78 ps, with
+  the sign-off run's 57.75 ps;
+- clock arrival, 1.3 ps: the port budgets count from the register nearest
+  the registers' mean arrival (``at_mean_arrival``), whose early arrival
+  times a hold check. The helper skips the RAMs only when a layout database
+  is loaded, so the views' timing, which read the netlist, picked another
+  register, 1.3 ps later at SS, than a session that reads the layout.
+
+Neither is a layout effect, so no ECO closes it. Both are fixed in the view
+scripts: the views take the sign-off run's extraction for their own timing,
+the models and the router's timing, and hand it over as the block's SPEF,
+and their own timing reads the layout from DEF, so that it picks the
+reference registers that sign-off picks. The model check compares each port
+check of a model with the sign-off run's own slack at that port.
+
+Bound
+-----
+
+The hold difference of an input grows about as the square of the wire's
+length, since both the wire's resistance and its capacitance grow with it.
+Between the two inputs that bracket the bound, ``cu_ready`` (39.8 um,
+1.35 ps) and ``scan_in[3]`` (92.8 um, 5.79 ps), a straight line reaches
+3 ps at 59.5 um, and on a curve that bends upward the true difference there
+is smaller; a fit of the form a + bL^2 through the same points reaches 3 ps at
+65 um. At FF the same line reaches 3 ps at 68 um. So every port buffer lies
+within 60 um of its pin, taken from the pin's centre to the buffer's pin,
+for outputs as well as inputs: an output's model has no such error, but one
+bound keeps the check and the layout rule simple and keeps the top's long
+wires out of the block's port nets. ``flow/check_port_buffers.tcl`` checks
+it on the routed layout.
+
+Port-buffer ECO (release 1.5)
+-----------------------------
+
+Release 1.4's layout is kept and changed by an ECO on its routed database
+(``flow/port_eco.tcl``), under the rules for ECOs: its RTL, constraints and
+flow scripts stay as they are, the ECO runs as a flow variant of its own
+from a copy of release 1.4's final layout, and the sign-off configuration
+``signoff/pse-eco.toml`` has a frozen table against that copy.
+
+The ECO removes the fill, moves each buffer beyond the bound to the core's
+edge at its pin and legalizes it with every other cell locked, destroys the
+wires of the nets whose pins moved and routes them again, fills again and
+writes the ECO's database. It fails unless the router reports no violation.
+A moved path is broken when its hold at FF falls below 6 ps (the margin to
+which release 1.4 was closed) or its setup at SS in the 1.1 GHz grade falls
+more than 1 ps below release 1.4's, on the router's extracted timing with
+the flow's constraints, which leave ``scan_en`` free so that shift paths are
+timed too. A broken path is repaired in the same script and nothing else:
+
+- an input's hold: the moved buffer's old site takes a new BUFx2 between it
+  and the rest of the path, which keeps the old wire and gains a stage
+  (``scan_in[3]``: hold at FF 1.4 ps after the move, 27.0 ps repaired,
+  against 25.5 ps in release 1.4);
+- an output's setup: the driver, which now takes the long wire, one size up
+  at a time within its family (``scan_out[0]``: setup at SS 317.9 ps after
+  the move against 348.2 ps; its register, SDFHx1, went to SDFHx4 and reads
+  373.1 ps). A new size has its own pin shapes, the clock pin's too, so
+  every net of the register is routed again, its clock leaf net included. A
+  buffer beside the driver instead kept 330 to 331 ps at every size from
+  BUFx4 to BUFx12, since the cost was the added stage, not the wire.
+
+A new layout would place the port buffers at their pins itself: after
+global placement, each input and output buffer is put at a site at its pin
+and fixed before detailed placement, the port nets are kept from hold
+repair so that its buffers go behind the port buffer, and the port-buffer
+check runs on the placed design. Release 1.4's flow scripts stay unchanged
+for this ECO.
+
 Timing budget
 =============
 
@@ -997,6 +1121,9 @@ ready budgets added.
      - one CTU pass of up to 4,000 records per 2,000 cycles
    * - results
      - CU stream bit-exact against the reference model
+   * - port buffers
+     - every port's buffer within 60 um of its pin (Port buffers and the
+       timing models)
    * - workload power (release 1.4's power plan)
      - at most 54.0 mW at 1.0 GHz and 57.8 mW at 1.1 GHz, an estimate on
        the kit's RAM views
