@@ -4,7 +4,7 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 56,070 placed standard cells and
+edges and its supply pins on M9. It holds 56,071 placed standard cells and
 ten SRAM macros, each clocked through a gate of its own, and the same layout is signed off at SS in two speed
 grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
@@ -12,10 +12,12 @@ what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.4, built from commit f510dcb. Its figures come from the
-release run, run 15 of ``runs/``. Release 1.3 (commit c253157, run 14) has
-the same pins, outline and budgets without the RAM clock gates, and the
-differences that a top sees are listed at the end. Releases 1.2 (commit
+This is release 1.5: release 1.4's layout (commit f510dcb, run 15) with an
+ECO that puts every port buffer within 60 um of its pin, built and signed
+off in run 16 of ``runs/``, whose record gives the commits and runs that
+made each figure. What a top sees differently from release 1.4 is listed at
+the end. Release 1.4 has the same pins, outline and budgets; release 1.3
+(commit c253157, run 14) has them without the RAM clock gates. Releases 1.2 (commit
 fad496f, run 13) and 1.1 (commit 088d709, run 11) differ from release 1.3
 in their clock trees, as run 14's record gives, and release 1.0 (commit
 e9a49ac, run 9) was built for 1.0 GHz alone.
@@ -68,11 +70,11 @@ Clocks
    * - ``clk``
      - 1.0 ns or 909 ps
      - 10 ns
-     - 213 ps and 145 ps
+     - 215 ps and 146 ps
    * - ``cfg_clk``
      - 4.0 ns
      - 10 ns
-     - 62 ps and 37 ps
+     - 61 ps and 36 ps
 
 The two clocks are asynchronous to each other, and every path between them
 is a synchronized request and acknowledge or a held field that is sampled
@@ -297,7 +299,8 @@ Views
 
 ``make signoff`` writes the views into ``build/views/`` after the sign-off
 runs of both grades, and ``make views`` writes them again from a routed
-database (about 15 minutes with four sessions side by side). ``make views-faults`` runs
+database and the sign-off run of it (about 35 minutes with three sessions
+side by side, in run 16). ``make views-faults`` runs
 every view check on a damaged copy, where it must fail.
 
 .. list-table::
@@ -322,15 +325,17 @@ every view check on a damaged copy, where it must fail.
      - the router, one session a corner, from the handed constraints
        without driving cells
      - read back in a one-cell top with the budgets above, at 1.0 and at
-       1.1 GHz: port slacks within 3 ps of the block's, never above
-       sign-off's, clock-to-output of its own corner
+       1.1 GHz: every port check within 3 ps of the router's timing of the
+       block and never more than 3 ps above the sign-off run's,
+       clock-to-output of its own corner
    * - netlist
      - ``pse_top.v``
      - the flow, without fill and tap cells
      - sign-off's equivalence and gate simulation
    * - parasitics
      - ``pse_top.spef``
-     - the flow's extraction, one RC model for every corner
+     - the 1.0 GHz sign-off run's own extraction of the layout, one RC
+       model for every corner, which every timing of the views reads
      - sign-off's parasitics check
    * - constraints
      - ``sdc/func_ss.sdc``, ``sdc/func-1100_ss.sdc`` and so on, one a
@@ -338,7 +343,8 @@ every view check on a damaged copy, where it must fail.
      - ``scripts/handoff_sdc.py``, with the clock arrivals measured on the
        routed block
      - read in a plain timer session without warnings, port slacks within
-       1 ps of the project's constraints
+       1 ps of the project's constraints, which in turn read within 0.1 ps
+       of the sign-off run at every port that it records
    * - reports
      - ``reports/`` (1.0 GHz), ``reports-1100/`` (1.1 GHz)
      - each grade's sign-off run, with its timing and IR reports, and the
@@ -353,7 +359,10 @@ The handed constraints stand alone. Each holds the block's budgets, the
 crossing bounds and their reasons as comments, and the clock arrivals as
 numbers, one file for each mode and corner because the arrivals differ by
 corner. The block's own constraints (``constraints/``) take the arrivals from
-a helper of the sign-off tool instead.
+a helper of the sign-off tool instead, which times every budget from the
+register nearest the mean arrival. The views time the project's
+constraints in OpenROAD from the DEF, as sign-off does, so that the helper
+picks sign-off's register and the handed arrivals are sign-off's.
 
 Using the timing models
 -----------------------
@@ -371,31 +380,32 @@ Using the timing models
 * The writer leaves out the block's exceptions on the resets, so the models
   carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
   not time. Treat both as asynchronous at the top.
-* The models follow the router's timing of the block within 2.1 ps on
-  every port check, at both grades, and no port check gives more than 3 ps
-  more slack than the sign-off timer with the project's constraints. Against
-  the sign-off run, the worst slack of an interface is up to 6.0 ps more
-  pessimistic in the models (register port setup at SS) and up to 2.7 ps
-  more optimistic (CU stream hold at SS; at most 0.6 ps at FF), as the tables below
-  show. A top should keep that much hold margin on the CU outputs.
+* The models follow the router's timing of the block within 1.52 ps on
+  every port check, and no port check reads more than 1.50 ps above the
+  sign-off run's (``scan_in[0]`` hold at SS; 1.19 ps at FF), at both
+  grades. An input's model reads a little more hold slack the longer the
+  wire from its pin to its buffer, because the model lumps that wire's
+  capacitance into the pin; every buffer lies within 60 um of its pin, and
+  a top that wants no optimism at all keeps 1.5 ps of hold margin at the
+  inputs.
 
 Final reports
 =============
 
-Worst slack of the release run in every mode and corner, at 1.0 GHz
+Worst slack of the sign-off runs of run 16 in every mode and corner, at 1.0 GHz
 (``reports/summary.txt``) and at 1.1 GHz (``reports-1100/summary.txt``), in
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
    1.0 GHz  func    SS          0.1377    0.0288
    1.0 GHz  func    TT          0.2502    0.0167
-   1.0 GHz  func    FF          0.3093    0.0097
+   1.0 GHz  func    FF          0.3090    0.0097
    1.1 GHz  func    SS          0.0467    0.0288
    1.1 GHz  func    TT          0.1592    0.0167
-   1.1 GHz  func    FF          0.2183    0.0097
-   both     shift   SS          5.7330    0.0288
-   both     shift   TT          5.8016    0.0167
-   both     shift   FF          5.8387    0.0097
+   1.1 GHz  func    FF          0.2180    0.0097
+   both     shift   SS          5.7773    0.0288
+   both     shift   TT          5.8402    0.0167
+   both     shift   FF          5.8694    0.0097
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
    1.0 GHz  VDD: 1.4563 % (at most 3), 10.2 mV
@@ -412,34 +422,92 @@ on the grade, and the candidate lanes' and CU stream's setup are 91 ps
 less at 1.1 GHz::
 
    SS  interface        check   sign-off    ours  router   model
-       candidate lanes  setup      138.2   138.2   137.5   138.1
-       candidate lanes  hold        44.6    45.9    46.0    46.8
-       CU stream        setup      223.4   220.1   220.2   220.4
-       CU stream        hold        57.8    61.1    61.1    62.5
-       register port    setup     1624.6  1621.2  1620.7  1621.6
-       register port    hold        32.6    32.8    32.7    33.4
-       scan             setup      333.0   335.9   335.8   336.3
-       scan             hold        30.1    30.1    30.1    31.1
+       candidate lanes  setup      138.1   138.1   137.4   138.0
+       candidate lanes  hold        44.5    44.5    44.5    45.4
+       CU stream        setup      223.3   223.3   223.3   223.6
+       CU stream        hold        57.6    57.6    57.7    59.0
+       register port    setup     1624.6  1624.6  1624.2  1625.2
+       register port    hold        32.6    32.6    32.5    33.0
+       scan             setup      377.3   377.3   377.4   377.4
+       scan             hold        30.1    30.1    30.1    30.9
 
-   FF  candidate lanes  setup      309.3   308.9   306.9   307.2
-       candidate lanes  hold        15.7    16.7    16.7    17.2
-       CU stream        setup      381.0   379.7   379.7   379.6
-       CU stream        hold        20.8    22.3    22.2    23.2
-       register port    setup     1787.7  1786.1  1786.0  1786.6
-       register port    hold         9.7     9.7     9.6     9.8
-       scan             setup      438.7   441.6   441.6   441.7
-       scan             hold        10.6    10.6    10.6    11.1
+   FF  candidate lanes  setup      309.0   309.0   307.0   307.3
+       candidate lanes  hold        15.2    15.2    15.1    15.7
+       CU stream        setup      381.3   381.3   381.4   381.3
+       CU stream        hold        20.6    20.6    20.5    21.4
+       register port    setup     1787.7  1787.7  1787.6  1788.3
+       register port    hold         9.7     9.7     9.6     9.7
+       scan             setup      469.4   469.4   469.4   469.7
+       scan             hold        10.6    10.6    10.6    10.9
 
-The model check fails on one port: ``scan_in[3]`` has 52.4 ps of hold at
-SS in the router's timing and 58.2 ps in the model (22.5 and 27.2 ps at
-FF), more than the 3 ps that the check allows, and it is listed in
-``tb/pending``. Every other port lies within 3 ps. A top should take the
-block's own hold figure for that port, or keep 6 ps of margin on it.
+The project's own timing now reads the sign-off run's parasitics and picks
+its reference registers, so its column equals the sign-off run's. The
+models read up to 1.4 ps more hold than sign-off on the CU stream at SS
+(``cu_ready``, whose buffer lies 39.8 um from its pin) and up to 1.50 ps
+at any port (``scan_in[0]``), within the check's 3 ps. Every port's table
+of the four figures is in ``work/check/ports_ss.tsv`` and
+``ports_ff.tsv``.
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
 alone, so the block was closed with at least 6 ps of hold at every endpoint
-by the router's own timing of the extracted wires. A flat top sees other clock arrivals than the
-block saw alone, so it should still check hold into the block flat.
+by the router's own timing of the extracted wires. A flat top sees other
+clock arrivals than the block saw alone, so it should still check hold into
+the block flat.
+
+Release 1.5 against release 1.4
+===============================
+
+A top that takes release 1.5's views instead of release 1.4's sees the same
+pins, port budgets, supplies, outline, clock tree and power, and these
+differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - buffer of ``scan_in[3]``, ``scan_out[0]``, ``scan_out[5]`` from its pin
+     - 92.8, 78.1 and 133.2 um
+     - 1.3, 1.3 and 1.4 um; every port within 52.3 um
+   * - their pin capacitance in the SS model
+     - 11.57, 8.42 and 14.41 fF
+     - 0.63, 0.10 and 0.15 fF
+   * - ``scan_in[3]`` hold at SS in the model and in the sign-off run
+     - 58.2 ps against 48.5 ps (the flow's parasitics in the model)
+     - 58.7 ps against 58.4 ps
+   * - ``scan_in[3]`` hold and setup at FF, sign-off run
+     - 20.9 ps and 474.8 ps
+     - 24.9 ps and 469.4 ps
+   * - ``scan_out[0]`` and ``scan_out[5]`` hold at FF, sign-off run
+     - 56.7 ps and 104.9 ps
+     - 49.8 ps and 65.8 ps
+   * - handed ``clk`` arrival at SS, late and early
+     - 213.4 and 181.3 ps
+     - 215.5 and 181.6 ps
+   * - handed ``clk`` arrival at FF, late and early
+     - 144.6 and 123.8 ps
+     - 146.2 and 124.9 ps
+   * - handed ``cfg_clk`` arrival at SS and FF, late
+     - 61.9 and 36.7 ps
+     - 61.1 and 36.4 ps
+   * - ``pse_top.spef``
+     - the flow's extraction
+     - the sign-off run's extraction
+   * - models against the sign-off run, most hold slack above it
+     - 4.7 ps on the CU stream at SS, 5.9 ps at ``scan_in[3]``
+     - 1.50 ps at any port
+
+The handed arrivals changed because the views now time the budgets from the
+register that sign-off picks, with sign-off's parasitics; the tree is the
+same, and its latest register arrives at 210.83 ps at SS and 144.07 ps at FF
+(release 1.4: 210.8 and 144.1). A top balanced to release 1.4's arrival can
+keep its tap. The three moved buffers now stand at their pins, a BUFx2 stands
+where the buffer of ``scan_in[3]`` stood, and the register that drives
+``scan_out[0]`` is a size larger; all three ports keep their budgets with
+more than 340 ps of setup and 24 ps of hold in every mode and corner of both
+grades.
 
 Release 1.4 against release 1.3
 ===============================
