@@ -159,3 +159,14 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,860
+   * - `16 <r16_port_eco.rst>`_
+     - f176b98, 38fe097
+     - reading of release 1.4's ports; an ECO on its routed block that moves
+       three port buffers to their pins; views timed as sign-off times;
+       whole sign-off, views and release bars at both grades: release 1.5
+     - +46.7 ps at 1.1 GHz, +137.7 ps at 1.0 GHz
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 8,860
