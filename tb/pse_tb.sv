@@ -119,6 +119,10 @@ module pse_tb;
   int core_reset_edges;
   int config_reset_edges;
   bit core_was_reset;
+  bit edge_log;
+  realtime clk_edges [$];
+  realtime cfg_edges [$];
+  int phase_count [5][2][6];
 
   // register port
   logic [31:0] shadow [8];
@@ -279,6 +283,19 @@ module pse_tb;
       fail("reg_ack high for more than one cycle");
     end
     last_reg_ack = reg_ack;
+  end
+
+  // clock edges during a reset trial
+  always @(posedge clk) begin
+    if (edge_log) begin
+      clk_edges.push_back($realtime);
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (edge_log) begin
+      cfg_edges.push_back($realtime);
+    end
   end
 
   // a core reset starts a new model at its release
@@ -1303,91 +1320,435 @@ module pse_tb;
     end
   endtask
 
-  // A reset at every offset into one register transfer, then the next access at once.
-  // kind: 0 core, 1 configuration, 2 both
-  task automatic reset_in_transfer(input int kind, input bit write, input int offset);
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    logic [31:0] data;
-    logic [31:0] value;
-    bit acked;
-    old_value = 32'(1 + random_below((1 << 18) - 1));
-    value = 32'(1 + random_below((1 << 18) - 1));
-    reg_write32(REG_LAMBDA, old_value);
+  // Reset trials during a LAMBDA transfer. Each reset kind is placed by its first
+  // reset edge into a phase of the transfer, and the outcome is checked exactly.
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CONFIG = 1;
+  localparam int RESET_CONFIG_KEEP = 2;
+  localparam int RESET_BOTH = 3;
+  localparam int RESET_BOTH_KEEP = 4;
+
+  // phases as the rows of Reset during a register transfer, with the third row split by
+  // whether the front end has seen the acknowledge, and a last one for a finished transfer
+  localparam int PHASE_WAITING = 0;
+  localparam int PHASE_CAPTURED = 1;
+  localparam int PHASE_PERFORMED = 2;
+  localparam int PHASE_SEEN = 3;
+  localparam int PHASE_GIVEN = 4;
+  localparam int PHASE_DONE = 5;
+
+  localparam int SIDE_CORE = 0;
+  localparam int SIDE_CONFIG = 1;
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      RESET_CORE: return "core reset";
+      RESET_CONFIG: return "configuration reset";
+      RESET_CONFIG_KEEP: return "configuration reset, request kept";
+      RESET_BOTH: return "both resets";
+      default: return "both resets, request kept";
+    endcase
+  endfunction
+
+  function automatic string side_name(input int side);
+    if (side == SIDE_CORE) begin
+      return "core";
+    end
+    return "configuration";
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      PHASE_WAITING: return "P1";
+      PHASE_CAPTURED: return "P2";
+      PHASE_PERFORMED: return "P3a";
+      PHASE_SEEN: return "P3b";
+      PHASE_GIVEN: return "P4";
+      default: return "P5";
+    endcase
+  endfunction
+
+  // Phases that each side of a reset kind must reach, one bit per phase. A configuration
+  // reset cannot take effect before the core's access, because the core performs within
+  // three clk edges of the capture. A dropping requester is captured only before its reset
+  // falls, more than eight ns ahead of the effect edge, so it never reaches P3a. With both
+  // resets and a dropping requester, the core's P2 needs the falls within a few tenths of a
+  // ns after the capture edge, so it is counted but not required.
+  function automatic int required_phases(input int kind, input int side);
+    if (side == SIDE_CORE) begin
+      case (kind)
+        RESET_CORE, RESET_BOTH_KEEP: return 6'b111111;
+        RESET_BOTH: return 6'b111101;
+        default: return 0;
+      endcase
+    end
+    case (kind)
+      RESET_CONFIG, RESET_BOTH: return 6'b111001;
+      RESET_CONFIG_KEEP, RESET_BOTH_KEEP: return 6'b111101;
+      default: return 0;
+    endcase
+  endfunction
+
+  // the count-th logged edge strictly after a time
+  function automatic realtime edge_after(input bit on_cfg_clk, input realtime moment, input int count);
+    int left;
+    left = count;
+    if (on_cfg_clk) begin
+      foreach (cfg_edges[i]) begin
+        if (cfg_edges[i] > moment) begin
+          left--;
+          if (left == 0) begin
+            return cfg_edges[i];
+          end
+        end
+      end
+    end else begin
+      foreach (clk_edges[i]) begin
+        if (clk_edges[i] > moment) begin
+          left--;
+          if (left == 0) begin
+            return clk_edges[i];
+          end
+        end
+      end
+    end
+    fail($sformatf("no logged edge %0d after %t on %s", count, moment, on_cfg_clk ? "cfg_clk" : "clk"));
+    return 0.0;
+  endfunction
+
+  // the count-th edge strictly after a time, extrapolated from the last logged one
+  function automatic realtime predicted_edge(input bit on_cfg_clk, input realtime moment, input int count);
+    realtime last;
+    real period;
+    last = on_cfg_clk ? cfg_edges[$] : clk_edges[$];
+    period = on_cfg_clk ? 4.0 : clk_period;
+    return last + period * ($floor((moment - last) / period + 1.0e-6) + count);
+  endfunction
+
+  // A LAMBDA transfer on an idle port, raised half a ns after a cfg_clk edge, so it is
+  // captured at the next edge and acknowledged at the fourth edge after that.
+  task automatic timed_transfer(input bit write, input logic [31:0] data, input bit keep,
+                                output logic [31:0] read_data, output realtime ack_time);
+    int edges;
     @(posedge cfg_clk);
     #0.5;
     reg_req = 1;
     reg_write = write;
     reg_addr = REG_LAMBDA;
-    reg_wdata = value;
-    acked = 0;
+    reg_wdata = data;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 20);
+    read_data = reg_rdata;
+    ack_time = $realtime;
+    if (edges != 5) begin
+      fail($sformatf("LAMBDA %s acknowledged %0d cfg_clk edges after reg_req, want 5", access_name(write), edges));
+    end
+    if (!keep) begin
+      #0.5;
+      reg_req = 0;
+    end
+  endtask
+
+  // The transfer follows a write of another value at once. Without an aim, the
+  // configuration reset falls offset + 0.3 ns after the transfer's reg_req and the core
+  // reset 0.3 ns later. With an aim, the reset's fall is placed halfway into the window
+  // that puts its first reset edge into the phase.
+  task automatic reset_in_transfer(input int kind, input bit write, input real offset, input int aim_side = -1,
+                                   input int aim_phase = -1);
+    bit core_kind;
+    bit config_kind;
+    bit keep;
+    int lead;
+    int core_phase;
+    int config_phase;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] want_lambda;
+    logic [31:0] want_data;
+    logic [31:0] ack_data [$];
+    realtime ack_times [$];
+    realtime setup_ack;
+    realtime raise_time;
+    realtime core_fall;
+    realtime core_rise;
+    realtime config_fall;
+    realtime config_rise;
+    realtime horizon;
+    realtime capture;
+    realtime access;
+    realtime seen;
+    realtime raised;
+    realtime sampled;
+    realtime dropped;
+    realtime dropped_seen;
+    realtime core_effect;
+    realtime config_effect;
+    realtime want_ack;
+    string trial;
+
+    core_kind = kind == RESET_CORE || kind == RESET_BOTH || kind == RESET_BOTH_KEEP;
+    config_kind = kind != RESET_CORE;
+    keep = kind != RESET_CONFIG && kind != RESET_BOTH;
+    old_value = 32'(1 + random_below((1 << 18) - 1));
+    value = 32'(1 + random_below((1 << 18) - 1));
+    if (value == old_value) begin
+      value = old_value ^ 32'h1;
+    end
+
+    // A configuration reset that must take effect at the capture edge falls before
+    // reg_req rises, so that transfer starts three cycles after the write.
+    lead = (aim_side == SIDE_CONFIG && aim_phase == PHASE_WAITING && keep) ? 3 : 0;
+
+    // write the old value
+    clk_edges = {};
+    cfg_edges = {};
+    edge_log = 1;
+    timed_transfer(1, old_value, lead == 0, data, setup_ack);
+    raise_time = setup_ack + 4.0 * lead + 0.5;
+
+    // place the resets
+    if (aim_phase < 0) begin
+      trial = $sformatf("%0.1f ns into", offset);
+      config_fall = raise_time + offset + 0.3;
+      core_fall = config_fall + 0.3;
+    end else begin
+      realtime target;
+      realtime low;
+      realtime high;
+      trial = $sformatf("aimed at %s %s of", side_name(aim_side), phase_name(aim_phase));
+      capture = lead == 0 ? predicted_edge(1, setup_ack, 2) : predicted_edge(1, raise_time, 1);
+      access = predicted_edge(0, capture, 3);
+      seen = predicted_edge(1, access, 1);
+      raised = predicted_edge(1, seen, 2);
+      dropped = predicted_edge(0, raised, 3);
+      dropped_seen = predicted_edge(1, dropped, 2);
+      if (aim_side == SIDE_CORE) begin
+        case (aim_phase)
+          PHASE_WAITING: target = predicted_edge(0, capture - 2.0 * clk_period, 1);
+          PHASE_CAPTURED: target = predicted_edge(0, capture, 2);
+          PHASE_PERFORMED: target = predicted_edge(0, access, 1);
+          PHASE_SEEN: target = predicted_edge(0, capture + 8.0, 1);
+          PHASE_GIVEN: target = predicted_edge(0, raised, 2);
+          default: target = predicted_edge(0, dropped, 4);
+        endcase
+        low = target - 3.0 * clk_period - (config_kind ? 0.3 : 0.0);
+        high = target - 2.0 * clk_period - (config_kind ? 0.3 : 0.0);
+      end else begin
+        case (aim_phase)
+          PHASE_WAITING: target = keep ? capture : capture + 8.0;
+          PHASE_PERFORMED: target = seen;
+          PHASE_SEEN: target = capture + 12.0;
+          PHASE_GIVEN: target = dropped_seen;
+          default: target = dropped_seen + 8.0;
+        endcase
+        low = target - 12.0;
+        high = target - 8.0;
+      end
+      if (!keep) begin
+        if (aim_phase == PHASE_WAITING) begin
+          high = high < capture ? high : capture;
+        end else begin
+          low = low > capture ? low : capture;
+        end
+      end
+      low = low > setup_ack + 0.6 ? low : setup_ack + 0.6;
+      if (low >= high) begin
+        fail($sformatf("%s: no time puts the %s side in %s", reset_name(kind), side_name(aim_side), phase_name(aim_phase)));
+      end
+      config_fall = (low + high) / 2.0;
+      core_fall = config_kind ? config_fall + 0.3 : config_fall;
+    end
+    trial = $sformatf("%s %s a %s", reset_name(kind), trial, access_name(write));
+    horizon = raise_time + 24.0;
+    if (config_kind && config_fall + 4.0 * CONFIG_RESET_CYCLES > horizon) begin
+      horizon = config_fall + 4.0 * CONFIG_RESET_CYCLES;
+    end
+    if (core_kind && core_fall + clk_period * CORE_RESET_CYCLES > horizon) begin
+      horizon = core_fall + clk_period * CORE_RESET_CYCLES;
+    end
+    horizon += 40.0;
+
+    // resets and the requester
     fork
       begin
-        #(real'(offset) + 0.3);
-        if (kind != 0) begin
-          fork
-            config_reset(CONFIG_RESET_CYCLES);
-            if (kind == 2) begin
-              core_reset(CORE_RESET_CYCLES);
-            end
-          join
-        end else begin
-          core_reset(CORE_RESET_CYCLES);
+        if (core_kind) begin
+          #(core_fall - $realtime);
+          rst_n = 0;
+          core_fall = $realtime;
+          #(clk_period * CORE_RESET_CYCLES);
+          rst_n = 1;
+          core_rise = $realtime;
         end
       end
       begin
-        for (int edge_count = 0; edge_count < 200 && !acked; edge_count++) begin
-          @(posedge cfg_clk);
-          if (reg_ack === 1'b1 && reg_req && cfg_rst_n) begin
-            acked = 1;
-            data = reg_rdata;
-            #0.5;
+        if (config_kind) begin
+          #(config_fall - $realtime);
+          cfg_rst_n = 0;
+          if (!keep) begin
             reg_req = 0;
           end
-          if (!cfg_rst_n) begin
-            edge_count = 200;
-          end
+          config_fall = $realtime;
+          #(4.0 * CONFIG_RESET_CYCLES);
+          cfg_rst_n = 1;
+          config_rise = $realtime;
         end
       end
-    join
-    if (kind == 0 && !acked) begin
-      for (int edge_count = 0; edge_count < 200 && !acked; edge_count++) begin
-        @(posedge cfg_clk);
-        if (reg_ack === 1'b1) begin
-          acked = 1;
-          data = reg_rdata;
-          #0.5;
+      begin
+        #(raise_time - $realtime);
+        reg_req = 1;
+        reg_write = write;
+        reg_addr = REG_LAMBDA;
+        reg_wdata = value;
+        while ($realtime < horizon) begin
+          @(posedge cfg_clk);
+          if (reg_ack !== 1'b0) begin
+            ack_times.push_back($realtime);
+            ack_data.push_back(reg_rdata);
+            if (reg_req) begin
+              #0.5;
+              reg_req = 0;
+            end
+          end
+        end
+        if (reg_req) begin
           reg_req = 0;
         end
       end
-      if (!acked) begin
-        fail($sformatf("transfer across a core reset at %0d ns never completed", offset));
+    join
+    edge_log = 0;
+
+    // events of the undisturbed transfer, from the logged edges and the port latencies
+    capture = edge_after(1, raise_time, 1);
+    if (lead == 0) begin
+      capture = edge_after(1, setup_ack, 2);
+    end
+    access = edge_after(0, capture, 3);
+    seen = edge_after(1, access, 1);
+    raised = edge_after(1, seen, 2);
+    sampled = edge_after(1, raised, 1);
+    dropped = edge_after(0, raised, 3);
+    dropped_seen = edge_after(1, dropped, 2);
+
+    // Phase of each side at its first reset edge. A configuration reset masks reg_ack from
+    // the edge before, so reg_ack counts as given only once it has been sampled, and the
+    // front end sees the core's acknowledge through its synchronizer.
+    core_phase = PHASE_DONE;
+    config_phase = PHASE_DONE;
+    if (config_kind) begin
+      config_effect = edge_after(1, config_fall, 3);
+      if (keep ? capture >= config_effect : capture >= config_fall) begin
+        config_phase = PHASE_WAITING;
+      end else if (config_effect <= access) begin
+        config_phase = PHASE_CAPTURED;
+      end else if (config_effect <= seen) begin
+        config_phase = PHASE_PERFORMED;
+      end else if (config_effect <= sampled) begin
+        config_phase = PHASE_SEEN;
+      end else if (config_effect <= dropped_seen) begin
+        config_phase = PHASE_GIVEN;
       end
+      phase_count[kind][SIDE_CONFIG][config_phase]++;
+    end
+    if (core_kind) begin
+      core_effect = edge_after(0, core_fall, 3);
+      if (config_phase == PHASE_WAITING || core_effect < capture) begin
+        core_phase = PHASE_WAITING;
+      end else if (core_effect <= access) begin
+        core_phase = PHASE_CAPTURED;
+      end else if (core_effect < seen) begin
+        core_phase = PHASE_PERFORMED;
+      end else if (core_effect <= raised) begin
+        core_phase = PHASE_SEEN;
+      end else if (core_effect <= dropped) begin
+        core_phase = PHASE_GIVEN;
+      end
+      phase_count[kind][SIDE_CORE][core_phase]++;
+    end
+    if (kind == RESET_CORE) begin
+      trial = $sformatf("%s (core %s)", trial, phase_name(core_phase));
+    end else if (!core_kind) begin
+      trial = $sformatf("%s (configuration %s)", trial, phase_name(config_phase));
+    end else begin
+      trial = $sformatf("%s (core %s, configuration %s)", trial, phase_name(core_phase), phase_name(config_phase));
     end
 
-    // the access right after the reset, and the outcome
-    reg_transfer(0, REG_LAMBDA, 0, new_value);
+    // Outcome. After a core reset the core performs a transfer that it still sees at the
+    // first edge after its reset, and after a configuration reset the front end captures
+    // a request still high at its first edge.
+    want_data = old_value;
+    want_lambda = write ? value : old_value;
+    want_ack = sampled;
     case (kind)
-      0: begin
-        if (write ? (new_value !== value && new_value !== 32'h40) : (new_value !== 32'h40)) begin
-          fail($sformatf("core reset %0d ns into a %s: LAMBDA %h", offset, write ? "write" : "read", new_value));
-        end
-        if (!write && data !== old_value && data !== 32'h40) begin
-          fail($sformatf("core reset %0d ns into a read: read %h", offset, data));
+      RESET_CORE: begin
+        if (core_phase <= PHASE_PERFORMED) begin
+          want_ack = edge_after(1, edge_after(0, core_rise, 3), 4);
+          want_data = 32'h40;
+          want_lambda = write ? value : 32'h40;
+        end else begin
+          want_lambda = 32'h40;
         end
       end
-      1: begin
-        if (write ? (new_value !== value && new_value !== old_value) : (new_value !== old_value)) begin
-          fail($sformatf("configuration reset %0d ns into a %s: LAMBDA %h", offset, write ? "write" : "read", new_value));
+      RESET_CONFIG: begin
+        if (config_phase == PHASE_WAITING) begin
+          want_ack = 0.0;
+          want_lambda = old_value;
+        end else if (config_phase <= PHASE_SEEN) begin
+          want_ack = 0.0;
+        end
+      end
+      RESET_CONFIG_KEEP: begin
+        if (config_phase <= PHASE_SEEN) begin
+          want_ack = edge_after(1, edge_after(1, config_rise, 3), 4);
+        end
+      end
+      RESET_BOTH: begin
+        want_lambda = 32'h40;
+        if (config_phase <= PHASE_SEEN) begin
+          want_ack = 0.0;
         end
       end
       default: begin
-        if (new_value !== 32'h40 && !(write && new_value === value)) begin
-          fail($sformatf("both resets %0d ns into a %s: LAMBDA %h", offset, write ? "write" : "read", new_value));
+        if (config_phase <= PHASE_SEEN) begin
+          want_ack = edge_after(1, edge_after(1, config_rise, 3), 4);
+          want_data = 32'h40;
+          want_lambda = write ? value : 32'h40;
+        end else begin
+          want_lambda = 32'h40;
         end
       end
     endcase
-    shadow[0] = new_value;
+    if (trace) begin
+      $display("%t %s: reg_ack expected at %t", $realtime, trial, want_ack);
+    end
+
+    // reg_ack and its data
+    if (want_ack == 0.0 && ack_times.size() > 0) begin
+      fail($sformatf("%s: reg_ack at %t, none expected", trial, ack_times[0]));
+    end else if (want_ack > 0.0 && ack_times.size() == 0) begin
+      fail($sformatf("%s: no reg_ack, expected at %t", trial, want_ack));
+    end else if (want_ack > 0.0 && (ack_times.size() > 1 || ack_times[0] != want_ack)) begin
+      fail($sformatf("%s: %0d reg_ack, first at %t, expected one at %t", trial, ack_times.size(), ack_times[0], want_ack));
+    end else if (want_ack > 0.0 && !write && ack_data[0] !== want_data) begin
+      fail($sformatf("%s: read %h, want %h", trial, ack_data[0], want_data));
+    end
+
+    // LAMBDA afterwards
+    timed_transfer(0, 0, 0, data, setup_ack);
+    if (data !== want_lambda) begin
+      fail($sformatf("%s: LAMBDA %h afterwards, want %h", trial, data, want_lambda));
+    end
+    shadow[0] = want_lambda;
   endtask
 
   // In test mode each reset follows its pin, so the ports answer at the first edge,
@@ -1448,14 +1809,43 @@ module pse_tb;
     reg_check(REG_STATUS);
   endtask
 
+  // counts of the phases reached, each required one at least once
+  task automatic check_phase_counts();
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int side = 0; side < 2; side++) begin
+        int required;
+        string line;
+        required = required_phases(kind, side);
+        if (required == 0) begin
+          continue;
+        end
+        line = "";
+        for (int phase = 0; phase < 6; phase++) begin
+          line = {line, $sformatf(" %s %0d", phase_name(phase), phase_count[kind][side][phase])};
+          if (required[phase] && phase_count[kind][side][phase] == 0) begin
+            fail($sformatf("%s never reached %s on the %s side", reset_name(kind), phase_name(phase), side_name(side)));
+          end
+        end
+        $display("%s, %s side:%s", reset_name(kind), side_name(side), line);
+      end
+    end
+  endtask
+
   task automatic run_resets();
     check_test_mode_resets();
 
-    // every offset of a transfer, for each reset and both
-    for (int kind = 0; kind < 3; kind++) begin
+    // each phase aimed at, then every ns of a transfer, for each reset kind
+    for (int kind = 0; kind < 5; kind++) begin
       for (int write = 0; write < 2; write++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int phase = 0; phase < 6; phase++) begin
+            if (required_phases(kind, side) & (1 << phase)) begin
+              reset_in_transfer(kind, write[0], 0.0, side, phase);
+            end
+          end
+        end
         for (int offset = 0; offset < 30; offset++) begin
-          reset_in_transfer(kind, write[0], offset);
+          reset_in_transfer(kind, write[0], real'(offset));
         end
       end
     end
@@ -1473,17 +1863,20 @@ module pse_tb;
     end
 
     // each reset alone and both together, each during a register write, then a commit
-    for (int kind = 0; kind < 3; kind++) begin
-      wait_pass_start(1 + kind);
+    for (int index = 0; index < 3; index++) begin
+      int kind;
+      kind = index == 2 ? RESET_BOTH : index;
+      wait_pass_start(1 + index);
       wait_cycles(200 + random_below(500));
-      $display("reset kind %0d at %t after %0d words", kind, $realtime, words_checked);
-      reset_in_transfer(kind, 1, random_below(30));
+      $display("%s at %t after %0d words", reset_name(kind), $realtime, words_checked);
+      reset_in_transfer(kind, 1, real'(random_below(30)));
       configure(random_settings(10));
       reg_check(REG_STATUS);
     end
     configure(random_settings(10));
     drain(40000);
     check_counters();
+    check_phase_counts();
   endtask
 
   // main
@@ -1519,6 +1912,7 @@ module pse_tb;
     words_checked = 0;
     core_reset_edges = 0;
     config_reset_edges = 0;
+    edge_log = 0;
     last_ack_time = -1.0;
     last_reg_ack = 0;
     last_cu_valid = 0;
