@@ -24,7 +24,7 @@ SIGNOFF_ECO = signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FL
 GRADE_1100 = -D grade=-1100 -D bench_period=0.909
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: ci nodes check-nodes docs configs function place check-floorplan early layout signoff clean
+.PHONY: ci nodes check-nodes docs configs function status-proof status-proof-faults place check-floorplan early layout signoff clean
 
 # Node table
 nodes:
@@ -53,6 +53,18 @@ configs:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# A replacing commit and a clear of STATUS bit 1 are two register accesses, so
+# they never meet at one edge and their priority cannot be seen at the ports.
+# The proof shows the swapped priority equal to the RTL; the damaged decode
+# must fail it.
+status-proof:
+	tests/proofs/status_priority.sh tests/proofs/status_priority_swapped.patch build/proofs/status_priority
+
+status-proof-faults:
+	status=0; tests/proofs/status_priority.sh tests/proofs/status_clear_any_write.patch \
+		build/proofs/status_clear_any_write || status=$$?; \
+		test $$status -ne 0 && grep -q "Unproven .*status_clear" build/proofs/status_clear_any_write/prove.log
+
 # Synthesis and the flow through global placement
 place: $(PLACED_DEF)
 
@@ -65,7 +77,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 	$(SIGNOFF) $(GRADE_1100) --early $(PLACED_DEF) --out build/signoff/early-1100
 
-ci: check-nodes docs configs function lanes lanes-faults ram-clock ram-clock-faults check-floorplan check-floorplan-faults equivalence early
+ci: check-nodes docs configs function status-proof status-proof-faults lanes lanes-faults ram-clock ram-clock-faults check-floorplan check-floorplan-faults equivalence early
 
 # Clock tree, routing and GDS of release 1.4, the ECO of release 1.5 on it,
 # and the layout pictures
