@@ -931,6 +931,28 @@ module pse_tb;
       push_items(0, lane_items(tiles, 3, pass));
       push_items(1, lane_items(none, 3, pass));
     end
+
+    // BH, BV, TH and TV totals at the saturation boundary, at the root and at a 32x32
+    // node, one split and height per pass. The QT flag rate is 0 so that the 32x32
+    // node's total reaches the root's QT candidate unchanged and a kept 2^34 - 2 still
+    // shows on the CU stream. The commit waits for the last pass to start, because that
+    // pass took no commit of its own.
+    wait_pass_start(pass);
+    settings.lambda = 18'h3_0000 + 18'(random_below(1 << 16));
+    settings.mask = 5'h1F;
+    for (int index = 0; index < 6; index++) begin
+      settings.flag_rate[index] = 16'(1 + random_below(65535));
+    end
+    settings.flag_rate[SPLIT_QT] = 0;
+    configure(settings);
+    for (int split = SPLIT_BH; split <= SPLIT_TV; split++) begin
+      for (int height = 0; height < 2; height++) begin
+        pass++;
+        for (int quadrant = 0; quadrant < 4; quadrant++) begin
+          push_quadrant(boundary_split(settings, 3'(split), height == 0, quadrant), quadrant, pass);
+        end
+      end
+    end
     drain(40000);
     check_counters();
   endtask
@@ -995,6 +1017,117 @@ module pse_tb;
                                         random_below(4095)));
         end
       end
+    end
+    return records;
+  endfunction
+
+  // One split of the root, or of a 32x32 node under a QT root, with a candidate total
+  // chosen by step: 2^34 - 2 is kept, while 2^34 - 1, 2^34 plus a few and a wide sum
+  // are excluded. The wide sum is 5 x 2^32 for BH and BV, whose children can hold no
+  // more than three records each, and 2^35 + 2^31 for TH and TV. A record costs at most
+  // about 2^32, so each child is split again into parts that have records, or has a
+  // record of its own where its part split is SPLIT_NONE. No other candidate of the
+  // parent is kept, so the parent takes the split exactly when the total is kept.
+  function automatic record_queue_t boundary_split(input pass_config_t settings, input logic [2:0] split,
+                                                   input bit at_root, input int step);
+    record_queue_t records;
+    logic [2:0] part_split [3];
+    logic [2:0] along_binary;
+    logic [2:0] along_ternary;
+    logic [2:0] across_binary;
+    logic [2:0] across_ternary;
+    logic [8:0] parent;
+    logic [8:0] parts [$];
+    longint unsigned total;
+    longint unsigned share;
+    longint unsigned candidate;
+    bit binary;
+    bit horizontal;
+    bit kept;
+
+    // part splits
+    binary = split == SPLIT_BH || split == SPLIT_BV;
+    horizontal = split == SPLIT_BH || split == SPLIT_TH;
+    along_binary = horizontal ? SPLIT_BH : SPLIT_BV;
+    along_ternary = horizontal ? SPLIT_TH : SPLIT_TV;
+    across_binary = horizontal ? SPLIT_BV : SPLIT_BH;
+    across_ternary = horizontal ? SPLIT_TV : SPLIT_TH;
+    if (binary && at_root) begin
+      part_split = '{along_ternary, along_ternary, SPLIT_NONE};
+    end else if (binary) begin
+      part_split = '{step == 3 ? across_ternary : along_binary, along_binary, SPLIT_NONE};
+    end else if (step == 3) begin
+      part_split = '{across_ternary, across_ternary, across_ternary};
+    end else if (at_root) begin
+      part_split = '{along_binary, along_ternary, along_binary};
+    end else begin
+      part_split = '{SPLIT_NONE, across_binary, SPLIT_NONE};
+    end
+
+    // target total
+    case (step)
+      0: total = COST_LIMIT - 1;
+      1: total = COST_LIMIT;
+      2: total = COST_LIMIT + 1 + longint'(random_below(256));
+      default: total = (binary ? 64'h5_0000_0000 : 64'h8_8000_0000) + longint'(random_below(256));
+    endcase
+
+    // the flag costs come off the total, the parts share the rest
+    parent = at_root ? 9'(ROOT) : node_child(ROOT, SPLIT_QT, 2'(random_below(4)));
+    share = total - weighted_rate(settings.lambda, settings.flag_rate[split]);
+    for (int position = 0; position < child_count(split); position++) begin
+      logic [8:0] child;
+      child = node_child(parent, split, 2'(position));
+      share -= weighted_rate(settings.lambda, settings.flag_rate[part_split[position]]);
+      if (part_split[position] == SPLIT_NONE) begin
+        parts.push_back(child);
+        continue;
+      end
+      if (!node_splits(child)[part_split[position]-1]) begin
+        fail($sformatf("node %0d has no split %0d", child, part_split[position]));
+      end
+      for (int part = 0; part < child_count(part_split[position]); part++) begin
+        parts.push_back(node_child(child, part_split[position], 2'(part)));
+      end
+    end
+    foreach (parts[i]) begin
+      longint unsigned cost;
+      cost = share / parts.size() + (i < share % parts.size() ? 1 : 0);
+      if (cost > 64'hFFFF_FFFF) begin
+        fail($sformatf("part cost %0h does not fit a record", cost));
+      end
+      records.push_back(node_record(parts[i], cost, 0, 1 + random_below(4000)));
+    end
+
+    // The other 32x32 nodes cost nothing through their 8x8 leaves.
+    for (int quarter = 0; quarter < 4 && !at_root; quarter++) begin
+      logic [8:0] block;
+      block = node_child(ROOT, SPLIT_QT, 2'(quarter));
+      if (block == parent) begin
+        continue;
+      end
+      for (int sixteenth = 0; sixteenth < 16; sixteenth++) begin
+        records.push_back(node_record(node_child(node_child(block, SPLIT_QT, 2'(sixteenth / 4)), SPLIT_QT,
+                                                 2'(sixteenth % 4)), 0, 0, random_below(4095)));
+      end
+    end
+
+    // the model must see exactly this total and decide by it alone
+    void'(pse_reference::reduce_quadrant(records, settings, 2'(step)));
+    candidate = weighted_rate(settings.lambda, settings.flag_rate[split]);
+    for (int position = 0; position < child_count(split); position++) begin
+      candidate += result_cost[node_child(parent, split, 2'(position))];
+    end
+    kept = total < COST_LIMIT;
+    if (candidate != total) begin
+      fail($sformatf("split %0d of node %0d totals %0h, want %0h", split, parent, candidate, total));
+    end
+    if (kept && (result_split[parent] != split || result_split[ROOT] != (at_root ? split : SPLIT_QT) ||
+                 result_cost[ROOT] != total)) begin
+      fail($sformatf("split %0d of node %0d at %0h is not taken up to the root", split, parent, total));
+    end
+    if (!kept && (result_cost[parent] != COST_LIMIT || result_cost[ROOT] != COST_LIMIT)) begin
+      fail($sformatf("node %0d has a candidate besides split %0d at %0h", parent, split, total));
     end
     return records;
   endfunction
