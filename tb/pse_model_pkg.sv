@@ -227,7 +227,16 @@ package pse_model_pkg;
 
   // Record sequencing of both lanes, pass contexts and the expected CU stream, from
   // the records that the lanes accept. One object lives between two core resets.
+  //
+  // A bench that sets clocked calls open_edge and close_edge at every clk edge and
+  // the model then follows the core's edges: a record's error counts at the edge after
+  // its handshake, a pass loads its context at the edge after it starts, and PASSES
+  // counts at the edge after the handshake of the last CU of a pass. The core counts a
+  // pass when that CU enters the queue, so the two agree while cu_ready is high and the
+  // queue holds no other word. Unclocked, each of these happens at once.
   class pse_model;
+
+    static bit clocked;
 
     // configuration
     pass_config_t pending;
@@ -244,12 +253,15 @@ package pse_model_pkg;
     record_t held_record [2];
     bit held_last [2];
     int held_pass [2];
+    int held_edge [2];
     int start_passes [2][$];
+    bit begin_waiting;
 
     // sequencing
     logic [2:0] expected_tag [2];
     int lane_index [2];
     int errors [2];
+    bit record_error [2];
     int accepted [2];
     int first_use [2][int];
 
@@ -262,7 +274,17 @@ package pse_model_pkg;
     logic [31:0] expected [$];
     logic [2:0] quadrant_tag [int];
     bit parity_of_pass [int];
-    bit took_commit [int];
+
+    // core edges
+    int now;
+    int effect_edge;
+    int start_edge [int];
+    int load_edge [int];
+    int load_due [$];
+    int load_pending_pass [$];
+    int error_due [2][$];
+    int count_due [$];
+    int last_word_edge;
 
     function new();
       load_tables();
@@ -276,7 +298,7 @@ package pse_model_pkg;
       $display("MODEL FAULT: %s", text);
     endfunction
 
-    // register side
+    // register writes that the bench applies at once
     function void commit(input pass_config_t settings);
       if (pending_valid) begin
         commit_replaced = 1;
@@ -285,30 +307,80 @@ package pse_model_pkg;
       pending_valid = 1;
     endfunction
 
-    // The bench saw the commit taken only after the pass began, but the register read
-    // back shows that the pass start took it.
-    function void commit_taken_by(input int pass, input pass_config_t settings);
-      if (pass != passes_started - 1 || quadrants_done > 4 * pass) begin
-        fault($sformatf("late commit for pass %0d cannot be placed", pass));
-        return;
-      end
-      if (took_commit[pass] || pending_valid) begin
-        commit_replaced = 1;
-      end
-      context_config[pass_parity(pass)] = settings;
-      pass_config[pass] = settings;
-    endfunction
-
     function void clear_errors(input int lane);
       errors[lane] = 0;
+    endfunction
+
+    // The state read at edge edge_index is the one that close_edge left at the edge before.
+    function void open_edge(input int edge_index);
+      now = edge_index;
+    endfunction
+
+    // Changes at edge now, in the order of the core. A pass that loads its context here
+    // takes the set pending before the edge, and a commit of the same edge stays pending
+    // for the pass after it without counting as a replacement. A write to ERRORSn
+    // restarts the count from the error that counts at the same edge.
+    function void close_edge(input bit commit_now, input pass_config_t shadow_set, input bit status_clear,
+                             input bit [1:0] errors_clear);
+      bit was_pending;
+      bit loaded;
+      was_pending = pending_valid;
+      loaded = 0;
+      while (load_due.size() > 0 && load_due[0] <= now) begin
+        if (load_due[0] < now) begin
+          fault($sformatf("pass %0d missed its context load at edge %0d", load_pending_pass[0], load_due[0]));
+        end
+        load_pass(load_pending_pass.pop_front());
+        void'(load_due.pop_front());
+        loaded = 1;
+      end
+      if (commit_now) begin
+        if (was_pending && !loaded) begin
+          commit_replaced = 1;
+        end
+        pending = shadow_set;
+        pending_valid = 1;
+      end else if (status_clear) begin
+        commit_replaced = 0;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        bit counted;
+        counted = 0;
+        while (error_due[lane].size() > 0 && error_due[lane][0] <= now) begin
+          if (error_due[lane][0] < now || counted) begin
+            fault($sformatf("lane %0d error due at edge %0d counted at %0d", lane, error_due[lane][0], now));
+          end
+          counted = 1;
+          void'(error_due[lane].pop_front());
+        end
+        if (errors_clear[lane]) begin
+          errors[lane] = counted;
+        end else if (counted && errors[lane] < 65535) begin
+          errors[lane]++;
+        end
+      end
+      while (count_due.size() > 0 && count_due[0] <= now) begin
+        passes_done++;
+        void'(count_due.pop_front());
+      end
+      if (loaded) begin
+        complete();
+      end
+    endfunction
+
+    // the last CU of a pass left the port at edge now
+    function void last_word_taken();
+      last_word_edge = now;
+      count_due.push_back(now + 1);
     endfunction
 
     function bit pass_parity(input int pass);
       return parity_of_pass.exists(pass) ? parity_of_pass[pass] : 1'b0;
     endfunction
 
-    function void start_pass(input int pass, input bit parity);
-      took_commit[pass] = pending_valid;
+    function void load_pass(input int pass);
+      bit parity;
+      parity = parity_of_pass[pass];
       if (pending_valid) begin
         context_config[parity] = pending;
         pending_valid = 0;
@@ -316,16 +388,38 @@ package pse_model_pkg;
         context_config[parity] = context_config[!parity];
       end
       pass_config[pass] = context_config[parity];
+      load_edge[pass] = now;
+    endfunction
+
+    function void start_pass(input int pass, input bit parity);
       parity_of_pass[pass] = parity;
       passes_started = pass + 1;
+      start_edge[pass] = effect_edge - 1;
+      if (clocked) begin
+        load_due.push_back(effect_edge);
+        load_pending_pass.push_back(pass);
+      end else begin
+        load_pass(pass);
+      end
     endfunction
 
     function logic [2:0] next_tag(input logic [2:0] tag);
       return (tag[1:0] == 2'd3) ? {!tag[2], 2'd0} : {tag[2], tag[1:0] + 2'd1};
     endfunction
 
+    // a record counts one error at most, however many faults it has
     function void count_error(input int lane);
-      if (errors[lane] < 65535) begin
+      record_error[lane] = 1;
+    endfunction
+
+    function void book_error(input int lane);
+      if (!record_error[lane]) begin
+        return;
+      end
+      record_error[lane] = 0;
+      if (clocked) begin
+        error_due[lane].push_back(effect_edge);
+      end else if (errors[lane] < 65535) begin
         errors[lane]++;
       end
     endfunction
@@ -392,6 +486,9 @@ package pse_model_pkg;
     // it means that its held record was dropped.
     function void realign(input int lane, input record_t record, input bit last, input int pass_id);
       bit pass_start;
+      if (begin_waiting) begin
+        fault($sformatf("lane %0d took a record while both lanes hold a pass start", lane));
+      end
       pass_start = seen[lane] && record.quadrant == 2'd0 && record.parity != last_parity[lane];
       seen[lane] = 1;
       last_parity[lane] = record.parity;
@@ -404,14 +501,23 @@ package pse_model_pkg;
       held_record[lane] = record;
       held_last[lane] = last;
       held_pass[lane] = pass_id;
+      held_edge[lane] = now;
       if (!holding[1-lane] || held_record[1-lane].parity != record.parity) begin
         return;
       end
+      if (clocked) begin
+        begin_waiting = 1;
+      end else begin
+        begin_lanes();
+      end
+    endfunction
 
-      // both lanes begin
+    // Both lanes begin with their held records. Clocked, the bench calls this at the
+    // edge after the begin edge, where the lanes take records again.
+    function void begin_lanes();
       for (int i = 0; i < start_passes[0].size(); i++) begin
         for (int j = 0; j < start_passes[1].size(); j++) begin
-          if (start_passes[0][i] == start_passes[1][j] && start_passes[0][i] < pass_id) begin
+          if (start_passes[0][i] == start_passes[1][j] && start_passes[0][i] < held_pass[0]) begin
             fault($sformatf("lanes skipped the common pass start of pass %0d", start_passes[0][i]));
           end
         end
@@ -419,31 +525,37 @@ package pse_model_pkg;
       if (held_pass[0] != held_pass[1]) begin
         fault($sformatf("lanes began on different passes %0d and %0d", held_pass[0], held_pass[1]));
       end
+      begin_waiting = 0;
       aligned = 1;
       holding[0] = 0;
       holding[1] = 0;
       for (int begin_lane = 0; begin_lane < 2; begin_lane++) begin
-        expected_tag[begin_lane] = {record.parity, 2'd0};
+        expected_tag[begin_lane] = {held_record[0].parity, 2'd0};
         lane_index[begin_lane] = 0;
       end
-      quadrant_tag[0] = {record.parity, 2'd0};
+      quadrant_tag[0] = {held_record[0].parity, 2'd0};
+      effect_edge = now;
       take(0, held_record[0], held_last[0]);
+      book_error(0);
       take(1, held_record[1], held_last[1]);
+      book_error(1);
     endfunction
 
     function void accept(input int lane, input logic [71:0] data, input bit last, input int pass_id);
       record_t record;
       record = record_t'(data);
+      effect_edge = now + 1;
       if (aligned) begin
         accepted[lane]++;
         sequence_record(lane, record, last);
+        book_error(lane);
         check_ahead(lane);
       end else begin
         realign(lane, record, last, pass_id);
       end
     endfunction
 
-    // reduce every quadrant that both lanes have ended
+    // Reduce every quadrant that both lanes have ended and whose pass has its context.
     function void complete();
       while (quadrants_done < lane_index[0] && quadrants_done < lane_index[1]) begin
         record_queue_t records;
@@ -452,6 +564,9 @@ package pse_model_pkg;
         int index;
         index = quadrants_done;
         if (!pass_config.exists(index / 4)) begin
+          if (index / 4 < passes_started) begin
+            return;
+          end
           fault($sformatf("quadrant %0d ended in a pass that never started", index));
           pass_config[index / 4] = CONFIG_RESET;
         end
@@ -467,7 +582,7 @@ package pse_model_pkg;
         foreach (words[i]) begin
           expected.push_back(words[i]);
         end
-        if (quadrant_tag[index][1:0] == 2'd3) begin
+        if (quadrant_tag[index][1:0] == 2'd3 && !clocked) begin
           passes_done++;
         end
         quadrants_done++;

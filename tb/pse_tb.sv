@@ -128,7 +128,26 @@ module pse_tb;
   logic [31:0] shadow [8];
   realtime last_ack_time;
   logic last_reg_ack;
-  bit defer_commit;
+  logic [31:0] read_want;
+  realtime last_ack_seen;
+  realtime last_reset_release;
+  int unplanned_transfers;
+
+  // access that the core performs at access_edge
+  bit access_due;
+  int access_edge;
+  bit access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_want;
+  int taken_edge [2];
+
+  // commit cases reached, by realigned, pending and offset from the context load edge L
+  int commit_cases [2][2][4];
+  // PASSES reads reached, by offset from the handshake H of the last CU of a pass
+  int passes_reads [4];
+  // H - A of a probe pass, aligned and realigned, once measured
+  int probe_length [2];
 
   assign cand0_valid = lane_valid[0];
   assign cand0_data = lane_data[0];
@@ -177,11 +196,23 @@ module pse_tb;
     cycle++;
     taken[0] = cand0_valid && cand0_ready;
     taken[1] = cand1_valid && cand1_ready;
+    model.open_edge(cycle);
+
+    // Realigned lanes begin at the edge before both take records again.
+    if (model.begin_waiting && cand0_ready === 1'b1 && cand1_ready === 1'b1) begin
+      model.begin_lanes();
+    end
+    core_edge();
+    if (powered && cu_valid === 1'b1 && cu_ready && cu_data[29]) begin
+      model.last_word_taken();
+    end
+
     for (int lane = 0; lane < 2; lane++) begin
       if (taken[lane]) begin
         item_t item;
         item = lane_queue[lane].pop_front();
         lane_fresh[lane] = 1;
+        taken_edge[lane] = cycle;
         if (rst_n) begin
           int done;
           done = model.quadrants_done;
@@ -313,11 +344,43 @@ module pse_tb;
 
   // register port
 
+  localparam real CFG_PERIOD = 4.0;
+
+  // The front end may hold a transfer back for a while after a reset, so a transfer that
+  // starts within this time of the release of either reset is not planned.
+  localparam real RESET_SETTLE = 48.0;
+
+  always @(posedge cfg_clk) begin
+    if (reg_ack === 1'b1) begin
+      last_ack_seen = $realtime;
+    end
+  end
+
+  always @(posedge rst_n or posedge cfg_rst_n) begin
+    last_reset_release = $realtime;
+  end
+
+  // clk edges before a moment that is not itself on an edge
+  function automatic int edges_before(input realtime moment);
+    return int'($floor(moment / clk_period + 0.5));
+  endfunction
+
   // Inputs change half a nanosecond after the edge and outputs are read at the edge, so
   // the result does not depend on the order in which the simulator wakes processes. With
   // keep set, the request stays high for a transfer that follows at once.
+  //
+  // The front end captures a transfer at the first cfg_clk edge at which reg_req is high,
+  // and no earlier than the second edge after the last reg_ack. The core performs it at
+  // the third clk edge after the capture, and reg_ack is high at the fourth cfg_clk edge
+  // after it. The bench plans each transfer by these numbers, so its effect goes into the
+  // model at that clk edge, and a reg_ack at any other edge fails. A transfer close after
+  // a reset is checked as it ends instead.
   task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, input bit keep = 0);
+    realtime capture_time;
+    realtime ack_time;
+    bit planned;
+    bit reset_seen;
     int waited;
     if ($realtime != last_ack_time) begin
       @(posedge cfg_clk);
@@ -327,17 +390,57 @@ module pse_tb;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
+    capture_time = $realtime + CFG_PERIOD - 0.5;
+    while (capture_time < last_ack_seen + 2.0 * CFG_PERIOD - 0.01) begin
+      capture_time += CFG_PERIOD;
+    end
+    planned = rst_n && cfg_rst_n && capture_time > last_reset_release + RESET_SETTLE;
+    if (cycle != edges_before($realtime)) begin
+      fail($sformatf("clk edge count %0d, want %0d", cycle, edges_before($realtime)));
+    end
+    if (planned) begin
+      access_due = 1;
+      access_edge = edges_before(capture_time) + 3;
+      access_write = write;
+      access_address = address;
+      access_data = data;
+    end else begin
+      unplanned_transfers++;
+    end
     waited = 0;
+    reset_seen = 0;
     do begin
       @(posedge cfg_clk);
       waited++;
+      reset_seen |= !rst_n || !cfg_rst_n;
     end while (reg_ack !== 1'b1 && waited < 2000);
+    ack_time = $realtime;
     if (waited >= 2000) begin
       fail($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", address));
     end
     read_data = reg_rdata;
-    if (write) begin
-      written(address, data);
+    if (planned) begin
+      if (reset_seen) begin
+        fail($sformatf("reset during the %s of 0x%03h", write ? "write" : "read", address));
+      end
+      if (ack_time < capture_time + 4.0 * CFG_PERIOD - 0.01 || ack_time > capture_time + 4.0 * CFG_PERIOD + 0.01) begin
+        fail($sformatf("reg_ack for the %s of 0x%03h at %t, want %t", write ? "write" : "read", address, ack_time,
+                       capture_time + 4.0 * CFG_PERIOD));
+      end
+      if (access_due) begin
+        fail($sformatf("%s of 0x%03h never reached its clk edge %0d", write ? "write" : "read", address, access_edge));
+        access_due = 0;
+      end
+      read_want = access_want;
+    end else begin
+      if (ack_time < capture_time + 4.0 * CFG_PERIOD - 0.01) begin
+        fail($sformatf("reg_ack for the %s of 0x%03h at %t, before %t", write ? "write" : "read", address, ack_time,
+                       capture_time + 4.0 * CFG_PERIOD));
+      end
+      read_want = register_value(address);
+      if (write) begin
+        written(address, data);
+      end
     end
     last_ack_time = $realtime;
     if (!keep) begin
@@ -345,6 +448,37 @@ module pse_tb;
       reg_req = 0;
     end
   endtask
+
+  // The core performs the planned access at this edge. A read returns the state before
+  // the edge, and a write changes it at the edge, after a pass start of the same edge.
+  function automatic void core_edge();
+    bit commit_now;
+    bit status_clear;
+    bit [1:0] errors_clear;
+    pass_config_t settings;
+    commit_now = 0;
+    status_clear = 0;
+    errors_clear = 2'b00;
+    settings = shadow_settings();
+    if (access_due && cycle > access_edge) begin
+      fail($sformatf("register access of edge %0d not performed", access_edge));
+      access_due = 0;
+    end
+    if (access_due && cycle == access_edge) begin
+      access_due = 0;
+      if (!access_write) begin
+        access_want = register_value(access_address);
+      end else if (access_address < 12'h008) begin
+        shadow[access_address[2:0]] = access_data & field_mask(access_address);
+      end else begin
+        commit_now = (access_address == REG_COMMIT) && access_data[0];
+        status_clear = (access_address == REG_STATUS) && access_data[1];
+        errors_clear[0] = access_address == REG_ERRORS0;
+        errors_clear[1] = access_address == REG_ERRORS1;
+      end
+    end
+    model.close_edge(commit_now, settings, status_clear, errors_clear);
+  endfunction
 
   function automatic pass_config_t shadow_settings();
     pass_config_t settings;
@@ -365,11 +499,11 @@ module pse_tb;
     endcase
   endfunction
 
-  // what a completed write does
+  // what a write that was not planned does, applied at its reg_ack
   function automatic void written(input logic [11:0] address, input logic [31:0] data);
     if (address < 12'h008) begin
       shadow[address[2:0]] = data & field_mask(address);
-    end else if (address == REG_COMMIT && data[0] && !defer_commit) begin
+    end else if (address == REG_COMMIT && data[0]) begin
       model.commit(shadow_settings());
     end else if (address == REG_STATUS && data[1]) begin
       model.commit_replaced = 0;
@@ -397,13 +531,11 @@ module pse_tb;
     reg_transfer(1, address, data, unused, keep);
   endtask
 
-  task automatic reg_check(input logic [11:0] address);
+  task automatic reg_check(input logic [11:0] address, input bit keep = 0);
     logic [31:0] data;
-    logic [31:0] want;
-    reg_transfer(0, address, 0, data);
-    want = register_value(address);
-    if (data !== want) begin
-      fail($sformatf("register 0x%03h reads %h, want %h", address, data, want));
+    reg_transfer(0, address, 0, data, keep);
+    if (data !== read_want) begin
+      fail($sformatf("register 0x%03h reads %h, want %h", address, data, read_want));
     end
   endtask
 
@@ -516,7 +648,7 @@ module pse_tb;
   endtask
 
   // wait until every queued record is taken and every expected word has come out
-  task automatic drain(input int limit);
+  task automatic drain(input int limit, input int settle = 400);
     int waited;
     waited = 0;
     while ((lane_queue[0].size() > 0 || lane_queue[1].size() > 0 || model.expected.size() > 0) && waited < limit) begin
@@ -528,7 +660,7 @@ module pse_tb;
                      lane_queue[0].size(), lane_queue[1].size(), model.expected.size(), model.lane_index[0],
                      model.lane_index[1]));
     end
-    wait_cycles(400);
+    wait_cycles(settle);
   endtask
 
   task automatic check_counters();
@@ -1330,9 +1462,291 @@ module pse_tb;
     check_counters();
   endtask
 
+  // placement of clk edges and register accesses
+
+  // Return between clk edge edge_index and the next one, or at once if that edge has passed.
+  task automatic wait_after_edge(input int edge_index);
+    while (cycle < edge_index) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end
+  endtask
+
+  // The first cfg_clk edge at which a transfer started now can be captured and whose core
+  // access edge is at least earliest.
+  function automatic realtime next_capture(input int earliest);
+    realtime moment;
+    moment = cfg_phase + 2.0 + CFG_PERIOD * $ceil(($realtime + 6.0 - cfg_phase - 2.0) / CFG_PERIOD);
+    while (moment < last_ack_seen + 2.0 * CFG_PERIOD - 0.01 || edges_before(moment) + 3 < earliest) begin
+      moment += CFG_PERIOD;
+    end
+    return moment;
+  endfunction
+
+  // A transfer that the front end captures at the cfg_clk edge capture.
+  task automatic transfer_at(input realtime capture, input bit write, input logic [11:0] address,
+                             input logic [31:0] data);
+    #(capture - 6.0 - $realtime);
+    if (write) begin
+      reg_write32(address, data);
+    end else begin
+      reg_check(address);
+    end
+    if (access_edge != edges_before(capture) + 3) begin
+      fail($sformatf("transfer of 0x%03h performed at clk edge %0d, want %0d", address, access_edge,
+                     edges_before(capture) + 3));
+    end
+  endtask
+
+  // Sets that the CU stream of a probe pass tells apart: 0 the root whole, 1 QT, 2 BH
+  // and 3 BV. BH and BV share the mask and differ in lambda only.
+  function automatic pass_config_t probe_set(input int outcome);
+    pass_config_t settings;
+    settings.flag_rate = '0;
+    settings.mask = 5'(random_below(4) << 3);
+    case (outcome)
+      0: settings.lambda = 18'(16 + random_below(1000));
+      1: begin
+        settings.mask |= 5'h01 | 5'(random_below(4) << 1);
+        settings.lambda = 18'(16 + random_below(1000));
+      end
+      2: begin
+        settings.mask |= 5'h06;
+        settings.lambda = 18'(16 + random_below(100));
+      end
+      default: begin
+        settings.mask |= 5'h06;
+        settings.lambda = 18'(256 + random_below(800));
+      end
+    endcase
+    return settings;
+  endfunction
+
+  function automatic int probe_outcome(input pass_config_t settings);
+    if (settings.mask[0]) begin
+      return 1;
+    end
+    if (settings.mask[1]) begin
+      return (settings.lambda < 128) ? 2 : 3;
+    end
+    return settings.mask[2] ? 3 : 0;
+  endfunction
+
+  function automatic int other_outcome(input int first, input int second);
+    int outcome;
+    do begin
+      outcome = random_below(4);
+    end while (outcome == first || outcome == second);
+    return outcome;
+  endfunction
+
+  task automatic write_set(input pass_config_t settings);
+    reg_write32(REG_LAMBDA, 32'(settings.lambda), 1);
+    reg_write32(REG_SPLIT_MASK, 32'(settings.mask));
+  endtask
+
+  // Quadrant 0 of a probe pass. The root costs 100000, its QT children 4 x 1000, its BH
+  // halves 2 x 3000 plus lambda times 4000/1024 rate, and its BV halves 2 x 3500. With
+  // the flag rates at 0 the cheapest enabled split wins, and BH beats BV below lambda 2.0.
+  function automatic record_queue_t probe_records();
+    record_queue_t records;
+    records.push_back(node_record(0, 100000, 0, 1 + random_below(4000)));
+    for (int position = 0; position < 4; position++) begin
+      records.push_back(node_record(node_child(0, SPLIT_QT, 2'(position)), 1000, 0, 1 + random_below(4000)));
+    end
+    for (int position = 0; position < 2; position++) begin
+      records.push_back(node_record(node_child(0, SPLIT_BH, 2'(position)), 3000, 4000, 1 + random_below(4000)));
+      records.push_back(node_record(node_child(0, SPLIT_BV, 2'(position)), 3500, 0, 1 + random_below(4000)));
+    end
+    return records;
+  endfunction
+
+  // The same records on the same lanes every time, so that passes take equal time.
+  task automatic push_probe_pass(input int pass_id);
+    record_queue_t records;
+    item_queue_t items [2];
+    record_queue_t none;
+    records = probe_records();
+    foreach (records[i]) begin
+      record_t record;
+      record = records[i];
+      record.parity = 1'(pass_id);
+      items[i % 2].push_back(make_item(72'(record), 0, pass_id, 0));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      push_items(lane, append_last(items[lane], 2'd0, 1'(pass_id), pass_id));
+    end
+    for (int quadrant = 1; quadrant < 4; quadrant++) begin
+      push_items(0, lane_items(none, quadrant, pass_id));
+      push_items(1, lane_items(none, quadrant, pass_id));
+    end
+  endtask
+
+  // a record of quadrant 0 with a node past the table, which counts one error
+  function automatic item_t bad_record(input int pass_id);
+    return make_item(make_record(32'(random_below(1000)), 16'(random_below(1000)), 2'd0, 1'(pass_id),
+                                 9'(NODES + random_below(512 - NODES)), 12'(random_below(4095))), 0, pass_id, 0);
+  endfunction
+
+  // A write to ERRORSn at clk edge X against a record error of that lane handshaken at
+  // edge A, with a count already in the register. The error counts at A + 1, so the
+  // register holds 1 afterwards for X up to A + 1 and 0 for X = A + 2.
+  task automatic errors_edges(input int pass_id);
+    int reached [2][4];
+    foreach (reached[lane, offset]) begin
+      reached[lane][offset] = 0;
+    end
+    hold_from_pass = pass_id + 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane].push_back(make_item(make_record(32'(1000 + random_below(1000)), 0, 2'd0, 1'(pass_id),
+                                                       9'(5 + lane), 12'(1 + lane)), 0, pass_id, 0));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int offset = -1; offset <= 2; offset++) begin
+        realtime capture;
+        int access;
+        int actual;
+        lane_queue[lane].push_back(bad_record(pass_id));
+        while (lane_queue[lane].size() > 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(3);
+        capture = next_capture(0);
+        access = edges_before(capture) + 3;
+        fork
+          transfer_at(capture, 1, REG_ERRORS0 + 12'(lane), random_word());
+          begin
+            wait_after_edge(access - offset - 2);
+            lane_queue[lane].push_back(bad_record(pass_id));
+          end
+        join
+        actual = access - taken_edge[lane];
+        $display("ERRORS%0d written at X %0d, record error handshaken at A %0d, X = A %0s%0d", lane, access,
+                 taken_edge[lane], actual < 0 ? "- " : "+ ", actual < 0 ? -actual : actual);
+        if (actual >= -1 && actual <= 2) begin
+          reached[lane][actual+1]++;
+          if (model.errors[lane] != ((actual <= 1) ? 1 : 0)) begin
+            fail($sformatf("model: ERRORS%0d %0d after a write at A + %0d", lane, model.errors[lane], actual));
+          end
+        end
+        reg_check(REG_ERRORS0 + 12'(lane));
+        reg_check(REG_ERRORS0 + 12'(1 - lane));
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int offset = -1; offset <= 2; offset++) begin
+        if (reached[lane][offset+1] == 0) begin
+          fail($sformatf("ERRORS%0d never written at A %0s%0d", lane, offset < 0 ? "- " : "+ ",
+                         offset < 0 ? 1 : offset));
+        end
+      end
+    end
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      record_queue_t none;
+      push_items(0, lane_items(none, quadrant, pass_id));
+      push_items(1, lane_items(none, quadrant, pass_id));
+    end
+    drain(20000, 8);
+  endtask
+
+  // A commit whose core access lands at L + offset, where L is the edge at which the
+  // probe pass loads its context, with or without a commit pending before it. The
+  // commit's capture edge is chosen first, then the pass's first records are released
+  // so that their handshake A gives L = A + 1 for aligned lanes, or for realigned lanes
+  // the begin edge B = A + 1 and L = B + 1.
+  task automatic commit_case(inout int pass_id, input bit realigned, input bit pending, input int offset);
+    int copied;
+    int replaced;
+    int pass;
+    int start;
+    int load;
+    int commit_edge;
+    int actual;
+    realtime capture;
+
+    drain(20000, 8);
+    if (realigned) begin
+      core_reset(CORE_RESET_CYCLES);
+      wait_cycles(60);
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_queue[lane].push_back(make_item(make_record(0, 0, 2'd3, !1'(pass_id), 0, MODE_EMPTY), 1, -1, 0));
+      end
+    end else if (!pending && model.pending_valid) begin
+      hold_from_pass = pass_id + 1;
+      push_probe_pass(pass_id);
+      drain(20000, 8);
+      pass_id++;
+    end
+    hold_from_pass = pass_id;
+    push_probe_pass(pass_id);
+    copied = realigned ? 1 : probe_outcome(model.pass_config[model.passes_started-1]);
+    if (pending && !model.pending_valid) begin
+      write_set(probe_set(other_outcome(copied, copied)));
+      reg_write32(REG_COMMIT, 32'h1);
+    end
+    replaced = model.pending_valid ? probe_outcome(model.pending) : copied;
+    write_set(probe_set(other_outcome(copied, replaced)));
+    pass = model.passes_started;
+
+    capture = next_capture(0);
+    commit_edge = edges_before(capture) + 3;
+    start = commit_edge - offset - (realigned ? 2 : 1);
+    fork
+      transfer_at(capture, 1, REG_COMMIT, 32'h1);
+      begin
+        wait_after_edge(start - 2);
+        hold_from_pass = pass_id + 1;
+      end
+    join
+    while (model.passes_started <= pass || !model.load_edge.exists(pass)) begin
+      @(posedge clk);
+    end
+    reg_check(REG_COMMIT, 1);
+    reg_check(REG_STATUS);
+    load = model.load_edge[pass];
+    actual = commit_edge - load;
+    if (realigned) begin
+      $display("commit case realigned, %0s pending: A %0d and %0d, B %0d, L %0d, commit at X %0d = L %0s%0d", pending ?
+               "one" : "none", model.held_edge[0], model.held_edge[1], model.start_edge[pass], load, commit_edge,
+               actual < 0 ? "- " : "+ ", actual < 0 ? -actual : actual);
+    end else begin
+      $display("commit case aligned, %0s pending: A %0d, L %0d, commit at X %0d = L %0s%0d", pending ? "one" : "none",
+               model.start_edge[pass], load, commit_edge, actual < 0 ? "- " : "+ ", actual < 0 ? -actual : actual);
+    end
+    if (actual >= -1 && actual <= 2) begin
+      commit_cases[realigned][pending][actual+1]++;
+    end
+    start = realigned ? model.held_edge[0] : model.start_edge[pass];
+
+    // PASSES read at the first access edge from the expected H on
+    if (probe_length[realigned] > 0) begin
+      int words_out;
+      capture = next_capture(start + probe_length[realigned]);
+      if (edges_before(capture) + 3 <= start + probe_length[realigned] + 3) begin
+        transfer_at(capture, 0, REG_PASSES, 0);
+        while (model.expected.size() > 0) begin
+          @(posedge clk);
+        end
+        words_out = access_edge - model.last_word_edge;
+        $display("PASSES read at X %0d, last CU handshaken at H %0d, X = H %0s%0d", access_edge, model.last_word_edge,
+                 words_out < 0 ? "- " : "+ ", words_out < 0 ? -words_out : words_out);
+        if (words_out >= 0 && words_out <= 3) begin
+          passes_reads[words_out]++;
+        end
+      end
+    end
+    drain(20000, 8);
+    probe_length[realigned] = model.last_word_edge - start;
+    pass_id++;
+  endtask
+
   // every register, commits against passes and the pass start boundary
   task automatic run_registers();
-    logic [31:0] data;
+    int pass_id;
+    int replace_edge;
+    // In the aligned order every case but the last leaves the pending state that the next needs.
+    int case_offset [2][8] = '{'{0, -1, -1, 1, 0, 1, 2, 2}, '{-1, -1, 0, 0, 1, 1, 2, 2}};
+    int case_pending [2][8] = '{'{0, 1, 0, 0, 1, 1, 1, 0}, '{0, 1, 0, 1, 0, 1, 0, 1}};
 
     // reset values
     for (int address = 0; address <= 12'h00C; address++) begin
@@ -1364,6 +1778,17 @@ module pse_tb;
     configure(random_settings(30));
     reg_check(REG_STATUS);
     reg_write32(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS);
+
+    // STATUS bit 1 written at the access right after a commit that sets it
+    configure(random_settings(30));
+    reg_write32(REG_COMMIT, 32'h1, 1);
+    replace_edge = access_edge;
+    reg_write32(REG_STATUS, 32'h2);
+    $display("commit replaced at clk edge %0d, STATUS bit 1 written at %0d", replace_edge, access_edge);
+    if (access_edge != replace_edge + int'(6.0 * CFG_PERIOD / clk_period)) begin
+      fail($sformatf("STATUS written %0d clk edges after the commit", access_edge - replace_edge));
+    end
     reg_check(REG_STATUS);
 
     // a commit followed at once by the next pass's writes, without and with back-pressure
@@ -1401,9 +1826,10 @@ module pse_tb;
     reg_write32(REG_STATUS, 32'h2);
     reg_check(REG_STATUS);
 
-    // commits that meet the start of passes 6, 7 and 8
+    // commits that meet the start of passes 6, 7 and 8 while the lanes still hold records
     for (int pass = 6; pass < 9; pass++) begin
       pass_config_t settings;
+      int load;
       wait_cycles(100);
       while (lane_queue[0][0].pass_id < pass || lane_queue[1][0].pass_id < pass) begin
         @(posedge clk);
@@ -1411,8 +1837,6 @@ module pse_tb;
       settings = random_settings(30);
       reg_write32(REG_LAMBDA, 32'(settings.lambda));
       reg_write32(REG_FLAG_RATE0, 32'(settings.flag_rate[0]));
-      settings = shadow_settings();
-      defer_commit = 1;
       fork
         reg_write32(REG_COMMIT, 32'h1);
         begin
@@ -1420,17 +1844,12 @@ module pse_tb;
           hold_from_pass = pass + 1;
         end
       join
-      defer_commit = 0;
-      reg_transfer(0, REG_COMMIT, 0, data);
-      if (data[0] === 1'b0 && model.passes_started > pass) begin
-        model.commit_taken_by(pass, settings);
-        $display("commit at the start of pass %0d applied to it", pass);
-      end else if (data[0] === 1'b1) begin
-        model.commit(settings);
-        $display("commit at the start of pass %0d applied to the next pass", pass);
-      end else begin
-        fail($sformatf("commit at pass %0d neither pending nor applied", pass));
-      end
+      wait_pass_start(pass);
+      wait_cycles(2);
+      load = model.load_edge[pass];
+      $display("commit at clk edge %0d, pass %0d loads its context at %0d", access_edge, pass, load);
+      reg_check(REG_COMMIT);
+      reg_check(REG_STATUS);
     end
     hold_from_pass = 1 << 30;
     drain(30000);
@@ -1448,6 +1867,52 @@ module pse_tb;
     configure(random_settings(30));
     push_cluster_pass(11);
     drain(30000);
+    for (int address = 0; address <= 12'h00C; address++) begin
+      reg_check(12'(address));
+    end
+
+    // ERRORS writes around a record error, in a pass with a known set
+    for (int index = 0; index < 6; index++) begin
+      reg_write32(REG_FLAG_RATE0 + 12'(index), 32'h0, 1);
+    end
+    write_set(probe_set(random_below(4)));
+    reg_write32(REG_COMMIT, 32'h1);
+    errors_edges(12);
+
+    // the commit boundary, aligned and after a core reset
+    foreach (commit_cases[realigned, pending, offset]) begin
+      commit_cases[realigned][pending][offset] = 0;
+    end
+    passes_reads = '{default: 0};
+    probe_length = '{default: 0};
+    pass_id = 13;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int realigned = 0; realigned < 2; realigned++) begin
+        for (int step = 0; step < 8; step++) begin
+          if (commit_cases[realigned][case_pending[realigned][step]][case_offset[realigned][step]+1] == 0) begin
+            commit_case(pass_id, realigned[0], case_pending[realigned][step][0], case_offset[realigned][step]);
+          end
+        end
+      end
+    end
+    for (int realigned = 0; realigned < 2; realigned++) begin
+      for (int pending = 0; pending < 2; pending++) begin
+        $display("commit cases %0s, %0s pending: at L - 1, L, L + 1, L + 2: %0d %0d %0d %0d", realigned ? "realigned" :
+                 "aligned", pending ? "one" : "none", commit_cases[realigned][pending][0],
+                 commit_cases[realigned][pending][1], commit_cases[realigned][pending][2],
+                 commit_cases[realigned][pending][3]);
+        for (int offset = 0; offset < 4; offset++) begin
+          if (commit_cases[realigned][pending][offset] == 0) begin
+            fail("a commit case was never reached");
+          end
+        end
+      end
+    end
+    $display("PASSES reads at H, H + 1, H + 2, H + 3: %0d %0d %0d %0d", passes_reads[0], passes_reads[1],
+             passes_reads[2], passes_reads[3]);
+    if (passes_reads[1] == 0 || passes_reads[2] == 0) begin
+      fail("PASSES never read at H + 1 and at H + 2");
+    end
     for (int address = 0; address <= 12'h00C; address++) begin
       reg_check(12'(address));
     end
@@ -2051,7 +2516,14 @@ module pse_tb;
     last_cu_valid = 0;
     last_cu_ready = 0;
     last_cu_data = '0;
-    defer_commit = 0;
+    access_due = 0;
+    access_edge = 0;
+    last_ack_seen = -100.0;
+    last_reset_release = 0.0;
+    unplanned_transfers = 0;
+    taken_edge[0] = 0;
+    taken_edge[1] = 0;
+    pse_model::clocked = 1;
     powered = 0;
     model = new();
     $timeformat(-9, 1, " ns", 12);
@@ -2090,6 +2562,7 @@ module pse_tb;
       fail($sformatf("%0d model faults", model.faults));
     end
     $display("%0d CU words checked in %0d cycles", words_checked, cycle);
+    $display("%0d register transfers close after a reset, checked at reg_ack", unplanned_transfers);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
