@@ -6,9 +6,10 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. The first seven cases below are that review's
 findings. The next five come from a second review of the plan, made by
 reading the plan and the requirements against each other, the next three
-from the power plan (specification, Power), and the last seven from the
+from the power plan (specification, Power), the next seven from the
 plan of the port-buffer ECO (specification, Port buffers and the timing
-models).
+models), and the last five from a reading of release 1.5's RTL, bench and
+interface document against each other, with short directed simulations.
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -212,6 +213,54 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
        top keeps there; the release ships only when every other target is
        met and ``make signoff`` fails on that listed check alone.
      - README and run 16
+   * - The interface placed the commit boundary at the handshake of a
+       pass's first record, one edge earlier than the RTL, which arbitrates
+       against the registered pass start. A commit at that edge went into
+       the starting pass and could replace a pending set. The bench accepted
+       either outcome and followed the design's read-back.
+     - medium
+     - The interface now states the RTL's rule by the load edge, one edge
+       after that handshake or after the lanes begin, with examples. The
+       bench places the commit's core access from one edge before to two
+       after the load edge, with and without a pending set, aligned and
+       after a realignment, and checks one outcome.
+     - ``+test=registers``, netlist; fault ``commit_boundary``
+   * - The interface did not say at which edge a record error counts, and
+       the bench cleared its count on any write and wrote ``ERRORS`` only
+       when nothing was in flight. A counter whose increment wins over the
+       clear passed.
+     - medium
+     - The interface names the edge (the one after the record's handshake)
+       with an example. The bench's counters follow the edges, and it
+       writes ``ERRORS`` at that edge and the edges on either side.
+     - ``+test=registers``, netlist; fault ``errors_priority``
+   * - The interface had ``STATUS`` bit 1 stay set when a clear meets a
+       replacing commit at one edge. That cannot happen, since each core
+       edge performs at most one register access.
+     - low
+     - The row now says so. A proof shows the swapped priority equal to the
+       RTL, so no bench can see it.
+     - ``make status-proof``, which fails on a damaged decode
+   * - ``PASSES`` counts two edges after the last CU enters the output
+       queue, not at that edge as the interface said.
+     - low
+     - The interface states the edge, and with ``cu_ready`` high the edge
+       after the last CU's handshake, with an example. The bench reads
+       ``PASSES`` around that edge.
+     - ``+test=registers``, netlist
+   * - The bench accepted the written or the reset value after a reset in
+       any phase of a register transfer, then copied the read-back into its
+       expectation. A bridge that acknowledged without performing a request
+       still high after a core reset passed. The parents' saturation was
+       set exactly only for the quad split.
+     - medium
+     - The bench places each reset in each phase of a transfer from port
+       timing and checks the table's outcome exactly, with a count for each
+       phase. The extremes test sets the exact boundary on BH, BV, TH and TV
+       at two heights.
+     - ``+test=resets``, ``+test=extremes``, netlist; faults
+       ``reset_ack_without_access``, ``sum_top_bit``,
+       ``exclusion_low_bits``
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest

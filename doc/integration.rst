@@ -454,6 +454,56 @@ by the router's own timing of the extracted wires. A flat top sees other
 clock arrivals than the block saw alone, so it should still check hold into
 the block flat.
 
+Release 1.6 against release 1.5
+===============================
+
+Release 1.6 is release 1.5's netlist and layout, with the same views. What
+changed is the interface document, where it misstated what the RTL does, and
+the testbench that a top can reuse. A top that verifies its use of the block
+should read these rules again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - rule (interface section)
+     - release 1.5's wording
+     - release 1.6's wording
+   * - commit boundary (Commit rule, Requests that meet)
+     - a commit at the edge at which the pass's first record is taken goes
+       to the next pass
+     - the pass loads its context one edge after that handshake, or one edge
+       after the lanes begin after a realignment. A commit before that load
+       edge goes to this pass and can replace a pending set. A commit at the
+       load edge or later goes to the next pass. Software confirms with
+       ``COMMIT`` bit 0 before it commits the next set.
+   * - ``ERRORS`` (Registers, Requests that meet)
+     - a write at "the edge of an error" leaves 1
+     - an error counts at the edge after its record's handshake. A write at
+       that edge leaves 1. An error counted after a write adds to it, so a
+       write one edge earlier also leaves 1, and a write one edge later
+       leaves 0.
+   * - ``STATUS`` bit 1 (Requests that meet)
+     - a clear at the edge of a replacing commit leaves the bit set
+     - the two are separate accesses and never meet
+   * - ``PASSES`` (Registers)
+     - counts when the last CU enters the output queue
+     - counts two edges after that. With ``cu_ready`` high a read two edges
+       after the last CU's handshake returns the new count.
+   * - register port (Register port protocol)
+     - the core performs the access at the third ``clk`` edge
+     - the third ``clk`` edge strictly after the capturing ``cfg_clk`` edge.
+       A later request is captured at the first edge at which it is high.
+   * - resets (Timing of a reset, Reset during a register transfer)
+     - ``reg_ack`` cleared at edge n + 3, and after a core reset the core
+       "may perform the access again"
+     - ``reg_ack`` is low from cycle n + 2. With resets of the minimum length
+       an acknowledged access is never performed again.
+   * - realignment (Realignment after a core reset)
+     - the rules for a held pass start
+     - the same rules, applied every cycle, with the edges of a drop and of
+       the lanes' begin
+
 Release 1.5 against release 1.4
 ===============================
 

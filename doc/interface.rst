@@ -316,6 +316,14 @@ records (ready goes low). Then one of these happens:
    held record and goes on searching, so the lanes cannot wait on each other.
 #. Otherwise the lane waits.
 
+A lane applies these rules in every cycle while it holds. A record that the
+other lane takes at an edge counts from the following edge. A lane that drops
+its held record does so at the edge after the rule applies, and its
+``candN_ready`` is high again in the next cycle. When both lanes hold pass
+starts of one parity and the cost set of quadrant 0 is free, they begin at the
+edge after the later of the two pass-start handshakes. Their next records can be
+taken one edge later, which is also the new pass's load edge.
+
 For example, the upstream is in quadrant 2 of a pass of parity 1 when the
 reset ends. Both lanes drop the rest of that pass, hold the first quadrant-0
 record of parity 0, and begin there together.
@@ -484,27 +492,46 @@ acknowledged, including those to unmapped indexes.
      - R
      - 0
      - [15:0] passes whose last CU has been queued for the CU stream, wrapping
+       (see below for the edge)
    * - others
      -
      - R, W ignored
      -
      - read as zero
 
-Any write to ``ERRORS0`` or ``ERRORS1`` clears it, whatever the data. ``PASSES``
-counts a pass when its last CU enters the 8-entry output queue. While
-``cu_ready`` is low it can therefore count passes whose last CUs have not yet
-left the port. After a core reset
-``STATUS`` bits 2 and 3 read 1 until the lanes have realigned.
+Any write to ``ERRORS0`` or ``ERRORS1`` clears it, whatever the data. A record's
+error counts at the ``clk`` edge after the record's handshake, or for a pass start
+held by a realignment at the edge after the lanes begin. A write performed at the
+edge at which an error of that lane counts leaves the counter at 1, and errors
+that count at later edges add to it. For example, a record of the wrong quadrant
+is taken on lane 0 at edge A while ``ERRORS0`` holds 5. The counter reads 6 from
+edge A + 1. A write to ``ERRORS0`` performed at edge A or A + 1 leaves it at 1,
+and one performed at A + 2 leaves it at 0.
+
+``PASSES`` counts a pass at the second ``clk`` edge after its last CU enters the
+8-entry output queue. While ``cu_ready`` is low it can therefore count passes
+whose last CUs have not yet left the port. With ``cu_ready`` high and the queue
+otherwise empty, a word leaves at the edge after it enters, so the count changes
+at the edge after the handshake of the pass's last CU (bit 29). For example, with
+that handshake at edge H, a read performed at H + 1 returns the old count and one
+performed at H + 2 the new one.
+
+After a core reset ``STATUS`` bits 2 and 3 read 1 until the lanes have realigned.
 
 Commit rule
 -----------
 
 Writes go to the shadow set and take effect only through a commit. A commit
-copies the shadow set at once into a pending set. At the next pass start the
-context of the new pass's parity is loaded from the pending set, and the commit
-is no longer pending. A pass that starts with nothing pending copies the
-context of the pass before it. After a core reset both contexts hold the reset
-values (lambda 1.0, all splits enabled, all flag rates 0).
+copies the shadow set into a pending set at the edge at which the core performs
+it. Each pass loads the context of its parity at one ``clk`` edge, the load edge.
+For aligned lanes this is the edge after the handshake of the first record of a
+new parity. After a realignment it is the edge after the lanes begin, which is
+the first edge at which ``candN_ready`` is high again on the lanes that held the
+pass start. At the load edge the pass takes the set that is pending before that
+edge, and the commit is then no longer pending. A pass that starts with nothing
+pending copies the context of the pass before it. After a core reset both
+contexts hold the reset values (lambda 1.0, all splits enabled, all flag rates
+0).
 
 Ingest uses the context of a record's parity for J. The reduction uses the
 context of its quadrant's parity. The weighted flag costs of a new context are
@@ -513,13 +540,22 @@ context of its quadrant's parity. The weighted flag costs of a new context are
 
    wflag[i] = (lambda * FLAG_RATEi + 512) >> 10      (24 bits)
 
+A commit performed before the load edge applies to that pass. If another set
+was pending, it is replaced, it is never applied, and ``STATUS`` bit 1 is set. A
+commit performed at the load edge or later applies to the next pass, and at the
+load edge it counts as no replacement. For example, with the first record of
+pass n + 1 taken at edge A on aligned lanes, the load edge is A + 1. A commit
+performed at edge A goes into pass n + 1 and ``COMMIT`` reads 0 afterwards. One
+performed at A + 1 or A + 2 stays pending for pass n + 2, and pass n + 1 takes
+the set pending before it, or pass n's context if none was.
+
 Software loads pass n + 1 while pass n runs. It writes the shadow registers,
 writes ``COMMIT``, and may write the shadow for pass n + 2 as soon as that
-write has its ``reg_ack``. A commit that the core takes before the edge at which
-the first record of a pass is accepted at its port applies to that pass, and a
-commit taken at that edge or later applies to the next. A commit whose transfer
-is still in flight when the pass starts may therefore apply to that pass or to
-the next.
+write has its ``reg_ack``. A register transfer crosses from ``cfg_clk``, so
+software cannot place a commit on a given core edge. A commit whose transfer is
+still in flight when pass n + 1 starts may therefore apply to pass n + 1 or to
+pass n + 2. Software that needs its set in pass n + 1 must check that it was
+taken: it commits the set for pass n + 2 only once ``COMMIT`` bit 0 reads 0.
 
 Register port protocol
 ======================
@@ -550,6 +586,12 @@ after the previous one.
    The core performs A at the third rising edge of clk after that (*).
    reg_ack and, for a read, reg_rdata come in cycle 4.
    Transfer B is offered in cycle 6 and captured at the end of it.
+
+The front end is idle from cycle 6 on. A request raised then or later is
+captured at the first ``cfg_clk`` edge at which ``reg_req`` is high, and a
+request kept high after ``reg_ack`` is captured at the end of cycle 6. The two
+clocks are unrelated, so "the third rising edge of ``clk``" counts the ``clk``
+edges strictly after the capturing ``cfg_clk`` edge.
 
 These latencies hold in simulation at the nominal clocks. In silicon each
 synchronizer can take one cycle more, so ``reg_ack`` comes in cycle 4, 5 or 6.
@@ -591,8 +633,9 @@ passes at an edge at which the core samples its reset. The first record can be
 taken at edge m + 3. In silicon each end can come one cycle later.
 
 ``cfg_rst_n`` follows the same count in ``cfg_clk`` cycles. The front end
-captures no transfer in cycles n + 2 to m + 1, and clears ``reg_ack`` and
-``reg_rdata`` at edge n + 3. After the reset it captures nothing until it sees
+captures no transfer in cycles n + 2 to m + 1. ``reg_ack`` is low from cycle
+n + 2, because the synchronized reset masks it at once, and ``reg_rdata`` is
+cleared at edge n + 3. After the reset it captures nothing until it sees
 the core's acknowledge low.
 
 Minimum length
@@ -622,7 +665,12 @@ Reset during a register transfer
 
 The held address, write data and read data have no reset in either domain.
 The table gives the outcome when a reset takes effect in each phase of a
-transfer. A write that is performed twice writes the same data twice.
+transfer, for resets of at least the minimum length. A reset takes effect at
+the first edge at which its domain's flops are held in reset (edge n + 3
+above). A write that is performed twice writes the same data twice. With a core
+reset the request is low again before the core leaves reset once the front end
+has seen the acknowledge (see Minimum length), so such an access is never
+performed a second time.
 
 .. list-table::
    :header-rows: 1
@@ -645,15 +693,16 @@ transfer. A write that is performed twice writes the same data twice.
    * - performed, acknowledge on its way back
      - as in the row above.
      - the effect is lost with the reset. If the front end had already seen
-       the acknowledge, ``reg_ack`` comes with read data from before the
-       reset, and the core may perform the access again after its reset.
-       Otherwise the core performs it again and ``reg_ack`` carries read data
-       from after the reset. One ``reg_ack`` is given either way.
-   * - ``reg_ack`` given, the core's acknowledge still high
+       the acknowledge, ``reg_ack`` comes at its usual cycle with read data
+       from before the reset, and the access is not performed again.
+       Otherwise the core performs it again after its reset and ``reg_ack``
+       carries read data from after the reset. One ``reg_ack`` is given
+       either way.
+   * - ``reg_ack`` given, the front end still sees the core's acknowledge
+       high
      - complete. The next transfer waits until the core's acknowledge is
        low.
-     - complete. The core may perform the access again if it still sees the
-       request when its reset ends.
+     - complete, and the access is not performed again.
 
 When both resets are asserted together each side behaves as if reset alone,
 and the order in which they rise is free. A transfer in flight is performed at
@@ -681,20 +730,24 @@ Requests that meet
      - the lower mode index wins, in any order.
    * - a record of the wrong quadrant or parity, a missing or early ``last``
      - as in Quadrant and pass sequencing.
-   * - a commit at the same edge as a pass start
-     - the pass takes the earlier pending set, or the other context if none
-       was pending. The new commit stays pending for the following pass and
-       ``STATUS`` bit 1 is not set.
+   * - a commit at the edge before a pass's load edge
+     - the commit applies to the starting pass. A set pending before it is
+       replaced and never applied, and ``STATUS`` bit 1 is set.
+   * - a commit at a pass's load edge
+     - the pass takes the set pending before that edge, or the other context
+       if none was pending. The new commit stays pending for the following
+       pass and ``STATUS`` bit 1 is not set.
    * - a shadow write while a commit is pending
      - taken at once and acknowledged. It changes the shadow set only.
    * - a second commit while one is pending
      - the pending set is replaced by the current shadow set and ``STATUS``
        bit 1 is set.
-   * - writing 1 to ``STATUS`` bit 1 at the edge where a commit replaces a
-       pending one
-     - the bit stays set.
-   * - a write to ``ERRORS0`` or ``ERRORS1`` at the edge of an error on that
-       lane
+   * - writing 1 to ``STATUS`` bit 1 and a commit that replaces a pending one
+     - they are two transfers, and the core performs at most one access at an
+       edge, so they never meet. A clear performed after the replacing commit
+       clears the bit.
+   * - a write to ``ERRORS0`` or ``ERRORS1`` at the edge at which an error on
+       that lane counts (the edge after the record's handshake)
      - the counter becomes 1.
    * - a read of a register that changes at the access edge
      - returns the value before the edge.
