@@ -117,3 +117,24 @@ reason = "held from before the request rises until the acknowledge is seen; the 
 scheme = "qualified"
 from = ["u_reg_bridge.held_read_data"]
 reason = "held from before the acknowledge rises until the next request; the front end copies it only on the synchronized acknowledge"
+
+# planted RTL errors that the bench must catch
+[[fault]]
+patch = "tests/faults/commit_boundary.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/errors_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_ack_without_access.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sum_top_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/exclusion_low_bits.patch"
+fails = "bench"
