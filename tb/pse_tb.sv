@@ -254,7 +254,137 @@ module pse_tb;
         lane_last[lane] <= lane_queue[lane][0].last;
       end
     end
+    follow_lane_ready(taken);
   end
+
+  // lane ready against the handshakes
+  int released_edges;
+  bit realign_begun;
+  bit realign_held [2];
+  bit realign_held_parity [2];
+  bit realign_dropping [2];
+  bit realign_dropping_parity [2];
+  bit realign_history_valid [2];
+  bit realign_history_parity [2];
+  bit realign_just_begun;
+  bit ahead_full [2];
+  int rule_count [1:3];
+  int realign_checked;
+  int ahead_checked;
+
+  // records that a lane has kept since its first record used two quadrants ahead
+  function automatic int kept_ahead(input int lane);
+    for (int index = model.lane_index[1-lane] + 2; index <= model.lane_index[lane]; index++) begin
+      if (model.first_use[lane].exists(index)) begin
+        return model.accepted[lane] - model.first_use[lane][index] + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit realign_yields(input int lane);
+    int other;
+    other = 1 - lane;
+    if (!realign_held[other]) begin
+      return realign_history_valid[other] && realign_history_parity[other] == realign_held_parity[lane];
+    end
+    return lane == 0 && realign_held_parity[other] != realign_held_parity[lane];
+  endfunction
+
+  // The realignment rules act on the state of the cycle before an edge, and a record
+  // taken at an edge reaches the history one edge later, when it is dropped. After a
+  // core reset both cost sets are open, so the lanes begin at the edge after the later
+  // pass start.
+  function automatic void follow_lane_ready(input bit taken [2]);
+    logic ready [2];
+    bit begin_now;
+    bit drop [2];
+    int rule [2];
+
+    if (!rst_n) begin
+      released_edges = 0;
+      realign_begun = 0;
+      realign_just_begun = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        realign_held[lane] = 0;
+        realign_dropping[lane] = 0;
+        realign_history_valid[lane] = 0;
+        ahead_full[lane] = 0;
+      end
+      return;
+    end
+    released_edges++;
+
+    // Ready of the cycle before this edge, from edge m + 3 after a release in cycle m,
+    // when the synchronized reset has risen.
+    ready[0] = cand0_ready;
+    ready[1] = cand1_ready;
+    for (int lane = 0; lane < 2 && released_edges >= 3; lane++) begin
+      if (!realign_begun) begin
+        realign_checked++;
+        if (ready[lane] !== !realign_held[lane]) begin
+          fail($sformatf("lane %0d ready %b while realigning, want %b (%s)", lane, ready[lane], !realign_held[lane],
+                         realign_held[lane] ? $sformatf("holding a pass start of parity %0d", realign_held_parity[lane]) :
+                                              "holding nothing"));
+        end
+      end else if (realign_just_begun && ready[lane] !== 1'b1) begin
+        fail($sformatf("lane %0d ready %b in the cycle after the lanes began", lane, ready[lane]));
+      end else if (ahead_full[lane]) begin
+        ahead_checked++;
+        if (ready[lane] !== 1'b0) begin
+          fail($sformatf("lane %0d ready %b with two records kept while lane %0d is in quadrant %0d", lane, ready[lane],
+                         1 - lane, model.lane_index[1-lane]));
+        end
+      end
+    end
+
+    // drop or begin at this edge
+    realign_just_begun = 0;
+    if (!realign_begun) begin
+      begin_now = realign_held[0] && realign_held[1] && realign_held_parity[0] == realign_held_parity[1];
+      for (int lane = 0; lane < 2; lane++) begin
+        rule[lane] = realign_held[1-lane] ? 3 : 2;
+        drop[lane] = realign_dropping[lane] || (realign_held[lane] && !begin_now && realign_yields(lane));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (drop[lane] && realign_held[lane]) begin
+          rule_count[rule[lane]]++;
+          realign_history_parity[lane] = realign_held_parity[lane];
+        end else if (drop[lane]) begin
+          realign_history_parity[lane] = realign_dropping_parity[lane];
+        end
+        realign_history_valid[lane] |= drop[lane];
+        realign_held[lane] &= !drop[lane] && !begin_now;
+        realign_dropping[lane] = 0;
+      end
+      if (begin_now) begin
+        rule_count[1]++;
+        realign_begun = 1;
+        realign_just_begun = 1;
+      end
+    end
+
+    // records taken at this edge
+    for (int lane = 0; lane < 2 && !realign_begun; lane++) begin
+      record_t record;
+      if (!taken[lane]) begin
+        continue;
+      end
+      record = record_t'(lane == 0 ? cand0_data : cand1_data);
+      if (realign_history_valid[lane] && record.quadrant == 2'd0 && record.parity != realign_history_parity[lane]) begin
+        realign_held[lane] = 1;
+        realign_held_parity[lane] = record.parity;
+      end else begin
+        realign_dropping[lane] = 1;
+        realign_dropping_parity[lane] = record.parity;
+      end
+    end
+
+    // the ahead limit, from the model's count of this edge
+    for (int lane = 0; lane < 2; lane++) begin
+      ahead_full[lane] = realign_begun && kept_ahead(lane) >= 2;
+    end
+  endfunction
 
   // CU stream: compare every word, check the handshake and drive cu_ready
   always @(posedge clk) begin
@@ -1357,10 +1487,28 @@ module pse_tb;
     drain(30000);
   endtask
 
+  // One empty record with last on a lane while it realigns
+  function automatic item_t realign_item(input int lane, input logic [1:0] quadrant, input logic parity, input int gap);
+    return make_item(make_record(0, 0, quadrant, parity, 0, MODE_EMPTY), 1, -2 - lane, gap);
+  endfunction
+
+  // Realignment before the first pass. Lane 0 holds a pass start of parity 0 while
+  // lane 1 takes its first record, of parity 0, one edge later, so lane 0 drops it by
+  // rule 2 once that record has been dropped. Lane 1 then holds parity 1 and lane 0
+  // parity 0, and lane 0 drops by rule 3. A record of parity 1 on lane 0 makes lane 1
+  // drop by rule 2, and both lanes begin on pass 0. The fragments belong to no pass,
+  // so the records of each lane get a pass id of their own.
+  task automatic push_realignment_cases();
+    push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd3, 1'b1, 0),
+                    realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd2, 1'b1, 0)});
+    push_items(1, '{realign_item(1, 2'd1, 1'b0, 1), realign_item(1, 2'd1, 1'b0, 0), realign_item(1, 2'd0, 1'b1, 0)});
+  endtask
+
   // quadrant sequencing and record errors
   task automatic run_sequencing();
     ready_mode = READY_ALWAYS;
     configure(random_settings(0));
+    push_realignment_cases();
     push_priming();
 
     // full rate, every last on the final cycle of its quadrant
@@ -1425,6 +1573,10 @@ module pse_tb;
     // lane 0 ahead of lane 1, at the limit and then past it
     lane_ahead(4, 0);
     lane_ahead(5, 1);
+    if (rule_count[2] < 2 || rule_count[3] < 1 || ahead_checked == 0) begin
+      fail($sformatf("drops by rule 2 %0d and rule 3 %0d, %0d cycles at the ahead limit", rule_count[2], rule_count[3],
+                     ahead_checked));
+    end
     $display("record errors %0d and %0d", model.errors[0], model.errors[1]);
     if (model.errors[0] == 0 || model.errors[1] == 0) begin
       fail("sequencing run made no record errors");
@@ -2561,6 +2713,8 @@ module pse_tb;
     if (model.faults > 0) begin
       fail($sformatf("%0d model faults", model.faults));
     end
+    $display("ready checked in %0d realigning and %0d ahead-limit lane-cycles; begins %0d, drops by rule 2 %0d, 3 %0d",
+             realign_checked, ahead_checked, rule_count[1], rule_count[2], rule_count[3]);
     $display("%0d CU words checked in %0d cycles", words_checked, cycle);
     $display("%0d register transfers close after a reset, checked at reg_ack", unplanned_transfers);
     if (failures == 0) begin

@@ -431,11 +431,11 @@ module lanes_tb;
     register_transfer(1, address, data, unused);
   endtask
 
-  task automatic register_check(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] want);
+  task automatic register_check(input logic [11:0] address, input logic [31:0] want);
     logic [31:0] data;
     register_transfer(0, address, 0, data);
-    if ((data & mask) !== want) begin
-      fail($sformatf("register 0x%03h reads %h, want %h under mask %h", address, data, want, mask));
+    if (data !== want) begin
+      fail($sformatf("register 0x%03h reads %h, want %h", address, data, want));
     end
   endtask
 
@@ -539,10 +539,10 @@ module lanes_tb;
     repeat (300) @(posedge clk);
 
     // counters
-    register_check(REG_ERRORS0, 32'hFFFF, 32'(model.errors[0]));
-    register_check(REG_ERRORS1, 32'hFFFF, 32'(model.errors[1]));
-    register_check(REG_PASSES, 32'hFFFF, 32'(model.passes_done % 65536));
-    register_check(REG_STATUS, 32'hC, 32'h0);
+    register_check(REG_ERRORS0, 32'(model.errors[0]));
+    register_check(REG_ERRORS1, 32'(model.errors[1]));
+    register_check(REG_PASSES, 32'(model.passes_done % 65536));
+    register_check(REG_STATUS, 32'h0);
     if (model.errors[0] != 0 || model.errors[1] != 0) begin
       fail($sformatf("record errors %0d and %0d", model.errors[0], model.errors[1]));
     end
