@@ -138,3 +138,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/exclusion_low_bits.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/realign_drop_rule.patch"
+fails = "bench"
