@@ -317,12 +317,14 @@ records (ready goes low). Then one of these happens:
 #. Otherwise the lane waits.
 
 A lane applies these rules in every cycle while it holds. A record that the
-other lane takes at an edge counts from the following edge. A lane that drops
-its held record does so at the edge after the rule applies, and its
-``candN_ready`` is high again in the next cycle. When both lanes hold pass
-starts of one parity and the cost set of quadrant 0 is free, they begin at the
-edge after the later of the two pass-start handshakes. Their next records can be
-taken one edge later, which is also the new pass's load edge.
+other lane takes at an edge counts from the following edge, and a lane that has
+taken no record since the reset has dropped nothing, so the other lane waits. A
+lane that drops its held record does so at the edge after the rule applies,
+and its ``candN_ready`` is high again in the next cycle. When both lanes hold
+pass starts of one parity and the cost set of quadrant 0 is free, they begin at
+the edge after the later of the two pass-start handshakes, where ``STATUS``
+bits 2 and 3 clear. Their next records can be taken one edge later, which is
+also the new pass's load edge.
 
 For example, the upstream is in quadrant 2 of a pass of parity 1 when the
 reset ends. Both lanes drop the rest of that pass, hold the first quadrant-0
