@@ -1215,6 +1215,22 @@ module pse_tb;
         end
       end
     end
+
+    // TV one below no split, at the root's QT, BH and BV children and at the root
+    wait_pass_start(pass);
+    pass++;
+    settings = random_settings(0);
+    configure(settings);
+    begin
+      bit [LANES-1:0] lanes_hit;
+      lanes_hit = '0;
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        push_quadrant(tv_margin(settings, quadrant, lanes_hit), quadrant, pass);
+      end
+      if (lanes_hit != '1) begin
+        fail($sformatf("TV margin parents reach reduction lanes %b only", lanes_hit));
+      end
+    end
     drain(40000);
     check_counters();
   endtask
@@ -1390,6 +1406,83 @@ module pse_tb;
     end
     if (!kept && (result_cost[parent] != COST_LIMIT || result_cost[ROOT] != COST_LIMIT)) begin
       fail($sformatf("node %0d has a candidate besides split %0d at %0h", parent, split, total));
+    end
+    return records;
+  endfunction
+
+  // Parents that each decide TV against no split, where TV is cheaper by exactly 1: the
+  // root's QT children, its BH halves, the root itself and its BV halves, one set per
+  // quadrant. The root has no record of its own outside quadrant 2, so its one candidate
+  // puts every parent's decision on the CU stream. Each TV child costs a multiple of 4096,
+  // so the three-child sum has its low 12 bits clear and a sum that gains 2048 anywhere
+  // turns the decision. The reduction lanes that take the parents are marked in lanes_hit.
+  function automatic record_queue_t tv_margin(input pass_config_t settings, input int quadrant,
+                                              inout bit [LANES-1:0] lanes_hit);
+    record_queue_t records;
+    logic [8:0] parents [$];
+    logic [2:0] root_split;
+    longint unsigned none_flag;
+    longint unsigned tv_flag;
+
+    // parents
+    root_split = quadrant == 0 ? SPLIT_QT : quadrant == 1 ? SPLIT_BH : quadrant == 2 ? SPLIT_TV : SPLIT_BV;
+    if (quadrant == 2) begin
+      parents.push_back(9'(ROOT));
+    end else begin
+      for (int position = 0; position < child_count(root_split); position++) begin
+        parents.push_back(node_child(ROOT, root_split, 2'(position)));
+      end
+    end
+
+    // children at multiples of 4096, the parent one above their TV total
+    none_flag = weighted_rate(settings.lambda, settings.flag_rate[SPLIT_NONE]);
+    tv_flag = weighted_rate(settings.lambda, settings.flag_rate[SPLIT_TV]);
+    foreach (parents[i]) begin
+      longint unsigned sum;
+      if (!node_splits(parents[i])[SPLIT_TV-1]) begin
+        fail($sformatf("node %0d has no TV split", parents[i]));
+      end
+      sum = 0;
+      for (int position = 0; position < 3; position++) begin
+        logic [8:0] child;
+        longint unsigned cost;
+        child = node_child(parents[i], SPLIT_TV, 2'(position));
+        cost = 4096 * longint'(8 + random_below(1 << 16));
+        sum += cost;
+        records.push_back(node_record(child, cost - (is_parent(child) ? none_flag : 0), 0, 1 + random_below(4000)));
+      end
+      records.push_back(node_record(parents[i], sum + tv_flag - none_flag + 1, 0, 1 + random_below(4000)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int position = 0; position < 256 && parents[i] != ROOT; position++) begin
+          if (lane_parent(LANES, 3'(lane), 8'(position)) == parents[i]) begin
+            lanes_hit[lane] = 1;
+          end
+        end
+      end
+    end
+
+    // the model must decide each parent by exactly 1
+    void'(pse_reference::reduce_quadrant(records, settings, 2'(quadrant)));
+    if (result_split[ROOT] != root_split) begin
+      fail($sformatf("TV margin quadrant %0d: root split %0d, want %0d", quadrant, result_split[ROOT], root_split));
+    end
+    foreach (parents[i]) begin
+      longint unsigned sum;
+      longint unsigned none_total;
+      sum = 0;
+      for (int position = 0; position < 3; position++) begin
+        sum += result_cost[node_child(parents[i], SPLIT_TV, 2'(position))];
+      end
+      foreach (records[r]) begin
+        if (records[r].node == parents[i]) begin
+          none_total = record_cost(settings.lambda, records[r]) + none_flag;
+        end
+      end
+      if (sum % 4096 != 0 || result_split[parents[i]] != SPLIT_TV || result_cost[parents[i]] != sum + tv_flag ||
+          none_total != result_cost[parents[i]] + 1) begin
+        fail($sformatf("node %0d: TV %0d at %0h, no split at %0h, children %0h", parents[i], result_split[parents[i]],
+                       result_cost[parents[i]], none_total, sum));
+      end
     end
     return records;
   endfunction
