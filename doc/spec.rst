@@ -328,7 +328,8 @@ finds a node's decision through the node table's slot, reads that word and
 turns a node without a split into a CU word, placing the quadrant's offset into
 x and y. The CU words go into an 8-entry queue that drives the CU stream. The
 last CU of a quadrant and of a pass are marked, and the pass counter in the
-configuration counts a pass when its last CU enters the queue.
+configuration counts a pass two edges after its last CU enters the queue (the
+traceback's done, then the sequencer's pass done).
 
 Configuration and pass contexts
 ===============================
@@ -342,8 +343,11 @@ clears only the level on its side.
 
 The registers live in the core domain. Writes fill a shadow set (lambda, split
 mask and six split-flag rates). A commit copies the shadow at once into a
-pending set, and the next pass start loads the pass context of its parity from
-it. We keep two contexts because the reduction of quadrant 3 overlaps the ingest
+pending set, and the next pass loads the pass context of its parity from it at
+its load edge. The lane classifies a pass's first record at its handshake,
+ingest registers the pass start, and the context loads one edge later, so a
+commit at the handshake edge still goes into that pass and a commit at the load
+edge goes to the next one (interface, Commit rule). We keep two contexts because the reduction of quadrant 3 overlaps the ingest
 of the next pass. Copying at the commit, rather than holding shadow writes
 until the pass starts, means that the port is not held, so software cannot
 hang on a write when no pass follows.
