@@ -162,6 +162,10 @@ module pse_tb;
     if ($value$plusargs("period_ns=%f", clk_period)) begin
       $display("clk period %0.3f ns", clk_period);
     end
+
+    // Each half period is a whole number of picoseconds, so the edges fall where the
+    // bench's edge arithmetic puts them (0.909 ns runs at 0.910 ns).
+    clk_period = 2.0 * real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
     clk = 0;
     forever begin
       #(clk_period / 2.0);
