@@ -1220,10 +1220,15 @@ module pse_tb;
       end
     end
 
-    // TV one below no split, at the root's QT, BH and BV children and at the root
+    // TV one below no split, at the root's QT, BH and BV children and at the root.
+    // In quadrant 1 the root's TV reaches the same leaves as its BH, with two more BH
+    // flags and one TV flag fewer, so the BH flag rate must not lie below the TV one.
     wait_pass_start(pass);
     pass++;
     settings = random_settings(0);
+    if (settings.flag_rate[SPLIT_BH] < settings.flag_rate[SPLIT_TV]) begin
+      settings.flag_rate[SPLIT_BH] = settings.flag_rate[SPLIT_TV];
+    end
     configure(settings);
     begin
       bit [LANES-1:0] lanes_hit;
