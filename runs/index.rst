@@ -170,3 +170,14 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,860
+   * - `17 <r17_exact_bench.rst>`_
+     - c93ecf6, 8934a6e, 26763dd
+     - reading of release 1.5's RTL, bench and interface; interface corrected
+       and bench made exact, six planted RTL errors; release 1.5's layout
+       signed off with the new bench at both grades: release 1.6
+     - +46.7 ps at 1.1 GHz, +137.7 ps at 1.0 GHz
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 8,860
