@@ -106,6 +106,7 @@ signoff: layout
 	$(MAKE) check-floorplan-final || status=1; \
 	$(MAKE) port-buffers port-buffers-faults eco-faults || status=1; \
 	$(MAKE) netlist-checks-final || status=1; \
+	$(MAKE) netlist-faults-final || status=1; \
 	$(MAKE) -j 4 VIEWS_THREADS=1 views views-faults || status=1; \
 	test $$status -eq 0
 

@@ -33,6 +33,30 @@ def replace_in(text, instance, old, new):
     return text[:start] + statement.replace(old, new, 1) + text[end:]
 
 
+def find(instances, name, pin):
+    name = netlist_text.plain(name)
+    matches = [instance for instance in instances if instance.name == name]
+    if len(matches) != 1 or pin not in matches[0].pins:
+        raise SystemExit(f"no pin {pin} on an instance {name}")
+    return matches[0]
+
+
+def verilog_name(net):
+    """A net as the netlist writes it, escaped where it is not a plain identifier."""
+    if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", net):
+        return net
+    return f"\\{net} "
+
+
+def connect(text, instance, pin, net):
+    """The statement of INSTANCE with PIN connected to NET."""
+    start, end = instance.span
+    statement, count = re.subn(rf"\.{pin}\s*\([^()]*\)", lambda _: f".{pin}({net})", text[start:end], count=1)
+    if count != 1:
+        raise SystemExit(f"no pin {pin} on {instance.name}")
+    return text[:start] + statement + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -46,6 +70,16 @@ def main():
     tie.add_argument("value", choices=["0", "1"])
     float_port = faults.add_parser("float", help="leave the input of PORT's output buffer open")
     float_port.add_argument("port")
+    stuck = faults.add_parser("stuck", help="tie the input of PORT's output buffer to VALUE")
+    stuck.add_argument("port")
+    stuck.add_argument("value", choices=["0", "1"])
+    move = faults.add_parser("move", help="connect PIN of INSTANCE to NET instead")
+    move.add_argument("instance")
+    move.add_argument("pin")
+    move.add_argument("net")
+    bypass = faults.add_parser("bypass", help="take scan flop INSTANCE out of its chain")
+    bypass.add_argument("instance")
+    bypass.add_argument("--before", metavar="FLOP", help="and put it into another chain before FLOP")
     arguments = parser.parse_args()
 
     text, instances = netlist_text.read(arguments.netlist)
@@ -71,12 +105,45 @@ def main():
         text = text[:start] + statement + text[end:]
         print(f"{instance.name}: {arguments.pin} tied to {arguments.value}")
 
-    else:
+    elif arguments.fault in ("float", "stuck"):
         buffer, _ = netlist_text.drivers(instances)[arguments.port]
-        start, end = buffer.span
-        statement = re.sub(r"\.A\s*\([^()]*\)", ".A()", text[start:end], count=1)
-        text = text[:start] + statement + text[end:]
-        print(f"{buffer.name}: input of {buffer.master} before {arguments.port} left open")
+        value = "" if arguments.fault == "float" else f"1'b{arguments.value}"
+        text = connect(text, buffer, "A", value)
+        print(f"{buffer.name}: input of {buffer.master} before {arguments.port} made '{value}'")
+
+    elif arguments.fault == "move":
+        instance = find(instances, arguments.instance, arguments.pin)
+        text = connect(text, instance, arguments.pin, verilog_name(arguments.net))
+        print(f"{instance.name}: {arguments.pin} moved from {instance.pins[arguments.pin]} to {arguments.net}")
+
+    else:
+        # the next flop's scan input takes this flop's, past buffers and inverters
+        flop = find(instances, arguments.instance, "SI")
+        loads = {}
+        for instance in instances:
+            for pin, net in instance.pins.items():
+                if pin == "SI" or (pin == "A" and instance.master.startswith(("BUF", "INV"))):
+                    loads.setdefault(net, []).append((instance, pin))
+        following = []
+        nets = [flop.pins["QN"]]
+        while nets:
+            for instance, pin in loads.get(nets.pop(), []):
+                if pin == "SI":
+                    following.append(instance)
+                else:
+                    nets.append(instance.pins["Y"])
+        if len(following) != 1:
+            raise SystemExit(f"{flop.name} shifts into {len(following)} scan inputs")
+        instance = following[0]
+        changes = [(instance, verilog_name(flop.pins["SI"]))]
+        print(f"{flop.name}: left out, {instance.name} now shifts from {flop.pins['SI']}")
+        if arguments.before:
+            target = find(instances, arguments.before, "SI")
+            changes += [(flop, verilog_name(target.pins["SI"])), (target, verilog_name(flop.pins["QN"]))]
+            print(f"{flop.name}: put before {target.name}")
+        # from the end of the text, so that the earlier spans still hold
+        for instance, net in sorted(changes, key=lambda change: -change[0].span[0]):
+            text = connect(text, instance, "SI", net)
 
     pathlib.Path(arguments.output).write_text(text)
 

@@ -8,6 +8,8 @@
 // phase before that rising edge, which is what the gate's latch passes on.
 // Cycles with scan_en high are left out. Every access must come with a pulse,
 // and a macro may pulse without an access at most its planned number of times.
+// An enable must be known in every cycle after the power-up reset has acted,
+// which is at the third clk edge with rst_n low (interface, Timing of a reset).
 // Compile with NETLIST defined for the flat netlist's escaped names.
 module ram_clock_tb;
 
@@ -47,6 +49,7 @@ module ram_clock_tb;
   assign ram_enable[9] = bench.dut.\g_bank_set[1].u_bank_set.u_decision_ram.u_ram .ce_in;
 
   `define FAULT_ENABLE bench.dut.\g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_clock_gate.u_icg .int_fwire_test
+  `define FAULT_RAM_ENABLE bench.dut.\g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_ram .ce_in
 `else
   assign ram_clock[0] = bench.dut.g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_ram.clk;
   assign ram_clock[1] = bench.dut.g_bank_set[0].u_bank_set.g_cost[1].u_ram.u_ram.clk;
@@ -71,6 +74,7 @@ module ram_clock_tb;
   assign ram_enable[9] = bench.dut.g_bank_set[1].u_bank_set.u_decision_ram.u_ram.ce_in;
 
   `define FAULT_ENABLE bench.dut.g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_clock_gate.u_icg.enable_latch
+  `define FAULT_RAM_ENABLE bench.dut.g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_ram.ce_in
 `endif
 
   string ram_name [RAMS] = '{
@@ -88,9 +92,15 @@ module ram_clock_tb;
   int dropped [RAMS];
   int extra [RAMS];
   int unknown [RAMS];
+  int unknown_after_reset [RAMS];
+  int first_unknown_edge [RAMS];
 
   int cycle;
   int test_cycles;
+  int clock_edges;
+  int reset_edges;
+  int reset_acted_edge;
+  int judged_edge;
   int rises [RAMS];
   logic [RAMS-1:0] last_level;
   logic [RAMS-1:0] accessed;
@@ -116,6 +126,12 @@ module ram_clock_tb;
         pulses[ram] += rises[ram];
         if (!enable_known[ram]) begin
           unknown[ram]++;
+          if (reset_acted_edge > 0 && judged_edge > reset_acted_edge) begin
+            unknown_after_reset[ram]++;
+            if (first_unknown_edge[ram] == 0) begin
+              first_unknown_edge[ram] = judged_edge;
+            end
+          end
         end
         if (accessed[ram]) begin
           accesses[ram]++;
@@ -138,7 +154,19 @@ module ram_clock_tb;
       enable_known[ram] = !$isunknown(ram_enable[ram]);
     end
     test_cycle = bench.scan_en !== 1'b0;
+    judged_edge = clock_edges + 1;
     cycle++;
+  end
+
+  // the first edge at which the core's flops sample the power-up reset
+  always @(posedge bench.clk) begin
+    clock_edges++;
+    if (reset_acted_edge == 0) begin
+      reset_edges = bench.rst_n === 1'b0 ? reset_edges + 1 : 0;
+      if (reset_edges == 3) begin
+        reset_acted_edge = clock_edges;
+      end
+    end
   end
 
   // Injected faults on one gate's enable, from a chosen cycle on. The open
@@ -146,7 +174,10 @@ module ram_clock_tb;
   // one accessed edge and lets go once the edge has passed and the latch is
   // shut again. A force on the gate's ENA pin would reach the whole net, the
   // macro's ce_in included, so we force the node behind the pin instead (the
-  // latch of the RTL model, the OR of ENA and SE in the kit's cell).
+  // latch of the RTL model, the OR of ENA and SE in the kit's cell). The
+  // unknown enable makes the macro's enable net X for 0.1 ns around one
+  // falling edge at which it is low, so that it is sampled X while the gate's
+  // latch and the macro see the true value at every rising edge.
   string fault;
   int fault_cycle;
 
@@ -172,6 +203,16 @@ module ram_clock_tb;
       @(posedge bench.clk);
       #0.1;
       release `FAULT_ENABLE;
+    end else if (fault == "unknown") begin
+      wait (cycle >= fault_cycle);
+      do begin
+        @(negedge bench.clk);
+        #0.95;
+      end while (ram_enable[FAULT_RAM] !== 1'b0);
+      $display("RAMCLOCK fault: enable of %s unknown at the end of cycle %0d", ram_name[FAULT_RAM], cycle);
+      force `FAULT_RAM_ENABLE = 1'bx;
+      #0.1;
+      release `FAULT_RAM_ENABLE;
     end else if (fault != "none") begin
       $display("ERROR RAMCLOCK unknown fault %s", fault);
     end
@@ -180,16 +221,24 @@ module ram_clock_tb;
   final begin
     string reasons;
     reasons = "";
-    $display("RAMCLOCK %0d cycles with scan_en high left out", test_cycles);
+    $display("RAMCLOCK %0d cycles with scan_en high left out, power-up reset acted at clk edge %0d", test_cycles,
+             reset_acted_edge);
+    if (reset_acted_edge == 0) begin
+      reasons = " the power-up reset never acted;";
+    end
     for (int ram = 0; ram < RAMS; ram++) begin
-      $display("RAMCLOCK %s: %0d cycles, %0d accesses, %0d pulses, %0d pulsed accesses, %0d dropped, %0d extra (plan %0d), %0d unknown",
+      $display("RAMCLOCK %s: %0d cycles, %0d accesses, %0d pulses, %0d pulsed accesses, %0d dropped, %0d extra (plan %0d), %0d unknown, %0d after reset",
                ram_name[ram], cycles[ram], accesses[ram], pulses[ram], pulsed_accesses[ram], dropped[ram],
-               extra[ram], planned_extra[ram], unknown[ram]);
+               extra[ram], planned_extra[ram], unknown[ram], unknown_after_reset[ram]);
       if (accesses[ram] == 0) begin
         reasons = {reasons, $sformatf(" %s: no access seen;", ram_name[ram])};
       end
       if (dropped[ram] > 0) begin
         reasons = {reasons, $sformatf(" %s: %0d dropped accesses;", ram_name[ram], dropped[ram])};
+      end
+      if (unknown_after_reset[ram] > 0) begin
+        reasons = {reasons, $sformatf(" %s: %0d unknown enables after reset, first at clk edge %0d;", ram_name[ram],
+                                      unknown_after_reset[ram], first_unknown_edge[ram])};
       end
       if (extra[ram] > planned_extra[ram]) begin
         reasons = {reasons, $sformatf(" %s: %0d extra pulses, plan %0d;", ram_name[ram], extra[ram],

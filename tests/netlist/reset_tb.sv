@@ -1,18 +1,28 @@
-// Control outputs of the netlist through and after a reset from an unknown state
+// Netlist outputs through resets from an unknown state, against their levels in the interface
 module reset_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  // minimum reset lengths, and how long the outputs are watched afterwards
+  // minimum reset lengths
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CONFIG_RESET_CYCLES = 4;
-  localparam int CORE_WATCH_CYCLES = 300;
-  localparam int CONFIG_WATCH_CYCLES = 75;
 
-  // The synchronized reset is low from the second edge on, so the outputs are
-  // checked from the fourth.
-  localparam int FIRST_CHECKED_CYCLE = 4;
+  // clk edge k at k - 0.5 ns, cfg_clk edge k at 4k - 0.63 ns
+  localparam real CONFIG_FIRST_EDGE = 3.37;
+
+  // Both resets from power-up, then the core reset alone, a read of STATUS
+  // and the configuration reset alone. Every release and fall lies between
+  // edges of its clock.
+  localparam real CORE_RELEASE = CORE_RESET_CYCLES * 1.0 + 0.3;
+  localparam real CONFIG_RELEASE = CONFIG_RESET_CYCLES * 4.0 + CONFIG_FIRST_EDGE + 0.9;
+  localparam real CORE_ALONE_FALL = 40.3;
+  localparam real STATUS_READ_START = 80.1;
+  localparam real CONFIG_ALONE_FALL = 130.9;
+  localparam real END_TIME = 220.0;
+
+  localparam logic [11:0] REG_STATUS = 12'h009;
+  localparam logic [31:0] STATUS_REALIGNING = 32'h0000_000C;
 
   logic clk;
   logic cfg_clk;
@@ -22,6 +32,7 @@ module reset_tb;
   logic cand1_ready;
   logic cu_valid;
   logic [31:0] cu_data;
+  logic reg_req;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
@@ -29,6 +40,11 @@ module reset_tb;
   int errors;
   int core_checks;
   int config_checks;
+  int core_reset_cycles;
+  int config_reset_cycles;
+  int ready_high_cycles;
+  int acks_seen;
+  int rdata_cleared;
 
   pse_top dut (
     .clk(clk),
@@ -46,9 +62,9 @@ module reset_tb;
     .cu_valid(cu_valid),
     .cu_ready(1'b1),
     .cu_data(cu_data),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_write(1'b0),
-    .reg_addr(12'd0),
+    .reg_addr(REG_STATUS),
     .reg_wdata(32'd0),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
@@ -66,62 +82,132 @@ module reset_tb;
 
   initial begin
     cfg_clk = 0;
-    #1.37;
+    #(CONFIG_FIRST_EDGE - 2.0);
     forever #2.0 cfg_clk = !cfg_clk;
   end
 
-  // both resets from power-up, each released between edges
+  // resets
   initial begin
     rst_n = 0;
-    #(CORE_RESET_CYCLES * 1.0 + 0.3);
+    #(CORE_RELEASE);
+    rst_n = 1;
+    #(CORE_ALONE_FALL - CORE_RELEASE);
+    rst_n = 0;
+    #(CORE_RESET_CYCLES * 1.0);
     rst_n = 1;
   end
 
   initial begin
     cfg_rst_n = 0;
-    #(CONFIG_RESET_CYCLES * 4.0 + 1.37 + 0.9);
+    #(CONFIG_RELEASE);
     cfg_rst_n = 1;
+    #(CONFIG_ALONE_FALL - CONFIG_RELEASE);
+    cfg_rst_n = 0;
+    #(CONFIG_RESET_CYCLES * 4.0);
+    cfg_rst_n = 1;
+  end
+
+  // one read, dropped in the cycle of its reg_ack
+  initial begin
+    reg_req = 0;
+    #(STATUS_READ_START);
+    reg_req = 1;
+    @(negedge cfg_clk iff reg_ack === 1'b1);
+    reg_req = 0;
   end
 
   initial $timeformat(-9, 1, " ns", 10);
 
-  function automatic void check(input string name, input logic value, input bit in_reset, input int cycle);
-    if ($isunknown(value) || (in_reset && value !== 1'b0)) begin
+  function automatic void check(input string name, input logic [31:0] value, input logic [31:0] expected,
+                                input int cycle);
+    if (value !== expected) begin
       errors++;
-      if (errors <= 10) begin
-        $display("ERROR %t: %s is %b in cycle %0d%s", $realtime, name, value, cycle, in_reset ? " of the reset" : "");
+      if (errors <= 20) begin
+        $display("ERROR %t: %s is %h in cycle %0d, want %h", $realtime, name, value, cycle, expected);
       end
     end
   endfunction
 
-  // core side, read at the falling edge
-  initial begin
-    for (int cycle = 1; cycle <= CORE_RESET_CYCLES + CORE_WATCH_CYCLES; cycle++) begin
-      @(negedge clk);
-      if (cycle >= FIRST_CHECKED_CYCLE) begin
-        check("cand0_ready", cand0_ready, cycle <= CORE_RESET_CYCLES, cycle);
-        check("cand1_ready", cand1_ready, cycle <= CORE_RESET_CYCLES, cycle);
-        check("cu_valid", cu_valid, cycle <= CORE_RESET_CYCLES, cycle);
-        core_checks++;
-      end
+  // Core side. The synchronized reset in cycle c is rst_n as sampled at edge
+  // c - 1, so it is low in cycles n + 2 to m + 1 of a reset that falls in
+  // cycle n and rises in cycle m. Cycle 1 follows the synchronizer's
+  // power-up state and is not checked.
+  int core_cycle;
+  logic core_sample;
+  logic core_sample_before;
+
+  always @(posedge clk) begin
+    core_cycle++;
+    core_sample_before = core_sample;
+    core_sample = rst_n;
+  end
+
+  always @(negedge clk) begin
+    logic ready;
+    if (core_cycle >= 2) begin
+      ready = core_sample_before;
+      check("cand0_ready", 32'(cand0_ready), 32'(ready), core_cycle);
+      check("cand1_ready", 32'(cand1_ready), 32'(ready), core_cycle);
+      check("cu_valid", 32'(cu_valid), 32'd0, core_cycle);
+      core_checks++;
+      core_reset_cycles += !ready;
+      ready_high_cycles += ready;
     end
   end
 
-  // configuration side
-  initial begin
-    for (int cycle = 1; cycle <= CONFIG_RESET_CYCLES + CONFIG_WATCH_CYCLES; cycle++) begin
-      @(negedge cfg_clk);
-      if (cycle >= FIRST_CHECKED_CYCLE) begin
-        check("reg_ack", reg_ack, cycle <= CONFIG_RESET_CYCLES, cycle);
-        config_checks++;
+  // Configuration side, read at the falling edge of cfg_clk. The front end's
+  // flops are reset at edge c when the pin was low at edge c - 2. A capture
+  // at edge c gives reg_ack and the read data in cycle c + 3.
+  int config_cycle;
+  logic config_sample;
+  logic config_sample_before;
+  int capture_cycle;
+  logic [31:0] rdata_expected;
+  bit rdata_known;
+
+  always @(posedge cfg_clk) begin
+    config_cycle++;
+    if (config_sample_before === 1'b0) begin
+      rdata_expected = '0;
+      rdata_known = 1;
+      capture_cycle = 0;
+    end else if (capture_cycle == 0 && reg_req === 1'b1 && config_sample_before === 1'b1 && acks_seen == 0) begin
+      capture_cycle = config_cycle;
+    end
+    if (capture_cycle > 0 && config_cycle == capture_cycle + 3) begin
+      rdata_expected = STATUS_REALIGNING;
+    end
+    config_sample_before = config_sample;
+    config_sample = cfg_rst_n;
+  end
+
+  always @(negedge cfg_clk) begin
+    logic ack;
+    if (config_cycle >= 2) begin
+      ack = capture_cycle > 0 && config_cycle == capture_cycle + 3;
+      check("reg_ack", 32'(reg_ack), 32'(ack), config_cycle);
+      if (rdata_known) begin
+        check("reg_rdata", reg_rdata, rdata_expected, config_cycle);
       end
+      config_checks++;
+      config_reset_cycles += config_sample_before === 1'b0;
+      acks_seen += ack;
+      rdata_cleared += rdata_known && rdata_expected == '0 && acks_seen > 0;
     end
   end
 
   initial begin
-    #((CORE_RESET_CYCLES + CORE_WATCH_CYCLES) * 1.0 + 2.0);
-    $display("%0d core cycles and %0d configuration cycles checked, %0d errors", core_checks, config_checks, errors);
-    if (errors == 0 && core_checks > 0 && config_checks > 0) begin
+    #(END_TIME);
+    $display("%0d core cycles checked, %0d in reset, %0d with ready high", core_checks, core_reset_cycles,
+             ready_high_cycles);
+    $display("%0d configuration cycles checked, %0d in reset, %0d reg_ack, %0d with reg_rdata cleared after the read",
+             config_checks, config_reset_cycles, acks_seen, rdata_cleared);
+    // Left free: cu_data while cu_valid is low, and scan_out in mode func.
+    // Both come from flops without reset, so they can stay unknown.
+    $display("free: cu_data %h, scan_out %b", cu_data, scan_out);
+    $display("%0d errors", errors);
+    if (errors == 0 && acks_seen == 1 && rdata_cleared > 0 && core_reset_cycles > 0 && ready_high_cycles > 0 &&
+        config_reset_cycles > 0) begin
       $display("RESET PASS");
     end else begin
       $error("RESET FAIL");
