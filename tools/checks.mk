@@ -7,7 +7,8 @@ CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/pse/base/scan_chains.txt
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: eqcheck eqcheck-fault netlist-checks netlist-scan netlist-reset netlist-writeback netlist-workload \
-	netlist-targets netlist-checks-final netlist-faults clock-targets-faults
+	netlist-targets netlist-checks-final netlist-faults netlist-scan-faults netlist-reset-faults \
+	netlist-ram-clock-faults netlist-faults-final clock-targets-faults
 
 # Equivalence of the placed netlist with the RTL; the top Makefile calls it
 # as 'equivalence'
@@ -94,15 +95,17 @@ $(SIM_CELLS): tests/netlist/cell_models.py
 
 netlist-checks: netlist-scan netlist-reset netlist-writeback netlist-workload netlist-ram-clock netlist-targets
 
-# Shift through every chain
+# The chains against the scan plan, then a shift through every chain
 netlist-scan: $(GATE_NETLIST) $(SIM_CELLS)
 	mkdir -p $(CHECK_OUT)/scan
-	python3 tests/netlist/scan_chains.py $(GATE_NETLIST) $(CHAIN_REPORT) $(CHECK_OUT)/scan/scan_chains.svh
+	status=0; python3 tests/netlist/scan_chains.py $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/scan/scan_chains.svh \
+		--report $(CHAIN_REPORT) > $(CHECK_OUT)/scan/plan.log || status=$$?; \
+		cat $(CHECK_OUT)/scan/plan.log; test $$status -eq 0
 	$(NETLIST_SIM) -I $(CHECK_OUT)/scan tests/netlist/scan_shift_tb.sv --top scan_shift_tb \
 		> $(CHECK_OUT)/scan/shift.log 2>&1 || true
 	python3 tests/netlist/check_log.py $(CHECK_OUT)/scan/shift.log --require 'SCAN PASS'
 
-# No control output unknown after reset
+# Every output at its level through and after each reset
 netlist-reset: $(GATE_NETLIST) $(SIM_CELLS)
 	mkdir -p $(CHECK_OUT)/reset
 	$(NETLIST_SIM) tests/netlist/reset_tb.sv --top reset_tb > $(CHECK_OUT)/reset/reset.log 2>&1 || true
@@ -165,15 +168,10 @@ netlist-checks-final:
 
 # Each netlist check once on a damaged netlist, where it must fail. The
 # targets fail on the placed layout when a clock tree is required.
-FAULTS := $(CHECKS_BUILD)/faults
-netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log \
-		$(CHECK_OUT)/ramclock/open.log $(CHECK_OUT)/ramclock/drop.log
+FAULTS ?= $(CHECKS_BUILD)/faults
+netlist-faults: netlist-scan-faults netlist-reset-faults netlist-ram-clock-faults \
+		$(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log
 	mkdir -p $(FAULTS)
-	chain=$$(sed -n 's/^chain 3: [0-9]* flops, \(\S*\) to .*/\1/p' $(CHAIN_REPORT)); \
-		python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/scan.v tie "$$chain" SE 0
-	! $(MAKE) --no-print-directory netlist-scan GATE_NETLIST=$(FAULTS)/scan.v CHECK_OUT=$(FAULTS)/scan
-	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/reset.v float cu_valid
-	! $(MAKE) --no-print-directory netlist-reset GATE_NETLIST=$(FAULTS)/reset.v CHECK_OUT=$(FAULTS)/reset
 	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/writeback.v \
 		tie 'g_bank_set[0].u_bank_set.g_cost[0].u_ram.u_ram' we_in 0
 	! $(MAKE) --no-print-directory netlist-writeback GATE_NETLIST=$(FAULTS)/writeback.v \
@@ -181,11 +179,54 @@ netlist-faults: $(GATE_NETLIST) $(SIM_CELLS) $(CHECK_OUT)/bench/workload.log \
 	sed -E 's/^FIGURE cycles_per_pass [0-9]+/FIGURE cycles_per_pass 2100/' $(CHECK_OUT)/bench/workload.log \
 		> $(FAULTS)/workload.log
 	! python3 tests/netlist/check_log.py $(FAULTS)/workload.log --figure 'FIGURE cycles_per_pass (\d+)' 2000
+	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
+
+# The scan check with the scan enable of chain 3's first flop tied low, which
+# the shift must find, with chain 7's first flop clocked from clk, and with
+# chain 1's first flop moved in front of chain 2's, which leaves the clk
+# chains 2 flops apart
+SCAN_FIRST = sed -n 's/^chain $(1): [0-9]* flops, \(\S*\) to .*/\1/p' $(CHAIN_REPORT)
+SCAN_PLAN = python3 tests/netlist/scan_chains.py $(1) $(SIM_CELLS) $(FAULTS)/scan_plan/plan.svh
+netlist-scan-faults: $(GATE_NETLIST) $(SIM_CELLS)
+	mkdir -p $(FAULTS)/scan_plan
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/scan.v tie "$$($(call SCAN_FIRST,3))" SE 0
+	! $(MAKE) --no-print-directory netlist-scan GATE_NETLIST=$(FAULTS)/scan.v CHECK_OUT=$(FAULTS)/scan
+	grep -m 1 -E '^ERROR chain 3 cycle' $(FAULTS)/scan/scan/shift.log
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/scan_plan/clock.v \
+		move "$$($(call SCAN_FIRST,7))" CLK clk
+	! $(call SCAN_PLAN,$(FAULTS)/scan_plan/clock.v) > $(FAULTS)/scan_plan/clock.log
+	grep -E '^FAIL chain 7 lacks 0 cfg_clk flops and holds 1 others' $(FAULTS)/scan_plan/clock.log
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/scan_plan/balance.v \
+		bypass "$$($(call SCAN_FIRST,1))" --before "$$($(call SCAN_FIRST,2))"
+	! $(call SCAN_PLAN,$(FAULTS)/scan_plan/balance.v) > $(FAULTS)/scan_plan/balance.log
+	grep -E '^FAIL the clk chains hold [0-9]+ to [0-9]+ flops, more than one apart' $(FAULTS)/scan_plan/balance.log
+
+# The reset check with cu_valid left floating and with cand0_ready stuck low,
+# which is known but wrong from the first cycle after the power-up reset
+netlist-reset-faults: $(GATE_NETLIST) $(SIM_CELLS)
+	mkdir -p $(FAULTS)
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/reset.v float cu_valid
+	! $(MAKE) --no-print-directory netlist-reset GATE_NETLIST=$(FAULTS)/reset.v CHECK_OUT=$(FAULTS)/reset
+	python3 tests/faults/damage_netlist.py $(GATE_NETLIST) $(FAULTS)/reset_ready.v stuck cand0_ready 0
+	! $(MAKE) --no-print-directory netlist-reset GATE_NETLIST=$(FAULTS)/reset_ready.v CHECK_OUT=$(FAULTS)/reset_ready
+	grep -E '^ERROR .*cand0_ready is 00000000 in cycle 18, want 00000001' $(FAULTS)/reset_ready/reset/reset.log
+
+# The RAM clock check on the netlist with one gate held open, one access
+# dropped and one enable unknown after reset
+netlist-ram-clock-faults: $(CHECK_OUT)/ramclock/open.log $(CHECK_OUT)/ramclock/drop.log \
+		$(CHECK_OUT)/ramclock/unknown.log
 	! $(RAMCLOCK_VERDICT) $(CHECK_OUT)/ramclock/open.log > /dev/null
 	grep -E $(RAMCLOCK_OPEN) $(CHECK_OUT)/ramclock/open.log
 	! $(RAMCLOCK_VERDICT) $(CHECK_OUT)/ramclock/drop.log > /dev/null
 	grep -E $(RAMCLOCK_DROP) $(CHECK_OUT)/ramclock/drop.log
-	! $(MAKE) --no-print-directory netlist-targets TARGETS_CLOCK_TREE=required
+	! $(RAMCLOCK_VERDICT) $(CHECK_OUT)/ramclock/unknown.log > /dev/null
+	grep -E $(RAMCLOCK_UNKNOWN) $(CHECK_OUT)/ramclock/unknown.log
+
+# The fault runs of the scan, reset and RAM clock checks on the routed netlist
+netlist-faults-final:
+	$(MAKE) --no-print-directory netlist-scan-faults netlist-reset-faults netlist-ram-clock-faults \
+		GATE_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final FAULTS=$(CHECKS_BUILD)/final/faults \
+		CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/pse/base/scan_chains_tree.txt
 
 # The clock targets on the routed block against a plan moved by 40 ps, and
 # against bars that put the latest arrival at SS at 205 ps
@@ -276,11 +317,13 @@ lanes-faults: $(LANES_OUT)/alternate_1.log
 	grep -E '^FIGURE stalled_lane_cycles [1-9]' $<
 
 # RAM clock pulses against accesses, on the RTL with the workload. The held-open
-# gate and the dropped access must each fail it, for its own reason.
+# gate, the dropped access and the unknown enable must each fail it, for its
+# own reason.
 RAMCLOCK_OUT ?= build/checks/ramclock
 RAMCLOCK_VERDICT = python3 tests/netlist/check_log.py --require 'RAMCLOCK PASS'
 RAMCLOCK_OPEN = '^RAMCLOCK FAIL .*g_bank_set\[0\]\.g_cost\[0\]: [0-9]+ extra pulses'
 RAMCLOCK_DROP = '^RAMCLOCK FAIL .*g_bank_set\[0\]\.g_cost\[0\]: 1 dropped accesses'
+RAMCLOCK_UNKNOWN = '^RAMCLOCK FAIL g_bank_set\[0\]\.g_cost\[0\]: 1 unknown enables after reset, first at clk edge [0-9]+;$$'
 
 .PHONY: ram-clock ram-clock-faults netlist-ram-clock
 $(RAMCLOCK_OUT)/ram_clock.f: tb/bench.f
@@ -297,11 +340,13 @@ ram-clock: $(RAMCLOCK_OUT)/rtl/none.log
 	$(RAMCLOCK_VERDICT) $<
 	grep '^RAMCLOCK ' $<
 
-ram-clock-faults: $(RAMCLOCK_OUT)/rtl/open.log $(RAMCLOCK_OUT)/rtl/drop.log
+ram-clock-faults: $(RAMCLOCK_OUT)/rtl/open.log $(RAMCLOCK_OUT)/rtl/drop.log $(RAMCLOCK_OUT)/rtl/unknown.log
 	! $(RAMCLOCK_VERDICT) $(word 1,$^) > /dev/null
 	grep -E $(RAMCLOCK_OPEN) $(word 1,$^)
 	! $(RAMCLOCK_VERDICT) $(word 2,$^) > /dev/null
 	grep -E $(RAMCLOCK_DROP) $(word 2,$^)
+	! $(RAMCLOCK_VERDICT) $(word 3,$^) > /dev/null
+	grep -E $(RAMCLOCK_UNKNOWN) $(word 3,$^)
 
 # The same on the netlist, with its escaped names
 $(CHECK_OUT)/ramclock/%.log: $(GATE_NETLIST) $(SIM_CELLS) tests/netlist/ram_clock_tb.sv tb/pse_tb.sv
