@@ -255,7 +255,6 @@ package pse_model_pkg;
     int held_pass [2];
     int held_edge [2];
     int start_passes [2][$];
-    bit begin_waiting;
 
     // sequencing
     logic [2:0] expected_tag [2];
@@ -482,12 +481,13 @@ package pse_model_pkg;
       end
     endfunction
 
-    // A lane that holds a pass start is not accepting, so a further record accepted on
-    // it means that its held record was dropped.
+    // A lane that holds a pass start takes nothing until its record is dropped or the
+    // lanes begin. Clocked, the bench decides both by the realignment rules and calls
+    // drop_held and begin_lanes.
     function void realign(input int lane, input record_t record, input bit last, input int pass_id);
       bit pass_start;
-      if (begin_waiting) begin
-        fault($sformatf("lane %0d took a record while both lanes hold a pass start", lane));
+      if (holding[lane]) begin
+        fault($sformatf("lane %0d took a record while it holds a pass start", lane));
       end
       pass_start = seen[lane] && record.quadrant == 2'd0 && record.parity != last_parity[lane];
       seen[lane] = 1;
@@ -502,19 +502,25 @@ package pse_model_pkg;
       held_last[lane] = last;
       held_pass[lane] = pass_id;
       held_edge[lane] = now;
-      if (!holding[1-lane] || held_record[1-lane].parity != record.parity) begin
+      if (clocked || !holding[1-lane] || held_record[1-lane].parity != record.parity) begin
         return;
       end
-      if (clocked) begin
-        begin_waiting = 1;
-      end else begin
-        begin_lanes();
+      begin_lanes();
+    endfunction
+
+    function void drop_held(input int lane);
+      if (!holding[lane]) begin
+        fault($sformatf("lane %0d drops a pass start that it does not hold", lane));
       end
+      holding[lane] = 0;
     endfunction
 
     // Both lanes begin with their held records. Clocked, the bench calls this at the
     // edge after the begin edge, where the lanes take records again.
     function void begin_lanes();
+      if (!holding[0] || !holding[1] || held_record[0].parity != held_record[1].parity) begin
+        fault("lanes begin without pass starts of one parity held on both");
+      end
       for (int i = 0; i < start_passes[0].size(); i++) begin
         for (int j = 0; j < start_passes[1].size(); j++) begin
           if (start_passes[0][i] == start_passes[1][j] && start_passes[0][i] < held_pass[0]) begin
@@ -525,7 +531,6 @@ package pse_model_pkg;
       if (held_pass[0] != held_pass[1]) begin
         fault($sformatf("lanes began on different passes %0d and %0d", held_pass[0], held_pass[1]));
       end
-      begin_waiting = 0;
       aligned = 1;
       holding[0] = 0;
       holding[1] = 0;

@@ -116,7 +116,9 @@ module pse_tb;
   logic [31:0] last_cu_data;
 
   // resets
-  int core_reset_edges;
+  int reset_fall_cycle;
+  int reset_rise_cycle;
+  bit reset_bypassed;
   int config_reset_edges;
   bit core_was_reset;
   bit edge_log;
@@ -202,8 +204,8 @@ module pse_tb;
     taken[1] = cand1_valid && cand1_ready;
     model.open_edge(cycle);
 
-    // Realigned lanes begin at the edge before both take records again.
-    if (model.begin_waiting && cand0_ready === 1'b1 && cand1_ready === 1'b1) begin
+    // Realigned lanes take records again from the edge after the begin edge.
+    if (realign_just_begun && !core_reset_low(cycle - 1)) begin
       model.begin_lanes();
     end
     core_edge();
@@ -217,7 +219,7 @@ module pse_tb;
         item = lane_queue[lane].pop_front();
         lane_fresh[lane] = 1;
         taken_edge[lane] = cycle;
-        if (rst_n) begin
+        if (!core_reset_low(cycle - 1)) begin
           int done;
           done = model.quadrants_done;
           model.accept(lane, item.data, item.last, item.pass_id);
@@ -231,9 +233,6 @@ module pse_tb;
             pass_start_cycle.push_back(cycle);
             passes_seen++;
           end
-        end
-        if (core_reset_edges >= 3) begin
-          fail($sformatf("lane %0d took a record %0d cycles into a core reset", lane, core_reset_edges));
         end
       end
       if (lane_valid[lane] && !taken[lane]) begin
@@ -262,7 +261,6 @@ module pse_tb;
   end
 
   // lane ready against the handshakes
-  int released_edges;
   bit realign_begun;
   bit realign_held [2];
   bit realign_held_parity [2];
@@ -298,15 +296,22 @@ module pse_tb;
   // The realignment rules act on the state of the cycle before an edge, and a record
   // taken at an edge reaches the history one edge later, when it is dropped. After a
   // core reset both cost sets are open, so the lanes begin at the edge after the later
-  // pass start.
+  // pass start. The rules run until the first edge at which the core samples its reset.
   function automatic void follow_lane_ready(input bit taken [2]);
     logic ready [2];
     bit begin_now;
     bit drop [2];
     int rule [2];
 
-    if (!rst_n) begin
-      released_edges = 0;
+    if (core_reset_low(cycle - 1)) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if ((lane == 0 ? cand0_ready : cand1_ready) !== 1'b0) begin
+          fail($sformatf("lane %0d ready %b in cycle %0d of a core reset that fell in cycle %0d", lane,
+                         lane == 0 ? cand0_ready : cand1_ready, cycle - 1, reset_fall_cycle));
+        end
+      end
+    end
+    if (!powered || core_reset_low(cycle - 1)) begin
       realign_begun = 0;
       realign_just_begun = 0;
       for (int lane = 0; lane < 2; lane++) begin
@@ -317,13 +322,11 @@ module pse_tb;
       end
       return;
     end
-    released_edges++;
 
-    // Ready of the cycle before this edge, from edge m + 3 after a release in cycle m,
-    // when the synchronized reset has risen.
+    // ready of the cycle before this edge
     ready[0] = cand0_ready;
     ready[1] = cand1_ready;
-    for (int lane = 0; lane < 2 && released_edges >= 3; lane++) begin
+    for (int lane = 0; lane < 2; lane++) begin
       if (!realign_begun) begin
         realign_checked++;
         if (ready[lane] !== !realign_held[lane]) begin
@@ -353,6 +356,7 @@ module pse_tb;
       for (int lane = 0; lane < 2; lane++) begin
         if (drop[lane] && realign_held[lane]) begin
           rule_count[rule[lane]]++;
+          model.drop_held(lane);
           realign_history_parity[lane] = realign_held_parity[lane];
         end else if (drop[lane]) begin
           realign_history_parity[lane] = realign_dropping_parity[lane];
@@ -392,10 +396,15 @@ module pse_tb;
 
   // CU stream: compare every word, check the handshake and drive cu_ready
   always @(posedge clk) begin
-    if (core_reset_edges >= 3 && cu_valid === 1'b1) begin
-      fail($sformatf("cu_valid high %0d cycles into a core reset", core_reset_edges));
+    int prior;
+    prior = edge_index() - 1;
+    if (core_reset_low(prior) && cu_valid !== 1'b0) begin
+      fail($sformatf("cu_valid %b in cycle %0d of a core reset that fell in cycle %0d", cu_valid, prior,
+                     reset_fall_cycle));
+    end else if (powered && cu_valid === 1'b1 && model.expected.size() == 0) begin
+      fail($sformatf("cu_valid high in cycle %0d with no CU word expected", prior));
     end
-    if (rst_n && core_reset_edges == 0 && last_cu_valid && !last_cu_ready &&
+    if (powered && !core_reset_low(prior) && last_cu_valid && !last_cu_ready &&
         (cu_valid !== 1'b1 || cu_data !== last_cu_data)) begin
       fail($sformatf("CU word %0d withdrawn or changed while cu_ready was low", words_checked));
     end
@@ -431,11 +440,44 @@ module pse_tb;
     words_this_epoch++;
   endfunction
 
-  // reset edge counters
-  always @(posedge clk) begin
-    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+  // Core reset window. The pin falls in cycle n and rises in cycle m, and the core's
+  // synchronized reset is low in cycles n + 2 to m + 1. In test mode the pin drives the
+  // logic, so it is low in cycles n to m - 1.
+  always @(negedge rst_n) begin
+    reset_fall_cycle = pin_cycle($realtime);
+    reset_rise_cycle = 1 << 30;
+    reset_bypassed = test_mode;
   end
 
+  always @(posedge rst_n) begin
+    reset_rise_cycle = pin_cycle($realtime);
+    if (test_mode !== reset_bypassed) begin
+      fail("test_mode changed during a core reset");
+    end
+  end
+
+  // the cycle in which rst_n moves, which must not be on a clk edge
+  function automatic int pin_cycle(input realtime moment);
+    real position;
+    position = moment / clk_period + 0.5;
+    if (position - $floor(position) < 0.01 || position - $floor(position) > 0.99) begin
+      fail($sformatf("rst_n moves on a clk edge at %t", moment));
+    end
+    return int'($floor(position));
+  endfunction
+
+  function automatic bit core_reset_low(input int cycle_index);
+    int lag;
+    lag = reset_bypassed ? 0 : 2;
+    return cycle_index >= reset_fall_cycle + lag && cycle_index <= reset_rise_cycle + lag - 1;
+  endfunction
+
+  // index of the clk edge at which it is called
+  function automatic int edge_index();
+    return int'($floor($realtime / clk_period + 0.75));
+  endfunction
+
+  // configuration reset edges
   always @(posedge cfg_clk) begin
     config_reset_edges = cfg_rst_n ? 0 : config_reset_edges + 1;
     if (config_reset_edges >= 3 && reg_ack === 1'b1) begin
@@ -465,6 +507,9 @@ module pse_tb;
 
   // a core reset starts a new model at its release
   always @(posedge rst_n) begin
+    if (model.faults > 0) begin
+      fail($sformatf("%0d model faults before a core reset", model.faults));
+    end
     model = new();
     words_this_epoch = 0;
     pass_start_cycle = {};
@@ -928,6 +973,258 @@ module pse_tb;
     check_counters();
   endtask
 
+  // same_node phases: whole divided pass, stale leaf, rounding of J
+
+  // The divided order of the pass before in all four quadrants, so that each quadrant
+  // ends about 450 cycles after the one before it while the other set streams one new
+  // node a cycle into the banks. The lanes swap roles at each quadrant, and the lane that
+  // starts the new quadrant's run of nodes waits one cycle more than the other lane, two
+  // from quadrant 2 on, so that the lanes together still move to a new node at most once
+  // a cycle. Every quadrant q + 2 starts more than 400 cycles after q ended, so the lanes
+  // must never see back-pressure.
+  task automatic divided_pass(input int pass);
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      item_queue_t items [2];
+      texture_t texture;
+      int runner;
+      int held;
+      texture = random_texture();
+      runner = quadrant % 2;
+      held = random_below(NODES);
+      for (int node = 0; node < NODES; node++) begin
+        if (node == held) begin
+          continue;
+        end
+        items[runner].push_back(make_item(make_record(32'(100000 + random_below(1000)), 16'(random_below(4000)),
+                                                      2'(quadrant), 1'(pass), 9'(held), 12'(random_below(4095))), 0,
+                                          pass, 0));
+        items[1-runner].push_back(make_item(make_record(textured_sse(node, texture), 16'(random_below(4000)),
+                                                        2'(quadrant), 1'(pass), 9'(node), 12'(random_below(4095))), 0,
+                                            pass, 0));
+      end
+      items[1-runner][0].gap = (quadrant == 0) ? 0 : (quadrant == 1) ? 1 : 2;
+      push_items(0, append_last(items[0], 2'(quadrant), 1'(pass), pass));
+      push_items(1, append_last(items[1], 2'(quadrant), 1'(pass), pass));
+    end
+    wait_pass_start(pass);
+    longest_stall = 0;
+    stalled_cycles = 0;
+    for (int waited = 0; waited < 5000 && (model.lane_index[0] < 4 * pass + 4 || model.lane_index[1] < 4 * pass + 4);
+         waited++) begin
+      @(posedge clk);
+    end
+    $display("%0d stalled lane cycles, longest %0d, in a whole pass of divided nodes", stalled_cycles, longest_stall);
+    if (stalled_cycles > 0) begin
+      fail("back-pressure in a whole pass of divided nodes");
+    end
+    drain(20000);
+  endtask
+
+  // Leaf node 407 has a record in quadrant 1 and none in quadrant 3, which use the same
+  // cost set. Its 16x16 parent has a dear record of its own and its three other leaves
+  // are cheap, so the parent stays whole only if the leaf's old cost is not taken.
+  task automatic stale_leaf_pass(input int pass);
+    record_queue_t records [4];
+    int parent;
+    parent = node_child(node_child(0, SPLIT_QT, 2'd1), SPLIT_QT, 2'd1);
+    if (node_child(9'(parent), SPLIT_QT, 2'd1) != 9'd407) begin
+      fail($sformatf("node 407 is not the second leaf of node %0d", parent));
+    end
+    for (int node = 386; node < NODES; node++) begin
+      records[1].push_back(node_record(node, 10 + random_below(100), 0, random_below(4095)));
+      if (node != 407) begin
+        records[3].push_back(node_record(node, 100 + random_below(100), random_below(16), random_below(4095)));
+      end
+    end
+    records[3].push_back(node_record(parent, 50_000_000, 0, random_below(4095)));
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      push_quadrant(records[quadrant], quadrant, pass);
+    end
+    drain(20000);
+  endtask
+
+  // The root alone, with a record on lane 0 whose lambda x rate ends in 510 or 511 modulo
+  // 1024, and one on lane 1 of the same J and the next mode. The rounding leaves J equal,
+  // so the lane 0 record wins on its mode, and a rounding that adds 514 loses it.
+  task automatic rounding_pass(input int pass);
+    pass_config_t settings;
+    settings = random_settings(0);
+    settings.lambda = 18'(2 * random_below(2000) + 65);
+    configure(settings);
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      record_queue_t records [2];
+      record_t record;
+      int remainder;
+      int rate;
+      remainder = 510 + quadrant % 2;
+      rate = -1;
+      for (int low = 1; low < 1024; low++) begin
+        if ((int'(settings.lambda) * low) % 1024 == remainder) begin
+          rate = low + 1024 * random_below(64);
+        end
+      end
+      if (rate < 0) begin
+        fail($sformatf("no rate gives %0d modulo 1024 at lambda %0d", remainder, settings.lambda));
+      end
+      record = node_record(0, 1000 + random_below(100000), rate, 1 + random_below(4000));
+      records[0].push_back(record);
+      records[1].push_back(node_record(0, record_cost(settings.lambda, record), 0, int'(record.mode) + 1));
+      push_items(0, lane_items(records[0], quadrant, pass));
+      push_items(1, lane_items(records[1], quadrant, pass));
+    end
+    drain(20000);
+  endtask
+
+  // merge cache cases
+
+  typedef logic [71:0] lane_plan_t [int];
+
+  // A lane's records by cycle from the start of the quadrant, at most one a cycle. Each
+  // record has rate 0, so its J is its sse.
+  function automatic void plan_record(inout lane_plan_t plan, input int moment, input int quadrant, input int pass_id,
+                                      input int node, input int cost, input int mode);
+    if (plan.exists(moment)) begin
+      fail($sformatf("two records planned for cycle %0d of one lane", moment));
+    end
+    plan[moment] = make_record(32'(cost), 16'd0, 2'(quadrant), 1'(pass_id), 9'(node), 12'(mode));
+  endfunction
+
+  // a mode other than the given one
+  function automatic int other_mode(input int mode);
+    return (mode + 1 + random_below(4000)) % 4095;
+  endfunction
+
+  // Both lanes start in the same cycle from drained queues, so the cycles of the plans
+  // hold while ready stays high.
+  task automatic push_planned_quadrant(input lane_plan_t plans [2], input int quadrant, input int pass_id);
+    for (int lane = 0; lane < 2; lane++) begin
+      item_queue_t items;
+      int previous;
+      previous = -1;
+      foreach (plans[lane][moment]) begin
+        items.push_back(make_item(plans[lane][moment], 0, pass_id, moment - previous - 1));
+        previous = moment;
+      end
+      push_items(lane, append_last(items, 2'(quadrant), 1'(pass_id), pass_id));
+    end
+  endtask
+
+  // Every 8x8 leaf takes three runs, the first (J 1040) allocating an entry, the second
+  // (J 1000) merging into it and the third (J 1020) losing. The first two come on one
+  // lane and the third on the other, so the node is found once by each lane. A second
+  // entry of the node would make the third run see the OR of two keys and overwrite the
+  // least one.
+  function automatic void plan_three_runs(inout lane_plan_t plans [2], input int quadrant, input int pass_id,
+                                          input int first_lane);
+    int best [64];
+    foreach (best[leaf]) begin
+      best[leaf] = random_below(4095);
+    end
+    for (int step = 0; step < 64 + 4; step++) begin
+      if (step < 64) begin
+        plan_record(plans[first_lane], 2 * step, quadrant, pass_id, 386 + step, 1040, other_mode(best[step]));
+      end
+      if (step >= 2 && step - 2 < 64) begin
+        plan_record(plans[first_lane], 2 * step + 1, quadrant, pass_id, 386 + step - 2, 1000, best[step-2]);
+      end
+      if (step >= 4) begin
+        plan_record(plans[1-first_lane], 2 * step, quadrant, pass_id, 386 + step - 4, 1020, other_mode(best[step-4]));
+      end
+    end
+  endfunction
+
+  // Leaves in pairs, each first on one lane (J 2000), then on both lanes in one cycle.
+  // The even leaf has the lower J on lane 1 (2100 and 1900), the odd one on lane 0 (1800
+  // and 1900), and each lane moves on in the next cycle.
+  function automatic void plan_both_lanes(inout lane_plan_t plans [2], input int quadrant, input int pass_id);
+    int best [64];
+    foreach (best[leaf]) begin
+      best[leaf] = random_below(4095);
+    end
+    for (int pair = 0; pair < 32 + 2; pair++) begin
+      if (pair < 32) begin
+        plan_record(plans[0], 3 * pair, quadrant, pass_id, 386 + 2 * pair, 2000, other_mode(best[2*pair]));
+        plan_record(plans[1], 3 * pair, quadrant, pass_id, 387 + 2 * pair, 2000, other_mode(best[2*pair+1]));
+      end
+      if (pair >= 2) begin
+        plan_record(plans[0], 3 * pair + 1, quadrant, pass_id, 386 + 2 * pair - 4, 2100, other_mode(best[2*pair-4]));
+        plan_record(plans[1], 3 * pair + 1, quadrant, pass_id, 386 + 2 * pair - 4, 1900, best[2*pair-4]);
+        plan_record(plans[0], 3 * pair + 2, quadrant, pass_id, 387 + 2 * pair - 4, 1800, best[2*pair-3]);
+        plan_record(plans[1], 3 * pair + 2, quadrant, pass_id, 387 + 2 * pair - 4, 1900, other_mode(best[2*pair-3]));
+      end
+    end
+  endfunction
+
+  // Lane 0 alone: 32 leaves, the same 32 again with a lower J once the first of them
+  // has left the cache, then the other 32. The second round starts when the allocation
+  // pointer is back at the first leaf's entry, one cycle after a run that finds a leaf
+  // still held (J 3100), so that no entry is allocated in that cycle.
+  function automatic void plan_second_round(inout lane_plan_t plans [2], input int quadrant, input int pass_id);
+    int best [32];
+    foreach (best[leaf]) begin
+      best[leaf] = random_below(4095);
+    end
+    for (int step = 0; step < 32; step++) begin
+      plan_record(plans[0], step, quadrant, pass_id, 386 + step, 3000, other_mode(best[step]));
+      plan_record(plans[0], 33 + step, quadrant, pass_id, 386 + step, 2900, best[step]);
+      plan_record(plans[0], 65 + step, quadrant, pass_id, 418 + step, 3000, random_below(4095));
+    end
+    plan_record(plans[0], 32, quadrant, pass_id, 416, 3100, random_below(4095));
+  endfunction
+
+  // With one leaf allocated a cycle, the cache fills to 28 entries and then the oldest
+  // leaves in every cycle, 28 cycles after its allocation. Lane 0 sends 28 leaves, the
+  // same 28 again with a lower J, each in the cycle in which its entry leaves, then the
+  // rest. Each such quadrant moves the allocation pointer on by 92, so two of them hit
+  // every entry as it leaves.
+  localparam int CACHE_LEVEL = 28;
+
+  function automatic void plan_leaving_entries(inout lane_plan_t plans [2], input int quadrant, input int pass_id,
+                                               input int first);
+    int best [64];
+    int step;
+    foreach (best[leaf]) begin
+      best[leaf] = random_below(4095);
+    end
+    step = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int leaf = first; leaf < first + CACHE_LEVEL; leaf++) begin
+        plan_record(plans[0], step, quadrant, pass_id, 386 + leaf, 3000 - 100 * round,
+                    round == 1 ? best[leaf] : other_mode(best[leaf]));
+        step++;
+      end
+    end
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      if (leaf < first || leaf >= first + CACHE_LEVEL) begin
+        plan_record(plans[0], step, quadrant, pass_id, 386 + leaf, 3000, best[leaf]);
+        step++;
+      end
+    end
+  endfunction
+
+  task automatic merge_cache_passes(input int first_pass);
+    int pass;
+    pass = first_pass;
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      lane_plan_t plans [2];
+      case (quadrant)
+        0: plan_three_runs(plans, quadrant, pass, 1);
+        1: plan_three_runs(plans, quadrant, pass, 0);
+        2: plan_both_lanes(plans, quadrant, pass);
+        default: plan_second_round(plans, quadrant, pass);
+      endcase
+      push_planned_quadrant(plans, quadrant, pass);
+      drain(20000, 20);
+    end
+    pass = first_pass + 1;
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      lane_plan_t plans [2];
+      plan_leaving_entries(plans, quadrant, pass, 32 * (quadrant % 2));
+      push_planned_quadrant(plans, quadrant, pass);
+      drain(20000, 20);
+    end
+  endtask
+
   // Records of one node in consecutive cycles on one lane, alternating between the
   // lanes, and on both lanes in one cycle, planned cycle by cycle.
   task automatic run_same_node();
@@ -1017,8 +1314,85 @@ module pse_tb;
       end
     end
     drain(20000);
+    divided_pass(3);
+    stale_leaf_pass(4);
+    rounding_pass(5);
+    merge_cache_passes(6);
     check_counters();
   endtask
+
+  // totals one high bit below the saturation limit
+
+  // One split of a 32x32 or 16x16 QT node with a total of 2^34 - 1 less 2^b, so every
+  // bit of the total below bit 34 is set but bit b. The split is kept and taken up to
+  // the root through QT, which a limit compare that reads bit b as 1 would turn into no
+  // candidate at all. The parts are built as in boundary_split, and a binary child
+  // that cannot split along its parent splits across.
+  function automatic record_queue_t cleared_bit_split(input pass_config_t settings, input logic [8:0] parent,
+                                                      input logic [2:0] split, input int cleared_bit);
+    record_queue_t records;
+    logic [2:0] part_split [3];
+    logic [8:0] parts [$];
+    longint unsigned total;
+    longint unsigned share;
+    longint unsigned candidate;
+    bit horizontal;
+
+    horizontal = split == SPLIT_BH || split == SPLIT_TH;
+    if (split == SPLIT_BH || split == SPLIT_BV) begin
+      logic [2:0] along;
+      along = node_splits(node_child(parent, split, 0))[split-1] ? split : horizontal ? SPLIT_BV : SPLIT_BH;
+      part_split = '{along, along, SPLIT_NONE};
+    end else begin
+      part_split = '{SPLIT_NONE, horizontal ? SPLIT_BV : SPLIT_BH, SPLIT_NONE};
+    end
+
+    total = COST_LIMIT - (64'd1 << cleared_bit);
+    share = total - weighted_rate(settings.lambda, settings.flag_rate[split]);
+    for (int position = 0; position < child_count(split); position++) begin
+      logic [8:0] child;
+      child = node_child(parent, split, 2'(position));
+      share -= weighted_rate(settings.lambda, settings.flag_rate[part_split[position]]);
+      if (part_split[position] == SPLIT_NONE) begin
+        parts.push_back(child);
+        continue;
+      end
+      if (!node_splits(child)[part_split[position]-1]) begin
+        fail($sformatf("node %0d has no split %0d", child, part_split[position]));
+      end
+      for (int part = 0; part < child_count(part_split[position]); part++) begin
+        parts.push_back(node_child(child, part_split[position], 2'(part)));
+      end
+    end
+    foreach (parts[i]) begin
+      longint unsigned cost;
+      cost = share / parts.size() + (i < share % parts.size() ? 1 : 0);
+      if (cost > 64'hFFFF_FFFF) begin
+        fail($sformatf("part cost %0h does not fit a record", cost));
+      end
+      records.push_back(node_record(parts[i], cost, 0, 1 + random_below(4000)));
+    end
+
+    // the rest of the quadrant at zero through its 8x8 leaves
+    for (int leaf = NODES - 64; leaf < NODES; leaf++) begin
+      if (!node_inside(leaf, node_x(parent), node_y(parent), node_width(parent))) begin
+        records.push_back(node_record(leaf, 0, 0, random_below(4095)));
+      end
+    end
+
+    // the model must keep exactly this total up to the root
+    void'(pse_reference::reduce_quadrant(records, settings, 2'd0));
+    candidate = weighted_rate(settings.lambda, settings.flag_rate[split]);
+    for (int position = 0; position < child_count(split); position++) begin
+      candidate += result_cost[node_child(parent, split, 2'(position))];
+    end
+    if (candidate != total || result_split[parent] != split || result_split[ROOT] != SPLIT_QT ||
+        result_cost[ROOT] != total) begin
+      fail($sformatf("split %0d of node %0d at %0h (bit %0d clear) is not taken up to the root", split, parent,
+                     candidate, cleared_bit));
+    end
+    return records;
+  endfunction
 
   // directed quadrants: saturation, largest lambda and rates, ties, masks, sparse sets
   task automatic run_extremes();
@@ -1238,6 +1612,32 @@ module pse_tb;
       end
       if (lanes_hit != '1) begin
         fail($sformatf("TV margin parents reach reduction lanes %b only", lanes_hit));
+      end
+    end
+
+    // A QT node on each reduction lane at 2^34 - 1 less 2^24: BH of 16x16 node 341 on
+    // lane 2, then with other high bits clear, and BH, BV, TH and TV of 32x32 nodes 154
+    // and 66 on lanes 1 and 0. Node 341's BH and BV reach the same 8x8 parts, so the
+    // two flag rates are equal and BH wins the tie.
+    wait_pass_start(pass);
+    settings.lambda = 18'h3_0000 + 18'(random_below(1 << 16));
+    settings.mask = 5'h1F;
+    for (int index = 0; index < 6; index++) begin
+      settings.flag_rate[index] = 16'(1 + random_below(65535));
+    end
+    settings.flag_rate[SPLIT_QT] = 0;
+    settings.flag_rate[SPLIT_BV] = settings.flag_rate[SPLIT_BH];
+    configure(settings);
+    for (int round = 0; round < 3; round++) begin
+      logic [8:0] parent;
+      parent = round == 1 ? 9'd154 : round == 2 ? 9'd66 : 9'd341;
+      pass++;
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        logic [2:0] split;
+        int cleared_bit;
+        split = parent == 9'd341 ? 3'(SPLIT_BH) : 3'(SPLIT_BH + quadrant);
+        cleared_bit = (parent == 9'd341 && quadrant > 0) ? 25 + random_below(9) : 24;
+        push_quadrant(cleared_bit_split(settings, parent, split, cleared_bit), quadrant, pass);
       end
     end
     drain(40000);
@@ -1512,6 +1912,11 @@ module pse_tb;
   // the fewest cycles in which the reduction of a quadrant can end, over four banks
   localparam int REDUCTION_CYCLES_LEAST = 341;
 
+  // The set is free 400 cycles after both lanes end a quadrant sent in the interface's
+  // order. Out of that order each of the 32 merge cache entries written at the quadrant's
+  // end can need a read before its write.
+  localparam int SET_FREE_CYCLES_MOST = 400 + 32;
+
   // Lane 1 stays in quadrant 0 of the pass while lane 0 ends quadrants 0 and 1 and goes
   // on. Lane 0 may keep two more records, then holds ready low until the reduction of
   // quadrant 0 has freed the set that quadrant 2 needs. At the limit lane 0 offers just
@@ -1583,6 +1988,10 @@ module pse_tb;
     if (low < REDUCTION_CYCLES_LEAST) begin
       fail($sformatf("lane 0 ready after %0d cycles, before the reduction of quadrant 0 can end", low));
     end
+    if (low > SET_FREE_CYCLES_MOST) begin
+      fail($sformatf("lane 0 ready after %0d cycles, more than %0d after lane 1 ended quadrant 0", low,
+                     SET_FREE_CYCLES_MOST));
+    end
     for (int quadrant = 1; quadrant < 4; quadrant++) begin
       push_items(1, items[1][quadrant]);
     end
@@ -1604,6 +2013,62 @@ module pse_tb;
     push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd3, 1'b1, 0),
                     realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd2, 1'b1, 0)});
     push_items(1, '{realign_item(1, 2'd1, 1'b0, 1), realign_item(1, 2'd1, 1'b0, 0), realign_item(1, 2'd0, 1'b1, 0)});
+  endtask
+
+  // sequencing phases: a missing last on lane 1, an empty pass start after a reset
+
+  // Lane 1 sends the root of quadrant 0 without last, then a mode-4095 record of
+  // quadrant 1 without last, which ends quadrant 0 and carries no cost, with one error.
+  // Its next record follows 60 cycles later. Lane 0 has ended quadrant 0 long before,
+  // so the root must reach the banks with lane 1's end of quadrant 0.
+  task automatic missing_last_lane1(input int pass);
+    item_queue_t items [2];
+    record_queue_t none;
+    record_queue_t records;
+    items[0] = lane_items(none, 0, pass);
+    items[1].push_back(make_item(make_record(32'(1000 + random_below(1000)), 16'(random_below(4000)), 2'd0, 1'(pass),
+                                             9'd0, 12'(random_below(4095))), 0, pass, 0));
+    items[1].push_back(make_item(make_record(0, 0, 2'd1, 1'(pass), 9'(random_below(NODES)), MODE_EMPTY), 0, pass, 0));
+    push_items(0, items[0]);
+    push_items(1, items[1]);
+    for (int quadrant = 1; quadrant < 4; quadrant++) begin
+      records = {};
+      for (int node = 0; node < NODES; node++) begin
+        if (chance(10)) begin
+          records.push_back(node_record(node, 200 + random_below(20000), random_below(4000), random_below(4095)));
+        end
+      end
+      items[1] = lane_items(records, quadrant, pass);
+      if (quadrant == 1) begin
+        items[1][0].gap = 60;
+      end
+      push_items(0, lane_items(none, quadrant, pass));
+      push_items(1, items[1]);
+    end
+    drain(30000);
+    check_counters();
+  endtask
+
+  // After a core reset lane 0 has nothing for quadrant 0 of the first pass, so the pass
+  // start that it holds is a mode-4095 record with last, which counts no error.
+  task automatic empty_start_after_reset();
+    record_queue_t none;
+    record_queue_t records;
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(10);
+    push_priming();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      records = {};
+      for (int node = 0; node < NODES; node++) begin
+        if (chance(10)) begin
+          records.push_back(node_record(node, 200 + random_below(20000), random_below(4000), random_below(4095)));
+        end
+      end
+      push_items(0, lane_items(none, quadrant, 0));
+      push_items(1, lane_items(records, quadrant, 0));
+    end
+    drain(30000);
+    check_counters();
   endtask
 
   // quadrant sequencing and record errors
@@ -1689,6 +2154,64 @@ module pse_tb;
     reg_check(REG_ERRORS1);
     reg_write32(REG_ERRORS1, 32'hFFFF_FFFF);
     reg_check(REG_ERRORS1);
+    missing_last_lane1(6);
+    empty_start_after_reset();
+  endtask
+
+  // back-pressure in the traceback of an odd quadrant
+
+  // Quadrant 1 codes as its 64 8x8 leaves. cu_ready falls after its first word and
+  // stays low until both lanes have ended quadrant 3 and its reduction would have had
+  // time to run. The traceback of quadrant 1 then still reads the decision bank that
+  // quadrant 3 must wait for, since both use bank set 1.
+  task automatic traceback_stall(input int pass);
+    int quadrant_ends;
+    int taken;
+    int held;
+    int waited;
+
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      record_queue_t records;
+      texture_t texture;
+      texture = random_texture();
+      for (int node = (quadrant == 1) ? 386 : 0; node < NODES; node++) begin
+        if (quadrant == 1 || chance(70)) begin
+          records.push_back(node_record(node, textured_sse(node, texture), random_below(2000), random_below(4095)));
+        end
+      end
+      push_quadrant(records, quadrant, pass);
+    end
+
+    // stop the stream after the first word of quadrant 1
+    ready_mode = READY_ALWAYS;
+    quadrant_ends = 0;
+    taken = 0;
+    waited = 0;
+    while (taken == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (cu_valid === 1'b1 && cu_ready) begin
+        taken += quadrant_ends;
+        quadrant_ends += cu_data[28];
+      end
+    end
+    ready_mode = READY_LOW;
+
+    // both lanes past quadrant 3, then its reduction time
+    held = 0;
+    while (held < 800 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      held = (model.lane_index[0] < 4 * pass + 4 || model.lane_index[1] < 4 * pass + 4) ? 0 : held + 1;
+      taken += (cu_valid === 1'b1 && cu_ready) ? 1 : 0;
+    end
+    $display("traceback of quadrant 1 held after %0d of its 64 words, lanes at quadrants %0d and %0d", taken,
+             model.lane_index[0], model.lane_index[1]);
+    if (waited >= 20000 || taken > 12) begin
+      fail("the CU stream did not stop inside the traceback of quadrant 1 until quadrant 3 had ended");
+    end
+    ready_mode = READY_ALWAYS;
+    drain(30000);
   endtask
 
   // CU back-pressure long enough to stop the lanes
@@ -1713,6 +2236,7 @@ module pse_tb;
     wait_pass_start(2);
     ready_mode = READY_ALWAYS;
     drain(30000);
+    traceback_stall(4);
     check_counters();
   endtask
 
@@ -2762,7 +3286,9 @@ module pse_tb;
     failures = 0;
     cycle = 0;
     words_checked = 0;
-    core_reset_edges = 0;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = 1 << 30;
+    reset_bypassed = 0;
     config_reset_edges = 0;
     edge_log = 0;
     last_ack_time = -1.0;
