@@ -10,6 +10,8 @@ from the power plan (specification, Power), the next seven from the
 plan of the port-buffer ECO (specification, Port buffers and the timing
 models), and the last five from a reading of release 1.5's RTL, bench and
 interface document against each other, with short directed simulations.
+The last three come from a reading of release 1.6's run record, bench and
+README.
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -261,6 +263,37 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - ``+test=resets``, ``+test=extremes``, netlist; faults
        ``reset_ack_without_access``, ``sum_top_bit``,
        ``exclusion_low_bits``
+   * - At two further mutant draws 18 mutants survived the bench, most of
+       them in the merge cache, the ingest writer and the lanes' end of
+       quadrant, which the workloads never reach: same-node records that
+       meet in the cache, a leaf left out of a quadrant that reuses its
+       set, a quadrant ended by the next one on lane 1, a rounding
+       remainder of 510 or 511.
+     - medium
+     - Each survivor of the draws at seeds 2 to 5 is read, then given
+       stimulus and an exact check that fails on it, or listed with the
+       reason that no port can see it (run 18).
+     - ``+test=same_node``, ``+test=sequencing``, ``+test=extremes``,
+       ``+test=resets``; mutant draws at seeds 2 to 5
+   * - Six checks still took the design's output as the expectation or
+       accepted more than one outcome: the model's realignment, the reset
+       watchers, the ahead limit's length, the netlist reset bench, the
+       RAM clock bench's unknown enables and the scan chain lengths, which
+       were compared with the stitching report.
+     - medium
+     - The model takes drops and the begin from the interface's rules, the
+       reset watchers check every cycle of a reset, the ahead limit has an
+       upper bound, the netlist reset bench checks one level in every
+       cycle, an unknown RAM enable after reset fails, and the chains are
+       held to the scan plan.
+     - ``+test=sequencing``, ``+test=resets``, netlist; ``netlist-scan``,
+       ``netlist-reset``, ``ram-clock`` and their faults
+   * - The release was signed off in three parts on three commits, and no
+       run had built the commit that the README named.
+     - low
+     - Release 1.7 is one ``make signoff`` from a clean checkout of one
+       commit, with the record check judged, then the release bars.
+     - run 18
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest

@@ -12,15 +12,10 @@ what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.5: release 1.4's layout (commit f510dcb, run 15) with an
-ECO that puts every port buffer within 60 um of its pin, built and signed
-off in run 16 of ``runs/``, whose record gives the commits and runs that
-made each figure. What a top sees differently from release 1.4 is listed at
-the end. Release 1.4 has the same pins, outline and budgets; release 1.3
-(commit c253157, run 14) has them without the RAM clock gates. Releases 1.2 (commit
-fad496f, run 13) and 1.1 (commit 088d709, run 11) differ from release 1.3
-in their clock trees, as run 14's record gives, and release 1.0 (commit
-e9a49ac, run 9) was built for 1.0 GHz alone.
+This is release 1.7, release 1.5's layout signed off with the testbench of
+run 18 of ``runs/``, whose record gives the commit and run that made each
+figure. What a top sees differently from earlier releases is listed in the
+sections that compare them, and every release is listed under Releases.
 
 Speed grades
 ============
@@ -453,6 +448,66 @@ alone, so the block was closed with at least 6 ps of hold at every endpoint
 by the router's own timing of the extracted wires. A flat top sees other
 clock arrivals than the block saw alone, so it should still check hold into
 the block flat.
+
+Releases
+========
+
+Each release is rebuilt by checking out its commit into a new folder with
+an empty ``build/`` and running ``make signoff`` there. Its release bars
+compare against the ``runs/signoff.csv`` committed with its record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - release
+     - commit
+     - run
+     - what it is
+   * - 1.7
+     - in run 18
+     - 18
+     - release 1.5's layout; the bench holds every surviving mutant of four
+       draws to a test or a listed reason, and its last loose checks exact
+   * - 1.6
+     - 26763dd
+     - 17
+     - release 1.5's layout; interface corrected and bench made exact
+   * - 1.5
+     - 38fe097
+     - 16
+     - release 1.4's layout with the port-buffer ECO
+   * - 1.4
+     - f510dcb
+     - 15
+     - every RAM clocked through a gate of its own; the layout that ``make``
+       builds before the ECO, signed off by ``signoff/pse.toml``
+   * - 1.3
+     - c253157
+     - 14
+     - SLVT clock tree
+   * - 1.2
+     - fad496f
+     - 13
+     - clock rule on the nets above the leaves
+   * - 1.1
+     - 088d709
+     - 11
+     - the 1.1 GHz grade
+   * - 1.0
+     - e9a49ac
+     - 9
+     - 1.0 GHz alone
+
+Release 1.7 against release 1.6
+===============================
+
+Release 1.7 is release 1.6's netlist, layout and views, with the same
+interface. Only the testbench and the project's own checks changed. A top
+that reuses the bench gets new phases in ``same_node``, ``sequencing``,
+``extremes`` and ``resets`` and stricter checks of the reset levels and the
+realignment, and the netlist checks now hold the scan chains to the scan
+plan of the specification (Clocks, resets and modes).
 
 Release 1.6 against release 1.5
 ===============================

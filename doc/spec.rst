@@ -764,11 +764,15 @@ is +146 ps at SS at 1.1 GHz.
 
 ``tests/netlist/ram_clock_tb.sv`` runs the workload inside the top-level
 testbench and counts, for each macro, the accessed cycles, the clock pulses,
-the accesses without a pulse and the pulses without an access. It passes
-when no access is dropped and no macro pulses more often without an access
-than the plan allows (zero), on the RTL in ``make ci`` and on the routed
-netlist in ``make signoff``. It is run once with one gate held open and
-once with one access dropped, and must fail both.
+the accesses without a pulse and the pulses without an access. It passes when
+no access is dropped, no macro pulses more often without an access than the
+plan allows (zero), and no enable is unknown at any ``clk`` edge after the
+first at which the core's flops sample the power-up reset, on the RTL in
+``make ci`` and on the routed netlist in ``make signoff``. That edge is the
+third after the reset falls (interface, Timing of a reset), and the unknown
+enables up to it are counted but not judged. The check is run once with one gate held
+open, once with one access dropped and once with one enable unknown for a
+cycle, and must fail all three.
 
 Expected power
 --------------
@@ -1158,3 +1162,69 @@ layout missed by up to 35 ps in every class of path at once, the reduction
 sums, the ingest multiply and the candidate ports among them, because
 synthesis and repair had aimed at 1.0 ns. Built for 909 ps, each class has
 at least 35 ps to spare (run 10).
+
+Own targets
+===========
+
+Besides the specification's targets, the project holds the block to
+targets of its own, set by the clock plan, the port-buffer bound and the
+hand-off views. They are checked by the project's scripts in ``make
+signoff``. The figures are release 1.5's layout, which releases 1.6 and 1.7
+keep unchanged (runs 16 and 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 28 12
+
+   * - target
+     - bound
+     - measured
+     - status
+   * - port buffers (Port buffers and the timing models)
+     - within 60 um of their pins
+     - 271 of 271, the farthest 52.3 um
+     - met
+   * - timing models
+     - every port check within 3 ps of the router's timing, and never more
+       than 3 ps above the sign-off run's
+     - at most 1.52 ps from the router and 1.50 ps above the sign-off run
+       (``scan_in[0]`` hold at SS), SS and FF, both grades
+     - met
+   * - layout changes of the port-buffer ECO
+     - release 1.4's placement, pins, outline, clock tree and logic but for
+       the listed cells
+     - 1 cell added, 1 resized, 4 moved, 11 nets rerouted
+     - met
+   * - RAM clock pulses (RAM clock gates)
+     - in every accessed cycle and in no other functional cycle
+     - exactly the accessed cycles, RTL and routed netlist
+     - met
+   * - clock spread, every register outside a planned group (Clocking)
+     - about 30 ps, and release 1.4's with 0.5 ps for rerouted wires
+     - 27.57 ps at SS, 20.18 ps at FF
+     - met
+   * - RAM clock pins, planned 38 ps (SS) and 21 ps (FF) early (RAM clock
+       offset)
+     - within 10 ps
+     - 34.9 to 40.9 ps and 17.7 to 24.1 ps early
+     - met
+   * - clock nets above the leaves
+     - M5 to M7, at least double spacing
+     - 191 of 191
+     - met
+   * - registers' latest clock arrival, against release 1.4's
+     - 210.8 ps at SS and 144.1 ps at FF, with 0.5 ps for rerouted wires
+     - 210.83 ps and 144.07 ps
+     - met
+   * - registers' latest clock arrival, against release 1.3's
+     - 210.5 ps at SS and 144.6 ps at FF
+     - 210.83 ps and 144.07 ps
+     - open by 0.3 ps at SS, in ``tb/pending``
+   * - RAM-input hold buffers, against release 1.3's
+     - at most 265
+     - 337
+     - open, in ``tb/pending``
+   * - interface rules (registers, resets, realignment, saturation)
+     - one outcome at every edge that the interface names
+     - the bench checks each with one outcome (run 17, run 18)
+     - met
