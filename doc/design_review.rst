@@ -274,7 +274,7 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
        stimulus and an exact check that fails on it, or listed with the
        reason that no port can see it (run 18).
      - ``+test=same_node``, ``+test=sequencing``, ``+test=extremes``,
-       ``+test=resets``; mutant draws at seeds 2 to 5
+       ``+test=backpressure``; mutant draws at seeds 2 to 5
    * - Six checks still took the design's output as the expectation or
        accepted more than one outcome: the model's realignment, the reset
        watchers, the ahead limit's length, the netlist reset bench, the

@@ -505,7 +505,7 @@ Release 1.7 against release 1.6
 Release 1.7 is release 1.6's netlist, layout and views, with the same
 interface. Only the testbench and the project's own checks changed. A top
 that reuses the bench gets new phases in ``same_node``, ``sequencing``,
-``extremes`` and ``resets`` and stricter checks of the reset levels and the
+``extremes`` and ``backpressure`` and stricter checks of the reset levels and the
 realignment, and the netlist checks now hold the scan chains to the scan
 plan of the specification (Clocks, resets and modes).
 
