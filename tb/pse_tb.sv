@@ -1314,10 +1314,10 @@ module pse_tb;
       end
     end
     drain(20000);
-    divided_pass(3);
-    stale_leaf_pass(4);
-    rounding_pass(5);
-    merge_cache_passes(6);
+    merge_cache_passes(3);
+    divided_pass(5);
+    stale_leaf_pass(6);
+    rounding_pass(7);
     check_counters();
   endtask
 
