@@ -87,9 +87,10 @@ layout: layout-gds layout-eco layout-images
 # grades, then our own checks on it and the hand-off views
 # Every part runs even when one before it fails, and the target fails at the
 # end if any did, so that an open item still leaves the views behind.
-# The two grades run side by side, except when they write the record, which
-# they share.
-SIGNOFF_GRADE_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
+# The two grades run one after the other. They share the record, and the
+# fault check of each copies the project with its build folder once for
+# every planted error, so two at once can fill the disk.
+SIGNOFF_GRADE_JOBS = 1
 
 .PHONY: signoff-grades signoff-1000 signoff-1100
 signoff-grades: signoff-1000 signoff-1100
