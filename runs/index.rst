@@ -181,3 +181,14 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,860
+   * - `18 <r18_mutants_release.rst>`_
+     - fcc9813
+     - every surviving mutant of four draws read and given a test or a
+       reason; the last loose checks exact; one clean ``make signoff`` and
+       the release bars at both grades on release 1.5's layout: release 1.7
+     - +46.7 ps at 1.1 GHz, +137.7 ps at 1.0 GHz
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 8,860
