@@ -282,8 +282,10 @@ its third record of quadrant 2 waits. If lane 0 instead sends quadrants 2 and 3
 as one mode-4095 record with ``last`` each, both are taken, and lane 0 has
 ended four quadrants that lane 1 has not.
 
-A pass starts at the handshake of the first record of a new parity on either
-lane, once the lanes are aligned. The lane classifies every record in the cycle
+A pass starts at the handshake of the first record of that pass on either lane,
+once the lanes are aligned. A lane that later enters a pass already started
+starts nothing, however far the other lane has gone on, since the two-ahead rule
+keeps it at most two passes behind. The lane classifies every record in the cycle
 that the port accepts it, so the pass start is fixed at that edge even if the
 record then waits in the lane for the cost set of quadrant 0. The pass context
 of that parity is loaded one cycle later (see Commit rule). After a
@@ -294,13 +296,29 @@ Realignment after a core reset
 
 After a core reset neither lane knows where the upstream stands, so each lane
 realigns on a pass start before it uses any record. While realigning, a lane
-takes each record, drops it and remembers its parity. It counts no errors and
-its ``STATUS`` bit is set. A quadrant-0 record whose parity differs from the
-previous record seen on that lane is a pass start of that parity. The first
-record after the reset does not count as a pass start. The upstream that starts
-after a reset of both sides should therefore lead each lane with one record of
-quadrant 3, mode 4095 and ``last``, of the parity opposite to its first pass.
-Without it the first pass is dropped while the lanes realign.
+drops the records that it takes, counts no errors and its ``STATUS`` bit is
+set. A quadrant-0 record whose parity differs from the previous record taken on
+that lane is a pass start of that parity. The first record after the reset does
+not count as a pass start. The upstream that starts after a reset of both sides
+should therefore lead each lane with one record of quadrant 3, mode 4095 and
+``last``, of the parity opposite to its first pass. Without it the first pass
+is dropped while the lanes realign.
+
+Parity cannot tell a pass from the pass two later, so the lanes keep step while
+they realign. A lane's place is the {parity, quadrant} of the last record that
+it dropped, or of the pass start that it holds. The record taken at the first
+edge after the reset, the first edge at which ready is high, gives no place,
+because the upstream may have held it on offer through the reset. Its parity
+still counts for the next pass start. A record is n quadrants ahead of a place
+when n quadrants lead from the place to the record, counted modulo 8 (n from 0
+to 7). A record that is not a pass start waits in the lane, with
+``candN_ready`` low, while either of these holds:
+
+* the lane has a place and the other lane has none;
+* the record is two or three quadrants ahead of the other lane's place.
+
+If both lanes would wait, which only records out of sequence can cause, lane 0
+drops its record and goes on.
 
 A lane that meets a pass start of parity x holds that record and stops taking
 records (ready goes low). Then one of these happens:
@@ -308,27 +326,42 @@ records (ready goes low). Then one of these happens:
 #. The other lane holds a pass start of parity x too. Both lanes begin with
    E = {x, 0}, using their held records, once the cost set of quadrant 0 is
    free.
-#. The other lane holds nothing and the last record that it dropped had parity
-   x. That lane is already inside the pass, so this lane drops its held record
-   and goes on searching. The lanes meet at the next pass start.
-#. The other lane holds a pass start of the other parity. The lanes are a
-   whole pass apart, which only an upstream fault can cause. Lane 0 drops its
+#. The other lane holds no pass start, and its place or the record that it
+   waits with has parity x. That lane is already inside the pass, so this
+   lane drops its held record and goes on searching. The lanes meet at the
+   next pass start.
+#. The other lane holds a pass start of the other parity. The lanes are then
+   four quadrants apart, which their places cannot order. Lane 0 drops its
    held record and goes on searching, so the lanes cannot wait on each other.
 #. Otherwise the lane waits.
 
-A lane applies these rules in every cycle while it holds. A record that the
-other lane takes at an edge counts from the following edge, and a lane that has
-taken no record since the reset has dropped nothing, so the other lane waits. A
-lane that drops its held record does so at the edge after the rule applies,
-and its ``candN_ready`` is high again in the next cycle. When both lanes hold
-pass starts of one parity and the cost set of quadrant 0 is free, they begin at
-the edge after the later of the two pass-start handshakes, where ``STATUS``
-bits 2 and 3 clear. Their next records can be taken one edge later, which is
-also the new pass's load edge.
+A lane applies these rules in every cycle while it holds or waits. A pass start
+that a lane takes at an edge is held from that edge, and a record that waits
+waits from that edge. A record that it drops counts from the following edge,
+and a held start or a record that waited counts as dropped from the edge of the
+drop. A lane drops at the edge after the rule that lets it go applies, and its
+``candN_ready`` is high again in the next cycle. When both lanes hold pass
+starts of one parity and the cost set of quadrant 0 is free, they begin at the
+edge after the later of the two pass-start handshakes, where ``STATUS`` bits 2
+and 3 clear. Their next records can be taken one edge later, which is also the
+new pass's load edge.
+
+The lanes begin on one upstream pass when their first places are fewer than
+four quadrants apart in the upstream's order. This holds when the upstream
+restarts both lanes with the lead record, with or without a record held on
+offer through the reset, and when it runs on through the reset with neither
+lane more than two quadrants ahead of the other, however long either upstream
+is idle. A lane three or four quadrants ahead, which the two-ahead rule allows,
+can leave places four quadrants apart. Two such upstream states look the same
+to the block and need different outcomes, so after a core reset in them the
+upstream must restart both lanes with the lead record.
 
 For example, the upstream is in quadrant 2 of a pass of parity 1 when the
 reset ends. Both lanes drop the rest of that pass, hold the first quadrant-0
-record of parity 0, and begin there together.
+record of parity 0, and begin there together. If instead lane 0's upstream runs
+on at once while lane 1's is idle, lane 0 drops its first record, takes its
+place with the second, and waits until lane 1 has a place. From then on
+neither lane moves two quadrants ahead of the other.
 
 Order and throughput
 --------------------

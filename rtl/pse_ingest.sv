@@ -42,8 +42,9 @@ module pse_ingest (
 
   logic [1:0]  start_held;
   logic [1:0]  start_parity;
-  logic [1:0]  history_valid;
-  logic [1:0]  history_parity;
+  logic [1:0]  place_valid;
+  logic [2:0]  place [2];
+  logic [1:0]  ahead_held;
   logic [1:0]  new_pass_seen;
   logic [1:0]  new_pass_parity;
   logic [1:0]  claim [2];
@@ -74,12 +75,14 @@ module pse_ingest (
     .set_tag              (set_tag),
     .start_held           (start_held[0]),
     .start_parity         (start_parity[0]),
-    .history_valid        (history_valid[0]),
-    .history_parity       (history_parity[0]),
+    .place_valid          (place_valid[0]),
+    .place                (place[0]),
+    .ahead_held           (ahead_held[0]),
     .other_start_held     (start_held[1]),
     .other_start_parity   (start_parity[1]),
-    .other_history_valid  (history_valid[1]),
-    .other_history_parity (history_parity[1]),
+    .other_place_valid    (place_valid[1]),
+    .other_place          (place[1]),
+    .other_ahead_held     (ahead_held[1]),
     .new_pass             (new_pass_seen[0]),
     .new_pass_parity      (new_pass_parity[0]),
     .claim                (claim[0]),
@@ -111,12 +114,14 @@ module pse_ingest (
     .set_tag              (set_tag),
     .start_held           (start_held[1]),
     .start_parity         (start_parity[1]),
-    .history_valid        (history_valid[1]),
-    .history_parity       (history_parity[1]),
+    .place_valid          (place_valid[1]),
+    .place                (place[1]),
+    .ahead_held           (ahead_held[1]),
     .other_start_held     (start_held[0]),
     .other_start_parity   (start_parity[0]),
-    .other_history_valid  (history_valid[0]),
-    .other_history_parity (history_parity[0]),
+    .other_place_valid    (place_valid[0]),
+    .other_place          (place[0]),
+    .other_ahead_held     (ahead_held[0]),
     .new_pass             (new_pass_seen[1]),
     .new_pass_parity      (new_pass_parity[1]),
     .claim                (claim[1]),
@@ -132,30 +137,43 @@ module pse_ingest (
     .retire_token         (retire_token[1])
   );
 
-  // The lane that enters a pass first starts it, and the other follows
-  // without a second pulse.
-  logic       pass_known;
-  logic       pass_current;
+  // A pass starts once, when a lane enters a pass beyond every pass already
+  // started. Each lane counts the started passes that it has not entered
+  // yet (at most two, by the two-ahead rule), and a lane entering one of
+  // them starts nothing.
+  logic [1:0] behind [2];
   logic [1:0] new_pass;
+  logic       starting;
 
-  assign new_pass[0] = new_pass_seen[0] & (~pass_known | (new_pass_parity[0] != pass_current));
-  assign new_pass[1] = new_pass_seen[1] & (~pass_known | (new_pass_parity[1] != pass_current));
+  assign new_pass[0] = new_pass_seen[0] & (behind[0] == 2'd0);
+  assign new_pass[1] = new_pass_seen[1] & (behind[1] == 2'd0);
+  assign starting = |new_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_known <= 1'b0;
-      pass_current <= 1'b0;
+      behind[0] <= 2'd0;
+      behind[1] <= 2'd0;
       pass_start <= 1'b0;
       pass_parity <= 1'b0;
     end else begin
-      pass_start <= |new_pass;
-      if (|new_pass) begin
-        pass_known <= 1'b1;
-        pass_current <= new_pass[0] ? new_pass_parity[0] : new_pass_parity[1];
+      for (int l = 0; l < 2; l++) begin
+        behind[l] <= behind[l] - {1'b0, new_pass_seen[l] & ~new_pass[l]} + {1'b0, starting & ~new_pass[l]};
+      end
+      pass_start <= starting;
+      if (starting) begin
         pass_parity <= new_pass[0] ? new_pass_parity[0] : new_pass_parity[1];
       end
     end
   end
+
+  behind_two_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (behind[0] <= 2'd2) && (behind[1] <= 2'd2))
+    else $error("a lane is %0d and %0d passes behind", $sampled(behind[0]), $sampled(behind[1]));
+
+  one_lane_behind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (behind[0] == 2'd0) || (behind[1] == 2'd0))
+    else $error("both lanes are behind the last pass started");
+
+  same_pass_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(new_pass[0] && new_pass[1]) || (new_pass_parity[0] == new_pass_parity[1]))
+    else $error("the lanes start passes of different parity at one edge");
 
   // Each set belongs to one quadrant from its first claim until it opens
   // again, so that a lane running ahead waits for it.

@@ -23,12 +23,14 @@ module pse_ingest_lane #(
 
   output logic        start_held,
   output logic        start_parity,
-  output logic        history_valid,
-  output logic        history_parity,
+  output logic        place_valid,
+  output logic [2:0]  place,
+  output logic        ahead_held,
   input  logic        other_start_held,
   input  logic        other_start_parity,
-  input  logic        other_history_valid,
-  input  logic        other_history_parity,
+  input  logic        other_place_valid,
+  input  logic [2:0]  other_place,
+  input  logic        other_ahead_held,
 
   output logic        new_pass,
   output logic        new_pass_parity,
@@ -83,20 +85,34 @@ module pse_ingest_lane #(
   assign port_new_pass = aligned & port_take & (~taken_any | (port_tag[2] != taken_parity));
   assign port_error = aligned & (~port_take | port_bad | port_match_next);
 
+  // The first edge after a core reset, at which the upstream may hand over
+  // a record that it held on offer through the reset
+  logic fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else begin
+      fresh <= 1'b0;
+    end
+  end
+
   // input register and skid register, each with its classification
-  // {aligned, take, ends the quadrant before, previous expected}
+  // {taken at the first edge, aligned, take, ends the quadrant before,
+  // previous expected}
   logic        in_valid;
-  logic [78:0] in_record;
+  logic [79:0] in_record;
   logic        skid_valid;
-  logic [78:0] skid_record;
-  logic [78:0] port_record;
+  logic [79:0] skid_record;
+  logic [79:0] port_record;
   logic        consume;
+  logic        search_wait;
 
-  assign port_record = {aligned, port_take, port_match_next, expected, cand_last, cand_data};
+  assign port_record = {fresh, aligned, port_take, port_match_next, expected, cand_last, cand_data};
 
-  // A lane holding a pass start while realigning takes nothing more, so
-  // that the record behind it is classified once the lane is aligned.
-  assign cand_ready = rst_n & ~skid_valid & ~start_held;
+  // A lane holding a record while realigning takes nothing more, so that
+  // the record behind it is classified once the lane is aligned.
+  assign cand_ready = rst_n & ~skid_valid & ~start_held & ~search_wait;
   assign accept = cand_valid & cand_ready;
 
   always_ff @(posedge clk) begin
@@ -125,6 +141,7 @@ module pse_ingest_lane #(
   end
 
   // record fields
+  logic        rec_first_edge;
   logic        rec_classified;
   logic        rec_take;
   logic        rec_end_before;
@@ -138,6 +155,7 @@ module pse_ingest_lane #(
   logic        rec_empty;
   logic        rec_bad;
 
+  assign rec_first_edge = in_record[79];
   assign rec_classified = in_record[78];
   assign rec_take = in_record[77];
   assign rec_end_before = in_record[76];
@@ -159,22 +177,49 @@ module pse_ingest_lane #(
     set_takes = open[tag[0]] & (~claimed[tag[0]] | (claimed_tag == tag));
   endfunction
 
-  // realignment on a pass start
-  logic pass_start_seen;
-  logic begin_pass;
-  logic yield_start;
+  // Realignment on a pass start. A searching lane remembers the parity of
+  // the last record that it took, and as its place the {parity, quadrant}
+  // of the last record that it dropped, leaving out a record taken at the
+  // first edge, which may be one that the upstream held on offer through the
+  // reset. A lane that holds a pass start is at that start. Places are
+  // ordered by their distance modulo eight quadrants.
+  logic       history_valid;
+  logic       history_parity;
+  logic       own_place_valid;
+  logic [2:0] own_place;
+  logic       pass_start_seen;
+  logic       begin_pass;
+  logic       yield_start;
+  logic [2:0] lead;
+  logic       ahead;
 
   assign pass_start_seen = in_valid & ~rec_classified & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
   assign start_held = pass_start_seen;
-  assign start_parity = rec_tag[2];
+  assign start_parity = rec_tag[2];   // of the record in hand, held or not
+  assign place_valid = own_place_valid | start_held;
+  assign place = start_held ? rec_tag : own_place;
+
+  // A record two or three quadrants ahead of the other lane's place waits,
+  // and so does every record of a placed lane while the other has no place,
+  // so that the lanes stay within one quadrant of each other. Two lanes
+  // that would both wait, which only records out of sequence can bring
+  // about, let lane 0 go on.
+  assign lead = rec_tag - other_place;
+  assign ahead = other_place_valid ? (lead == 3'd2) | (lead == 3'd3) : own_place_valid;
+  assign ahead_held = in_valid & ~rec_classified & ~pass_start_seen & ahead;
+  assign search_wait = ahead_held & ~(TIE_YIELD & other_ahead_held);
 
   assign begin_pass = start_held & other_start_held & (other_start_parity == rec_tag[2])
                     & set_takes({rec_tag[2], 2'd0}, set_open, set_claimed, set_tag) & ~hold;
 
-  // A lane a whole pass apart from the other can only come from an upstream
-  // fault, and lane 0 gives way so that the two never wait on each other.
+  // A lane gives way when the other holds no start and is already inside
+  // the pass: its place, or the record that it waits with ahead of the
+  // start, has the start's parity. Lanes holding starts of different parity
+  // are four quadrants apart, which their places cannot order, and lane 0
+  // gives way so that the two never wait on each other.
   assign yield_start = start_held
-                     & ((~other_start_held & other_history_valid & (other_history_parity == rec_tag[2]))
+                     & ((~other_start_held & other_place_valid & (other_place[2] == rec_tag[2]))
+                       | (~other_start_held & other_ahead_held & (other_start_parity == rec_tag[2]))
                        | (other_start_held & (other_start_parity != rec_tag[2]) & TIE_YIELD));
 
   // take or drop a classified record
@@ -194,7 +239,7 @@ module pse_ingest_lane #(
 
   assign take_aligned = in_valid & rec_classified & rec_take & target_free & ~hold;
   assign drop_aligned = in_valid & rec_classified & ~rec_take;
-  assign drop_realign = in_valid & ~rec_classified & (~pass_start_seen | yield_start);
+  assign drop_realign = in_valid & ~rec_classified & ((~pass_start_seen & ~search_wait) | yield_start);
 
   assign take = take_aligned | begin_pass;
   assign consume = take | drop_aligned | drop_realign;
@@ -235,11 +280,17 @@ module pse_ingest_lane #(
       taken_parity <= 1'b0;
       history_valid <= 1'b0;
       history_parity <= 1'b0;
+      own_place_valid <= 1'b0;
+      own_place <= 3'd0;
       error <= 1'b0;
     end else begin
       if (drop_realign) begin
         history_valid <= 1'b1;
         history_parity <= rec_tag[2];
+        if (!rec_first_edge) begin
+          own_place_valid <= 1'b1;
+          own_place <= rec_tag;
+        end
       end
       if (begin_pass) begin
         aligned <= 1'b1;
