@@ -25,8 +25,10 @@ package pse_model_pkg;
     logic [11:0] mode;
   } record_t;
 
+  // a record used in quadrant index, with the upstream quadrant that sent it
   typedef struct packed {
     int index;
+    int upstream;
     record_t record;
   } stored_record_t;
 
@@ -444,7 +446,7 @@ package pse_model_pkg;
       end
     endfunction
 
-    function void take(input int lane, input record_t record, input bit last);
+    function void take(input int lane, input record_t record, input bit last, input int upstream);
       int index;
       index = lane_index[lane];
       if (!first_use[lane].exists(index)) begin
@@ -460,22 +462,22 @@ package pse_model_pkg;
       end else if (record.node >= 9'(NODES)) begin
         count_error(lane);
       end else begin
-        stored.push_back('{index: index, record: record});
+        stored.push_back('{index: index, upstream: upstream, record: record});
       end
       if (last) begin
         end_quadrant(lane);
       end
     endfunction
 
-    function void sequence_record(input int lane, input record_t record, input bit last);
+    function void sequence_record(input int lane, input record_t record, input bit last, input int upstream);
       logic [2:0] tag;
       tag = {record.parity, record.quadrant};
       if (tag == expected_tag[lane]) begin
-        take(lane, record, last);
+        take(lane, record, last, upstream);
       end else if (tag == next_tag(expected_tag[lane])) begin
         count_error(lane);
         end_quadrant(lane);
-        take(lane, record, last);
+        take(lane, record, last, upstream);
       end else begin
         count_error(lane);
       end
@@ -540,10 +542,15 @@ package pse_model_pkg;
       end
       quadrant_tag[0] = {held_record[0].parity, 2'd0};
       effect_edge = now;
-      take(0, held_record[0], held_last[0]);
+      take(0, held_record[0], held_last[0], upstream_quadrant(held_pass[0], held_record[0]));
       book_error(0);
-      take(1, held_record[1], held_last[1]);
+      take(1, held_record[1], held_last[1], upstream_quadrant(held_pass[1], held_record[1]));
       book_error(1);
+    endfunction
+
+    // the upstream pass and the quadrant that a record was sent for
+    function int upstream_quadrant(input int pass_id, input record_t record);
+      return pass_id * 4 + int'(record.quadrant);
     endfunction
 
     function void accept(input int lane, input logic [71:0] data, input bit last, input int pass_id);
@@ -552,7 +559,7 @@ package pse_model_pkg;
       effect_edge = now + 1;
       if (aligned) begin
         accepted[lane]++;
-        sequence_record(lane, record, last);
+        sequence_record(lane, record, last, upstream_quadrant(pass_id, record));
         book_error(lane);
         check_ahead(lane);
       end else begin
@@ -567,6 +574,7 @@ package pse_model_pkg;
         stored_record_t rest [$];
         word_queue_t words;
         int index;
+        int upstream;
         index = quadrants_done;
         if (!pass_config.exists(index / 4)) begin
           if (index / 4 < passes_started) begin
@@ -575,8 +583,16 @@ package pse_model_pkg;
           fault($sformatf("quadrant %0d ended in a pass that never started", index));
           pass_config[index / 4] = CONFIG_RESET;
         end
+        upstream = 0;
         foreach (stored[i]) begin
           if (stored[i].index == index) begin
+            if (records.size() == 0) begin
+              upstream = stored[i].upstream;
+            end else if (stored[i].upstream != upstream) begin
+              fault($sformatf("quadrant %0d mixes records of upstream pass %0d quadrant %0d and pass %0d quadrant %0d",
+                              index, upstream >>> 2, upstream & 3, stored[i].upstream >>> 2, stored[i].upstream & 3));
+              upstream = stored[i].upstream;
+            end
             records.push_back(stored[i].record);
           end else begin
             rest.push_back(stored[i]);

@@ -262,15 +262,20 @@ module pse_tb;
 
   // lane ready against the handshakes
   bit realign_begun;
-  bit realign_held [2];
-  bit realign_held_parity [2];
-  bit realign_dropping [2];
-  bit realign_dropping_parity [2];
-  bit realign_history_valid [2];
-  bit realign_history_parity [2];
   bit realign_just_begun;
+  bit search_first_edge;
+  bit search_valid [2];
+  logic [2:0] search_tag [2];
+  bit search_first [2];
+  bit search_history_valid [2];
+  bit search_history_parity [2];
+  bit search_place_valid [2];
+  logic [2:0] search_place [2];
   bit ahead_full [2];
-  int rule_count [1:3];
+  // begins, drops by rule 2 on a place, rule 3, rule 2 on a waiting record
+  int rule_count [1:4];
+  int wait_cycles_seen;
+  int tie_drops;
   int realign_checked;
   int ahead_checked;
 
@@ -284,21 +289,67 @@ module pse_tb;
     return 0;
   endfunction
 
-  function automatic bit realign_yields(input int lane);
-    int other;
-    other = 1 - lane;
-    if (!realign_held[other]) begin
-      return realign_history_valid[other] && realign_history_parity[other] == realign_held_parity[lane];
+  // realignment state of the cycle before an edge, from the records taken and dropped
+  function automatic bit search_start(input int lane);
+    return search_valid[lane] && search_history_valid[lane] && search_tag[lane][1:0] == 2'd0 &&
+           search_tag[lane][2] != search_history_parity[lane];
+  endfunction
+
+  function automatic bit search_has_place(input int lane);
+    return search_place_valid[lane] || search_start(lane);
+  endfunction
+
+  function automatic logic [2:0] search_place_of(input int lane);
+    return search_start(lane) ? search_tag[lane] : search_place[lane];
+  endfunction
+
+  // a record that is not a pass start, two or three quadrants ahead of the other
+  // lane's place, or in a placed lane while the other has no place
+  function automatic bit search_ahead(input int lane);
+    logic [2:0] lead;
+    if (!search_valid[lane] || search_start(lane)) begin
+      return 0;
     end
-    return lane == 0 && realign_held_parity[other] != realign_held_parity[lane];
+    if (!search_has_place(1 - lane)) begin
+      return search_place_valid[lane];
+    end
+    lead = search_tag[lane] - search_place_of(1 - lane);
+    return lead == 3'd2 || lead == 3'd3;
+  endfunction
+
+  // both lanes ahead: lane 0 goes on
+  function automatic bit search_waits(input int lane);
+    return search_ahead(lane) && !(lane == 0 && search_ahead(1));
+  endfunction
+
+  // rule 2 on a place or on a waiting record, or rule 3, for a lane holding a pass start
+  function automatic int search_yield_rule(input int lane);
+    int other;
+    bit parity;
+    other = 1 - lane;
+    parity = search_tag[lane][2];
+    if (!search_start(lane)) begin
+      return 0;
+    end
+    if (search_start(other)) begin
+      return (lane == 0 && search_tag[other][2] != parity) ? 3 : 0;
+    end
+    if (search_place_valid[other] && search_place[other][2] == parity) begin
+      return 2;
+    end
+    if (search_waits(other) && search_tag[other][2] == parity) begin
+      return 4;
+    end
+    return 0;
   endfunction
 
   // The realignment rules act on the state of the cycle before an edge, and a record
-  // taken at an edge reaches the history one edge later, when it is dropped. After a
-  // core reset both cost sets are open, so the lanes begin at the edge after the later
-  // pass start. The rules run until the first edge at which the core samples its reset.
+  // taken at an edge is in the lane from that edge. After a core reset both cost sets
+  // are open, so the lanes begin at the edge after the later pass start. The rules run
+  // until the first edge at which the core samples its reset.
   function automatic void follow_lane_ready(input bit taken [2]);
     logic ready [2];
+    logic want [2];
     bit begin_now;
     bit drop [2];
     int rule [2];
@@ -314,10 +365,11 @@ module pse_tb;
     if (!powered || core_reset_low(cycle - 1)) begin
       realign_begun = 0;
       realign_just_begun = 0;
+      search_first_edge = 1;
       for (int lane = 0; lane < 2; lane++) begin
-        realign_held[lane] = 0;
-        realign_dropping[lane] = 0;
-        realign_history_valid[lane] = 0;
+        search_valid[lane] = 0;
+        search_history_valid[lane] = 0;
+        search_place_valid[lane] = 0;
         ahead_full[lane] = 0;
       end
       return;
@@ -329,10 +381,11 @@ module pse_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (!realign_begun) begin
         realign_checked++;
-        if (ready[lane] !== !realign_held[lane]) begin
-          fail($sformatf("lane %0d ready %b while realigning, want %b (%s)", lane, ready[lane], !realign_held[lane],
-                         realign_held[lane] ? $sformatf("holding a pass start of parity %0d", realign_held_parity[lane]) :
-                                              "holding nothing"));
+        want[lane] = !search_start(lane) && !search_waits(lane);
+        wait_cycles_seen += search_waits(lane);
+        if (ready[lane] !== want[lane]) begin
+          fail($sformatf("lane %0d ready %b while realigning, want %b (%s; lane %0d %s)", lane, ready[lane], want[lane],
+                         search_describe(lane), 1 - lane, search_describe(1 - lane)));
         end
       end else if (realign_just_begun && ready[lane] !== 1'b1) begin
         fail($sformatf("lane %0d ready %b in the cycle after the lanes began", lane, ready[lane]));
@@ -345,25 +398,38 @@ module pse_tb;
       end
     end
 
+    if (trace && !realign_begun) begin
+      $display("%t realigning: lane 0 ready %b, %s; lane 1 ready %b, %s", $realtime, ready[0], search_describe(0),
+               ready[1], search_describe(1));
+    end
+
     // drop or begin at this edge
     realign_just_begun = 0;
     if (!realign_begun) begin
-      begin_now = realign_held[0] && realign_held[1] && realign_held_parity[0] == realign_held_parity[1];
+      begin_now = search_start(0) && search_start(1) && search_tag[0][2] == search_tag[1][2];
       for (int lane = 0; lane < 2; lane++) begin
-        rule[lane] = realign_held[1-lane] ? 3 : 2;
-        drop[lane] = realign_dropping[lane] || (realign_held[lane] && !begin_now && realign_yields(lane));
+        rule[lane] = begin_now ? 0 : search_yield_rule(lane);
+        drop[lane] = search_valid[lane] && !begin_now &&
+                     ((!search_start(lane) && !search_waits(lane)) || rule[lane] != 0);
+        if (drop[lane] && lane == 0 && search_ahead(0) && search_ahead(1)) begin
+          tie_drops++;
+        end
       end
       for (int lane = 0; lane < 2; lane++) begin
-        if (drop[lane] && realign_held[lane]) begin
+        if (!drop[lane]) begin
+          continue;
+        end
+        if (rule[lane] != 0) begin
           rule_count[rule[lane]]++;
           model.drop_held(lane);
-          realign_history_parity[lane] = realign_held_parity[lane];
-        end else if (drop[lane]) begin
-          realign_history_parity[lane] = realign_dropping_parity[lane];
         end
-        realign_history_valid[lane] |= drop[lane];
-        realign_held[lane] &= !drop[lane] && !begin_now;
-        realign_dropping[lane] = 0;
+        search_history_valid[lane] = 1;
+        search_history_parity[lane] = search_tag[lane][2];
+        if (!search_first[lane]) begin
+          search_place_valid[lane] = 1;
+          search_place[lane] = search_tag[lane];
+        end
+        search_valid[lane] = 0;
       end
       if (begin_now) begin
         rule_count[1]++;
@@ -379,19 +445,27 @@ module pse_tb;
         continue;
       end
       record = record_t'(lane == 0 ? cand0_data : cand1_data);
-      if (realign_history_valid[lane] && record.quadrant == 2'd0 && record.parity != realign_history_parity[lane]) begin
-        realign_held[lane] = 1;
-        realign_held_parity[lane] = record.parity;
-      end else begin
-        realign_dropping[lane] = 1;
-        realign_dropping_parity[lane] = record.parity;
-      end
+      search_valid[lane] = 1;
+      search_tag[lane] = {record.parity, record.quadrant};
+      search_first[lane] = search_first_edge;
     end
+    search_first_edge = 0;
 
     // the ahead limit, from the model's count of this edge
     for (int lane = 0; lane < 2; lane++) begin
       ahead_full[lane] = realign_begun && kept_ahead(lane) >= 2;
     end
+  endfunction
+
+  function automatic string search_describe(input int lane);
+    string text;
+    text = search_valid[lane] ? $sformatf("record {%0d, %0d}%s", search_tag[lane][2], search_tag[lane][1:0],
+                                          search_start(lane) ? " held as a pass start" :
+                                          search_waits(lane) ? " waiting" : "") : "no record";
+    if (search_place_valid[lane]) begin
+      text = {text, $sformatf(", place {%0d, %0d}", search_place[lane][2], search_place[lane][1:0])};
+    end
+    return text;
   endfunction
 
   // CU stream: compare every word, check the handshake and drive cu_ready
@@ -2003,19 +2077,149 @@ module pse_tb;
     return make_item(make_record(0, 0, quadrant, parity, 0, MODE_EMPTY), 1, -2 - lane, gap);
   endfunction
 
-  // Realignment before the first pass. Lane 0 holds a pass start of parity 0 while
-  // lane 1 takes its first record, of parity 0, one edge later, so lane 0 drops it by
-  // rule 2 once that record has been dropped. Lane 1 then holds parity 1 and lane 0
-  // parity 0, and lane 0 drops by rule 3. A record of parity 1 on lane 0 makes lane 1
-  // drop by rule 2, and both lanes begin on pass 0. The fragments belong to no pass,
-  // so the records of each lane get a pass id of their own.
+  // Realignment before the first pass. Both lanes hold pass starts of different
+  // parity, so lane 0 drops by rule 3, and its next record makes lane 1 drop by rule 2
+  // on a place. Lane 1 then holds parity 0 while lane 0 waits with a record two
+  // quadrants ahead of it, of parity 0, and lane 1 drops by rule 2 on that record. Next
+  // both lanes wait with records two and three quadrants ahead of each other, and lane 0
+  // drops. The priming records meet the same tie, and both lanes begin on pass 0. The
+  // fragments belong to no pass, so the records of each lane get a pass id of their own.
   task automatic push_realignment_cases();
-    push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd3, 1'b1, 0),
-                    realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd2, 1'b1, 0)});
-    push_items(1, '{realign_item(1, 2'd1, 1'b0, 1), realign_item(1, 2'd1, 1'b0, 0), realign_item(1, 2'd0, 1'b1, 0)});
+    push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd1, 1'b1, 0),
+                    realign_item(0, 2'd2, 1'b0, 4), realign_item(0, 2'd3, 1'b0, 0), realign_item(0, 2'd0, 1'b1, 0)});
+    push_items(1, '{realign_item(1, 2'd3, 1'b0, 0), realign_item(1, 2'd0, 1'b1, 0), realign_item(1, 2'd0, 1'b0, 0),
+                    realign_item(1, 2'd1, 1'b0, 0), realign_item(1, 2'd1, 1'b1, 1)});
   endtask
 
-  // sequencing phases: a missing last on lane 1, an empty pass start after a reset
+  // Lane 0 ends quadrants 0 and 1 of pass n, sends quadrant 2 as one empty record with
+  // last and enters pass n + 1 with a record of node 5 without last, which ends quadrant
+  // 3 with one error. The two-ahead rule then stops lane 0, and only then does lane 1
+  // send its pass n. Pass n keeps the set that it loaded at its own load edge, and a set
+  // committed since stays pending for the next pass to start. The set C2 is committed
+  // after pass n + 1 started (pending), between the two starts (between) or not at all.
+  localparam int BEHIND_NONE = 0;
+  localparam int BEHIND_PENDING = 1;
+  localparam int BEHIND_BETWEEN = 2;
+
+  task automatic lane_behind_pass(input int pass, input int commit_case);
+    item_queue_t items [3][4][2];
+    item_queue_t none;
+    pass_config_t first;
+    pass_config_t second;
+    realtime capture;
+    int access;
+    int entry;
+    logic parity;
+
+    drain(20000, 8);
+    if (model.passes_started != pass) begin
+      fail($sformatf("lane behind a pass: model at pass %0d, want %0d", model.passes_started, pass));
+    end
+    parity = 1'(pass);
+    for (int step = 0; step < 3; step++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        scattered_quadrant(2'(quadrant), 1'(pass + step), pass + step, (step == 0 || quadrant == 0) ? 100 : 20, 0,
+                           items[step][quadrant][0], items[step][quadrant][1]);
+      end
+    end
+
+    // C1 for pass n, C2 a different lambda with every split masked
+    first = random_settings(0);
+    first.lambda = 18'h3FFFF;
+    first.mask = 5'h1F;
+    second = random_settings(0);
+    second.lambda = 18'(64 + random_below(512));
+    second.mask = 5'h00;
+    configure(first);
+
+    // lane 0 enters pass n + 1, held there until C2 is in for the between case
+    if (commit_case == BEHIND_BETWEEN) begin
+      hold_from_pass = pass + 1;
+    end
+    push_items(0, items[0][0][0]);
+    push_items(0, items[0][1][0]);
+    push_items(0, append_last(none, 2'd2, parity, pass));
+    lane_queue[0].push_back(make_item(make_record(32'(1000 + random_below(1000)), 16'(random_below(4000)), 2'd0, !parity,
+                                                  9'd5, 12'd77), 0, pass + 1, 0));
+    for (int step = 1; step < 3; step++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        push_items(0, items[step][quadrant][0]);
+      end
+    end
+    wait_pass_start(pass);
+    while (!model.load_edge.exists(pass)) begin
+      @(posedge clk);
+    end
+    if (commit_case == BEHIND_BETWEEN) begin
+      configure(second);
+      hold_from_pass = 1 << 30;
+    end
+    wait_pass_start(pass + 1);
+    while (!model.load_edge.exists(pass + 1)) begin
+      @(posedge clk);
+    end
+    if (commit_case == BEHIND_PENDING) begin
+      configure(second);
+    end
+
+    // lane 0 stopped two ahead
+    wait_cycles(100);
+    $display("lane 0 at quadrant %0d and lane 1 at %0d, pass %0d started at edge %0d and pass %0d at %0d, lane 0 ready %b",
+             model.lane_index[0], model.lane_index[1], pass, model.start_edge[pass], pass + 1, model.start_edge[pass+1],
+             cand0_ready);
+    if (model.lane_index[0] != 4 * pass + 4 || model.lane_index[1] != 4 * pass || cand0_ready !== 1'b0) begin
+      fail("lane 0 is not a whole pass ahead of lane 1 and stopped");
+    end
+    reg_check(REG_COMMIT);
+    reg_check(REG_STATUS);
+
+    // lane 1 enters pass n at A, and COMMIT is read at A + 2
+    capture = next_capture(0);
+    access = edges_before(capture) + 3;
+    fork
+      transfer_at(capture, 0, REG_COMMIT, 0);
+      begin
+        int size;
+        wait_after_edge(access - 4);
+        for (int quadrant = 0; quadrant < 4; quadrant++) begin
+          push_items(1, items[0][quadrant][1]);
+        end
+        size = lane_queue[1].size();
+        while (lane_queue[1].size() == size) begin
+          @(posedge clk);
+        end
+        entry = taken_edge[1];
+      end
+    join
+    $display("lane 1 enters pass %0d at A %0d, COMMIT read at %0d", pass, entry, access);
+    if (entry != access - 2) begin
+      fail($sformatf("lane 1 entered pass %0d at edge %0d, want %0d", pass, entry, access - 2));
+    end
+    reg_check(REG_STATUS);
+    reg_check(REG_COMMIT);
+    for (int step = 1; step < 3; step++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        push_items(1, items[step][quadrant][1]);
+      end
+    end
+
+    // C2 pending up to the load edge of pass n + 2
+    wait_pass_start(pass + 2);
+    while (!model.load_edge.exists(pass + 2)) begin
+      @(posedge clk);
+    end
+    reg_check(REG_COMMIT);
+    reg_check(REG_STATUS);
+    drain(30000);
+    if (model.pass_config[pass] != first || (commit_case == BEHIND_BETWEEN && model.pass_config[pass+1] != second) ||
+        (commit_case == BEHIND_PENDING && model.pass_config[pass+2] != second)) begin
+      fail("model: passes of a lane behind did not take their sets");
+    end
+    check_counters();
+  endtask
+
+  // sequencing phases: a missing last on lane 1, lane 0 a whole pass ahead, an empty
+  // pass start after a reset
 
   // Lane 1 sends the root of quadrant 0 without last, then a mode-4095 record of
   // quadrant 1 without last, which ends quadrant 0 and carries no cost, with one error.
@@ -2140,9 +2344,9 @@ module pse_tb;
     // lane 0 ahead of lane 1, at the limit and then past it
     lane_ahead(4, 0);
     lane_ahead(5, 1);
-    if (rule_count[2] < 2 || rule_count[3] < 1 || ahead_checked == 0) begin
-      fail($sformatf("drops by rule 2 %0d and rule 3 %0d, %0d cycles at the ahead limit", rule_count[2], rule_count[3],
-                     ahead_checked));
+    if (rule_count[2] == 0 || rule_count[3] == 0 || rule_count[4] == 0 || tie_drops == 0 || ahead_checked == 0) begin
+      fail($sformatf("drops by rule 2 %0d on a place and %0d on a waiting record, by rule 3 %0d, %0d ties, %0d cycles %s",
+                     rule_count[2], rule_count[4], rule_count[3], tie_drops, ahead_checked, "at the ahead limit"));
     end
     $display("record errors %0d and %0d", model.errors[0], model.errors[1]);
     if (model.errors[0] == 0 || model.errors[1] == 0) begin
@@ -2155,6 +2359,11 @@ module pse_tb;
     reg_write32(REG_ERRORS1, 32'hFFFF_FFFF);
     reg_check(REG_ERRORS1);
     missing_last_lane1(6);
+
+    // lane 0 a whole pass ahead of lane 1
+    lane_behind_pass(7, BEHIND_PENDING);
+    lane_behind_pass(10, BEHIND_BETWEEN);
+    lane_behind_pass(13, BEHIND_NONE);
     empty_start_after_reset();
   endtask
 
@@ -3207,6 +3416,121 @@ module pse_tb;
     end
   endtask
 
+  // A core reset of the minimum length in a pass, and the upstream going on after it.
+  // Lane L has sent through quadrant sent_quadrant[L] of pass k, sent_percent[L] of its
+  // records, when rst_n falls. Run on, each upstream offers the rest of passes k to k + 3
+  // from the fall, after idle[L] cycles, so a record offered at once is held through the
+  // reset. Restarted, lane 1 may hold its next record on offer (offer), and after the
+  // reset each upstream leads with the empty record {not x, 3} after idle[L] cycles and
+  // sends pass k again, as pass k + 2, then k + 3. The lanes must begin on pass begin_pass.
+  task automatic reset_pacing(input string name, input int pass, input int sent_quadrant [2],
+                              input int sent_percent [2], input bit restart, input bit offer, input int idle [2],
+                              input int begin_pass);
+    item_queue_t items [2][$];
+    item_queue_t stream [2];
+    int sent [2];
+    int last_pass;
+
+    drain(20000, 8);
+    last_pass = pass + 3;
+    for (int step = 0; step < 4; step++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        item_queue_t lane0;
+        item_queue_t lane1;
+        scattered_quadrant(2'(quadrant), 1'(pass + step), pass + step, 12, 0, lane0, lane1);
+        stream[0] = {stream[0], lane0};
+        stream[1] = {stream[1], lane1};
+        items[0].push_back(lane0);
+        items[1].push_back(lane1);
+      end
+    end
+
+    // pass k up to the cut
+    for (int lane = 0; lane < 2; lane++) begin
+      sent[lane] = 0;
+      for (int quadrant = 0; quadrant < sent_quadrant[lane]; quadrant++) begin
+        sent[lane] += items[lane][quadrant].size();
+      end
+      sent[lane] += (items[lane][sent_quadrant[lane]].size() - 1) * sent_percent[lane] / 100;
+      for (int index = 0; index < sent[lane]; index++) begin
+        lane_queue[lane].push_back(stream[lane][index]);
+      end
+    end
+    while (lane_queue[0].size() > 0 || lane_queue[1].size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+
+    // the reset, with the upstream running on or holding a record on offer
+    $display("%s: core reset with lane 0 at record %0d of pass %0d and lane 1 at %0d", name, sent[0], pass, sent[1]);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(3);
+        for (int lane = 0; lane < 2; lane++) begin
+          if (!restart) begin
+            for (int index = sent[lane]; index < stream[lane].size(); index++) begin
+              lane_queue[lane].push_back(stream[lane][index]);
+            end
+            lane_queue[lane][0].gap = idle[lane];
+          end else if (lane == 1 && offer) begin
+            lane_queue[lane].push_back(stream[lane][sent[lane]]);
+          end
+        end
+      end
+    join
+
+    // the upstream restarts with the lead record
+    if (restart) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_queue[lane].push_back(make_item(make_record(0, 0, 2'd3, !1'(pass), 0, MODE_EMPTY), 1, -1, idle[lane]));
+      end
+      for (int step = 2; step < 4; step++) begin
+        for (int quadrant = 0; quadrant < 4; quadrant++) begin
+          item_queue_t lane0;
+          item_queue_t lane1;
+          scattered_quadrant(2'(quadrant), 1'(pass + step), pass + step, 12, 0, lane0, lane1);
+          push_items(0, lane0);
+          push_items(1, lane1);
+        end
+      end
+    end
+    drain(30000);
+    $display("%s: lanes began on passes %0d and %0d, %0d quadrants decided", name, model.held_pass[0],
+             model.held_pass[1], model.quadrants_done);
+    if (!model.aligned || model.held_pass[0] != begin_pass || model.held_pass[1] != begin_pass ||
+        model.quadrants_done != 4 * (last_pass - begin_pass + 1)) begin
+      fail($sformatf("%s: lanes began on passes %0d and %0d with %0d quadrants decided, want pass %0d and %0d", name,
+                     model.held_pass[0], model.held_pass[1], model.quadrants_done, begin_pass,
+                     4 * (last_pass - begin_pass + 1)));
+    end
+    check_counters();
+  endtask
+
+  // each upstream pacing that the interface allows after a core reset alone
+  task automatic run_reset_pacings();
+    int waits;
+    waits = wait_cycles_seen;
+    ready_mode = READY_ALWAYS;
+    configure(random_settings(10));
+    reset_pacing("lane 0 a quadrant ahead runs on, lane 1 idle 4000 cycles", 20, '{4, 3}, '{0, 50}, 0, 0, '{0, 4000},
+                 22);
+    reset_pacing("restart, lane 1 holds {x, 1} on offer and leads 1500 cycles later", 26, '{1, 1}, '{50, 60}, 1, 1,
+                 '{0, 1500}, 28);
+    reset_pacing("restart without a held record, lane 0 leads 2500 cycles later", 32, '{1, 2}, '{30, 10}, 1, 0,
+                 '{2500, 0}, 34);
+    reset_pacing("lane 1 a quadrant ahead runs on, lane 0 idle 3000 cycles", 38, '{2, 3}, '{50, 0}, 0, 0, '{3000, 0},
+                 39);
+    reset_pacing("lane 0 two quadrants ahead runs on, lane 1 idle 2000 cycles", 44, '{3, 1}, '{0, 50}, 0, 0,
+                 '{0, 2000}, 45);
+    reset_pacing("lane 1 two quadrants ahead runs on, lane 0 idle 2000 cycles", 50, '{1, 3}, '{50, 0}, 0, 0,
+                 '{2000, 0}, 51);
+    reset_pacing("both lanes in one quadrant run on", 56, '{2, 2}, '{40, 70}, 0, 0, '{0, 0}, 57);
+    if (wait_cycles_seen == waits) begin
+      fail("no lane waited while realigning after a core reset");
+    end
+  endtask
+
   task automatic run_resets();
     check_test_mode_resets();
 
@@ -3253,6 +3577,7 @@ module pse_tb;
     drain(40000);
     check_counters();
     check_phase_counts();
+    run_reset_pacings();
   endtask
 
   // main
@@ -3341,8 +3666,10 @@ module pse_tb;
     if (model.faults > 0) begin
       fail($sformatf("%0d model faults", model.faults));
     end
-    $display("ready checked in %0d realigning and %0d ahead-limit lane-cycles; begins %0d, drops by rule 2 %0d, 3 %0d",
-             realign_checked, ahead_checked, rule_count[1], rule_count[2], rule_count[3]);
+    $display("ready checked in %0d realigning and %0d ahead-limit lane-cycles; %0d lane-cycles waited, %0d ties",
+             realign_checked, ahead_checked, wait_cycles_seen, tie_drops);
+    $display("begins %0d, drops by rule 2 %0d on a place and %0d on a waiting record, by rule 3 %0d", rule_count[1],
+             rule_count[2], rule_count[4], rule_count[3]);
     $display("%0d CU words checked in %0d cycles", words_checked, cycle);
     $display("%0d register transfers close after a reset, checked at reg_ack", unplanned_transfers);
     if (failures == 0) begin
