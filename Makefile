@@ -1,10 +1,9 @@
 # Okahandja-PSE: build, checks and hand-off views
 #
 # make ci        what every landing runs (about 20 minutes)
-# make signoff   every level from a clean checkout to release 1.4's GDS, the
-#                ECO of release 1.5 on it, then sign-off of the ECO's layout
-#                at 1.0 and 1.1 GHz, the project's own checks on it and the
-#                views
+# make signoff   every level from a clean checkout to GDS, then sign-off of
+#                the layout at 1.0 and 1.1 GHz, the project's own checks on it
+#                and the views
 #                (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
 SHELL := /bin/bash
@@ -16,11 +15,9 @@ include tools/tools.mk
 -include tools/views.mk
 
 SIGNOFF_CONFIG := signoff/pse.toml
-SIGNOFF_ECO_CONFIG := signoff/pse-eco.toml
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
-SIGNOFF_ECO = signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
 GRADE_1100 = -D grade=-1100 -D bench_period=0.909
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
@@ -44,10 +41,9 @@ docs:
 	  python3 -m docutils --halt=2 --report=2 $$page build/doc/$$(basename $$page .rst).html; \
 	done
 
-# Both sign-off configurations read, without running a check
+# The sign-off configuration read, without running a check
 configs:
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff validate $(SIGNOFF_ECO_CONFIG)
 
 # Lock, design description, testbench, coverage and mutants on the RTL
 function:
@@ -77,14 +73,13 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 	$(SIGNOFF) $(GRADE_1100) --early $(PLACED_DEF) --out build/signoff/early-1100
 
-ci: check-nodes docs configs function status-proof status-proof-faults lanes lanes-faults ram-clock ram-clock-faults check-floorplan check-floorplan-faults equivalence early
+ci: check-nodes docs configs function status-proof status-proof-faults lanes lanes-faults ram-clock ram-clock-faults check-floorplan check-floorplan-faults port-buffers-placed equivalence early
 
-# Clock tree, routing and GDS of release 1.4, the ECO of release 1.5 on it,
-# and the layout pictures
-layout: layout-gds layout-eco layout-images
+# Clock tree, routing, GDS and the layout pictures
+layout: layout-gds layout-images
 
-# Every check of the sign-off command on the ECO's layout at both speed
-# grades, then our own checks on it and the hand-off views
+# Every check of the sign-off command on the layout at both speed grades,
+# then our own checks on it and the hand-off views
 # Every part runs even when one before it fails, and the target fails at the
 # end if any did, so that an open item still leaves the views behind.
 # The two grades run one after the other. They share the record, and the
@@ -96,16 +91,16 @@ SIGNOFF_GRADE_JOBS = 1
 signoff-grades: signoff-1000 signoff-1100
 
 signoff-1000:
-	$(SIGNOFF_ECO) --out build/signoff/pse-eco
+	$(SIGNOFF) --out build/signoff/pse
 
 signoff-1100:
-	$(SIGNOFF_ECO) $(GRADE_1100) --out build/signoff/pse-eco-1100
+	$(SIGNOFF) $(GRADE_1100) --out build/signoff/pse-1100
 
 signoff: layout
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_GRADE_JOBS) -O signoff-grades || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	$(MAKE) port-buffers port-buffers-faults eco-faults || status=1; \
+	$(MAKE) port-buffers port-buffers-faults || status=1; \
 	$(MAKE) netlist-checks-final || status=1; \
 	$(MAKE) netlist-faults-final || status=1; \
 	$(MAKE) -j 4 VIEWS_THREADS=1 views views-faults || status=1; \

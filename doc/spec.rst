@@ -977,43 +977,22 @@ bound keeps the check and the layout rule simple and keeps the top's long
 wires out of the block's port nets. ``flow/check_port_buffers.tcl`` checks
 it on the routed layout.
 
-Port-buffer ECO (release 1.5)
+Placement of the port buffers
 -----------------------------
 
-Release 1.4's layout is kept and changed by an ECO on its routed database
-(``flow/port_eco.tcl``), under the rules for ECOs: its RTL, constraints and
-flow scripts stay as they are, the ECO runs as a flow variant of its own
-from a copy of release 1.4's final layout, and the sign-off configuration
-``signoff/pse-eco.toml`` has a frozen table against that copy.
+Global placement pulls each port buffer towards the logic behind it, and
+left up to 19 of them beyond the bound on the current netlist. So right after
+global placement the flow puts every input and output buffer at the core's
+edge at its pin (``flow/place.tcl``), and detailed placement gives it the
+nearest free site. The wire between the buffer and the logic behind it is
+then an ordinary net, which repair buffers and sizes with the rest of the
+design. ``make ci`` runs the port-buffer check on the placed design, and
+``make signoff`` on the routed one.
 
-The ECO removes the fill, moves each buffer beyond the bound to the core's
-edge at its pin and legalizes it with every other cell locked, destroys the
-wires of the nets whose pins moved and routes them again, fills again and
-writes the ECO's database. It fails unless the router reports no violation.
-A moved path is broken when its hold at FF falls below 6 ps (the margin to
-which release 1.4 was closed) or its setup at SS in the 1.1 GHz grade falls
-more than 1 ps below release 1.4's, on the router's extracted timing with
-the flow's constraints, which leave ``scan_en`` free so that shift paths are
-timed too. A broken path is repaired in the same script and nothing else:
-
-- an input's hold: the moved buffer's old site takes a new BUFx2 between it
-  and the rest of the path, which keeps the old wire and gains a stage
-  (``scan_in[3]``: hold at FF 1.4 ps after the move, 27.0 ps repaired,
-  against 25.5 ps in release 1.4);
-- an output's setup: the driver, which now takes the long wire, one size up
-  at a time within its family (``scan_out[0]``: setup at SS 317.9 ps after
-  the move against 348.2 ps; its register, SDFHx1, went to SDFHx4 and reads
-  373.1 ps). A new size has its own pin shapes, the clock pin's too, so
-  every net of the register is routed again, its clock leaf net included. A
-  buffer beside the driver instead kept 330 to 331 ps at every size from
-  BUFx4 to BUFx12, since the cost was the added stage, not the wire.
-
-A new layout would place the port buffers at their pins itself: after
-global placement, each input and output buffer is put at a site at its pin
-and fixed before detailed placement, the port nets are kept from hold
-repair so that its buffers go behind the port buffer, and the port-buffer
-check runs on the placed design. Release 1.4's flow scripts stay unchanged
-for this ECO.
+Release 1.5 reached the bound by an ECO on release 1.4's routed database
+instead (``flow/port_eco.tcl``, with its own sign-off configuration
+``signoff/pse-eco.toml`` and frozen table). The layout no longer needs it,
+so it stays in the tree outside the build, and runs at commit fcc9813.
 
 Timing budget
 =============

@@ -1,6 +1,7 @@
 # Every port buffer within the specification's bound of its pin, on a
-# routed layout read from DEF (PORT_DEF), with the bound in um
-# (PORT_BUFFER_BOUND). The table of all ports goes to PORT_BUFFERS_OUT.
+# layout read from DEF (PORT_DEF), with the bound in um (PORT_BUFFER_BOUND).
+# The table of all ports goes to PORT_BUFFERS_OUT. A placed design has no
+# clock tree yet, and PORT_SKIP names the clock ports to leave out.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,7 +19,11 @@ puts $table "port\tdirection\tcell\tpin\tdistance_um"
 set over {}
 set worst {"" 0.0}
 set count 0
-foreach entry [port_buffers] {
+set skip {}
+if {[info exists ::env(PORT_SKIP)]} {
+  set skip $::env(PORT_SKIP)
+}
+foreach entry [port_buffers $skip] {
   lassign $entry port direction inst pin distance
   if {$inst eq ""} {
     puts $table "$port\t$direction\t\t\t"

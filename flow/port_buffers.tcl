@@ -3,19 +3,20 @@
 # signal output, with the Manhattan distance in um from the centre of the
 # port's pin to the centre of that cell's pin on the port net. A port with
 # no cell on its net (an unread input) is given with an empty cell.
-# Returns a list of {port direction instance pin distance}.
+# Ports named in skip are left out. Returns a list of {port direction
+# instance pin distance}.
 
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-proc port_buffers {} {
+proc port_buffers {{skip {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set found {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getName] in $skip} {
       continue
     }
     set direction [string tolower [$bterm getIoType]]

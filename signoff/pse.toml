@@ -1,4 +1,5 @@
-# Okahandja-PSE sign-off configuration, following the implementation
+# Okahandja-PSE sign-off configuration of the block, at 1.0 GHz and, with
+# -D grade=-1100, at 1.1 GHz
 include = "signoff/pse.limits.toml"
 name = "pse$grade"
 design = "design.json"
@@ -105,3 +106,28 @@ reason = "held from before the request rises until the acknowledge is seen; the 
 scheme = "qualified"
 from = ["u_reg_bridge.held_read_data"]
 reason = "held from before the acknowledge rises until the next request; the front end copies it only on the synchronized acknowledge"
+
+# planted RTL errors that the bench must catch
+[[fault]]
+patch = "tests/faults/commit_boundary.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/errors_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_ack_without_access.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sum_top_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/exclusion_low_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/realign_drop_rule.patch"
+fails = "bench"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of a placed DEF with two faults, for showing that the floorplan and scan check fails."""
+"""A copy of a placed DEF with faults, for showing that the floorplan, scan and port-buffer checks fail."""
 
 import argparse
 import re
@@ -31,22 +31,47 @@ def cut_scan_input(text, instance):
     return text.replace(" " + pattern, "", 1)
 
 
+def to_centre(text, instance):
+    """Move one placed cell to the middle of the die."""
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        raise SystemExit("no DIEAREA")
+    x = (int(die.group(1)) + int(die.group(3))) // 2
+    y = (int(die.group(2)) + int(die.group(4))) // 2
+    found = list(re.finditer(r"^(\s*- " + re.escape(instance) + r" \S+ .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))",
+                             text, re.M))
+    if len(found) != 1:
+        raise SystemExit(f"placed cell {instance} found {len(found)} times")
+    match = found[0]
+    return text[:match.start(2)] + f"{x} {y}" + text[match.end(3):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--swap-pins", nargs=2, metavar="PIN", required=True)
-    parser.add_argument("--cut-scan", metavar="INSTANCE", required=True)
+    parser.add_argument("--swap-pins", nargs=2, metavar="PIN")
+    parser.add_argument("--cut-scan", metavar="INSTANCE")
+    parser.add_argument("--to-centre", metavar="INSTANCE")
     arguments = parser.parse_args()
+    if not (arguments.swap_pins or arguments.cut_scan or arguments.to_centre):
+        parser.error("no fault given")
 
     with open(arguments.source) as file:
         text = file.read()
-    text = swap_pins(text, *arguments.swap_pins)
-    text = cut_scan_input(text, arguments.cut_scan)
+    done = []
+    if arguments.swap_pins:
+        text = swap_pins(text, *arguments.swap_pins)
+        done.append(f"pins {' and '.join(arguments.swap_pins)} exchanged")
+    if arguments.cut_scan:
+        text = cut_scan_input(text, arguments.cut_scan)
+        done.append(f"{arguments.cut_scan} SI taken off its net")
+    if arguments.to_centre:
+        text = to_centre(text, arguments.to_centre)
+        done.append(f"{arguments.to_centre} moved to the middle of the die")
     with open(arguments.target, "w") as file:
         file.write(text)
-    print(f"{arguments.target}: pins {' and '.join(arguments.swap_pins)} exchanged, "
-          f"{arguments.cut_scan} SI taken off its net")
+    print(f"{arguments.target}: {', '.join(done)}")
     return 0
 
 
