@@ -135,11 +135,10 @@ TARGETS_CLOCK_TREE ?= optional
 # The clock targets are measured on a routed block (TARGETS_CLOCK_TREE=required)
 # at SS and at FF, one corner a run; CLOCK_PLAN_SHIFT moves the planned offsets.
 CLOCK_PLAN_SHIFT ?= 0
-# The ECO's layout keeps release 1.4's latest arrival and spread at SS and
-# FF, with 0.5 ps for the wires that it routes again.
+# An ECO keeps the latest arrival and spread at SS and FF of the layout that
+# it changes (CLOCK_BARS), with 0.5 ps for the wires that it routes again.
 CLOCK_BARS ?=
 CLOCK_BAR_TOLERANCE ?= 0.5
-RELEASE_CLOCK_BARS := SS 210.8 27.6 FF 144.1 20.2
 netlist-targets:
 	status=0; \
 	TARGETS_FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD_EXE) -exit -no_init tests/netlist/floorplan_targets.tcl \
@@ -163,8 +162,7 @@ netlist-targets:
 netlist-checks-final:
 	$(MAKE) --no-print-directory netlist-checks GATE_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final \
 		CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/pse/base/scan_chains_tree.txt \
-		TARGETS_DB=$(FINAL_RESULTS)/6_final.odb TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required \
-		CLOCK_BARS="$(RELEASE_CLOCK_BARS)"
+		TARGETS_DB=$(FINAL_RESULTS)/6_final.odb TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required
 
 # Each netlist check once on a damaged netlist, where it must fail. The
 # targets fail on the placed layout when a clock tree is required.
@@ -228,14 +226,10 @@ netlist-faults-final:
 		GATE_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_OUT=$(CHECKS_BUILD)/final FAULTS=$(CHECKS_BUILD)/final/faults \
 		CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/pse/base/scan_chains_tree.txt
 
-# The clock targets on the routed block against a plan moved by 40 ps, and
-# against bars that put the latest arrival at SS at 205 ps
+# The clock targets on the routed block against a plan moved by 40 ps
 clock-targets-faults:
 	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
 		TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_PLAN_SHIFT=40
-	! $(MAKE) --no-print-directory netlist-targets TARGETS_DB=$(FINAL_RESULTS)/6_final.odb \
-		TARGETS_SPEF=$(FINAL_RESULTS)/6_final.spef TARGETS_CLOCK_TREE=required CLOCK_BAR_TOLERANCE=0 \
-		CLOCK_BARS="SS 205.0 27.6 FF 144.1 20.2"
 
 # The floorplan and scan check on the routed block, whose chains were
 # stitched again under the clock tree
@@ -243,8 +237,8 @@ check-floorplan-final: $(FINAL_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_NETLIST) $(OPENROAD_EXE) -exit -no_init flow/check_floorplan.tcl
 
 # Every port buffer within the specification's bound of its pin on the
-# routed block, and the same check on the ECO's start (release 1.4's
-# layout), where it must fail
+# routed block, and the same check on a copy with cu_data[0]'s buffer moved to
+# the middle of the die, where it must fail
 PORT_BUFFERS_OUT := $(CHECKS_BUILD)/final/port_buffers
 PORT_BUFFERS_CHECK = PORT_BUFFER_BOUND=$(PORT_BUFFER_BOUND) openroad -exit -no_init flow/check_port_buffers.tcl
 .PHONY: port-buffers port-buffers-faults
@@ -254,26 +248,24 @@ port-buffers: $(FINAL_RESULTS)/6_final.def
 		|| (grep -E '^(FAIL|    )|rror' $(PORT_BUFFERS_OUT)/final.log; false)
 	grep -E '^PASS' $(PORT_BUFFERS_OUT)/final.log
 
-port-buffers-faults: $(ECO_START)
-	mkdir -p $(PORT_BUFFERS_OUT)
-	status=0; PORT_DEF=$< PORT_BUFFERS_OUT=$(PORT_BUFFERS_OUT)/start.tsv $(PORT_BUFFERS_CHECK) \
-		> $(PORT_BUFFERS_OUT)/start.log 2>&1 || status=$$?; \
-		grep -E '^(PASS|FAIL|    )' $(PORT_BUFFERS_OUT)/start.log; \
-		test $$status -ne 0 && grep -q '^FAIL .* port buffers beyond' $(PORT_BUFFERS_OUT)/start.log
+# The same bound on the placed design, for every landing, with the clock
+# ports left out until the tree is built
+.PHONY: port-buffers-placed
+port-buffers-placed: $(FLOW_RESULTS)/3_3_place_gp.def
+	mkdir -p $(CHECKS_BUILD)/placed/port_buffers
+	PORT_DEF=$< PORT_SKIP='clk cfg_clk' PORT_BUFFERS_OUT=$(CHECKS_BUILD)/placed/port_buffers/placed.tsv $(PORT_BUFFERS_CHECK) \
+		> $(CHECKS_BUILD)/placed/port_buffers/placed.log 2>&1 \
+		|| (grep -E '^(FAIL|    )|rror' $(CHECKS_BUILD)/placed/port_buffers/placed.log; false)
+	grep -E '^PASS' $(CHECKS_BUILD)/placed/port_buffers/placed.log
 
-# The ECO with routing blockages over the pin of a port whose buffer it
-# moves: it must stop on the router's violations and write no database.
-ECO_FAULT_RESULTS := $(FLOW_WORK)/results/asap7/pse/eco_fault
-ECO_FAULT_LOG := $(FLOW_WORK)/logs/asap7/pse/eco_fault/6_0_eco.log
-.PHONY: eco-faults
-eco-faults: $(FLOW_RESULTS)/6_final.def
-	rm -rf $(ECO_FAULT_RESULTS) $(ECO_FAULT_LOG)
-	$(FLOW_MAKE) FLOW_VARIANT=eco_fault PORT_BUFFER_BOUND=$(PORT_BUFFER_BOUND) run \
-		RUN_SCRIPT=$(abspath tests/faults/eco_blocked_pin.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || true
-	grep -E '^FAULT:|^ECO: round|violations remain' $(ECO_FAULT_LOG)
-	grep -q 'ECO: [0-9]* routing violations remain' $(ECO_FAULT_LOG)
-	! grep -q '^ECO: done' $(ECO_FAULT_LOG)
-	test ! -e $(ECO_FAULT_RESULTS)/5_route.odb
+port-buffers-faults: $(FINAL_RESULTS)/6_final.def port-buffers
+	buffer=$$(awk -F'\t' '$$1 == "cu_data[0]" { print $$3 }' $(PORT_BUFFERS_OUT)/final.tsv); \
+		test -n "$$buffer" && python3 tests/faults/damage_def.py $< $(PORT_BUFFERS_OUT)/far.def --to-centre "$$buffer"
+	status=0; PORT_DEF=$(PORT_BUFFERS_OUT)/far.def PORT_BUFFERS_OUT=$(PORT_BUFFERS_OUT)/far.tsv $(PORT_BUFFERS_CHECK) \
+		> $(PORT_BUFFERS_OUT)/far.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|    )' $(PORT_BUFFERS_OUT)/far.log; \
+		test $$status -ne 0 && grep -q '^FAIL .* port buffers beyond' $(PORT_BUFFERS_OUT)/far.log && \
+		grep -q '^    cu_data\[0\]: ' $(PORT_BUFFERS_OUT)/far.log
 
 # The same check on a placed DEF with two south pins exchanged and the first
 # scan input of chain 3 taken off its net. It passes only when the check

@@ -106,45 +106,18 @@ layout-route: $(FLOW_RESULTS)/5_route.odb
 layout-final: $(FLOW_RESULTS)/6_final.def
 layout-gds: $(FLOW_RESULTS)/6_final.gds
 
-# ECO on the routed block (release 1.5)
-# Release 1.4's final layout is copied aside as the ECO's start, which the
-# sign-off configuration's frozen check reads. The ECO runs as the flow
-# variant eco, from the base variant's final database, and the finishing
-# steps then run in that variant. The port buffers beyond the bound move to
-# their pins (specification, Port buffers and the timing models).
+# Every port buffer lies within the specification's bound of its pin
+# (Port buffers and the timing models). Placement puts the buffers at their
+# pins (flow/place.tcl), so the layout needs no ECO for them. Release 1.5's
+# port-buffer ECO on release 1.4's routed block (flow/port_eco.tcl and
+# signoff/pse-eco.toml) stays in the tree outside the build, and runs at
+# commit fcc9813.
 PORT_BUFFER_BOUND := 60
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/pse/eco
-ECO_LOGS := $(FLOW_WORK)/logs/asap7/pse/eco
-ECO_START := $(FLOW_WORK)/start/6_final.def
-FINAL_RESULTS := $(ECO_RESULTS)
-FLOW_MAKE_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
+FINAL_RESULTS := $(FLOW_RESULTS)
 
-$(ECO_START): $(FLOW_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
-
-STAMP_FILES_eco = flow/port_eco.tcl flow/port_buffers.tcl
-STAMP_TEXT_eco = $(PORT_BUFFER_BOUND)
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.def $(ECO_START) $(STAMPS)/eco.sha1
-	rm -f $@
-	$(FLOW_MAKE_ECO) PORT_BUFFER_BOUND=$(PORT_BUFFER_BOUND) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) \
-		RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	@grep -E '^ECO:' $(ECO_LOGS)/6_0_eco.log | grep -v '^ECO: path'
-	@grep -q '^ECO: done' $(ECO_LOGS)/6_0_eco.log
-	test -f $@
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.sha1
-	$(FLOW_MAKE_ECO) do-finish
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	$(FLOW_MAKE_ECO) do-gds
-
-.PHONY: layout-eco
-layout-eco: $(ECO_RESULTS)/6_final.gds
-
-# Layout pictures of the placed block and the routed one after the ECO, and a
-# small one of the routed block for the README. OpenROAD draws them from DEF,
-# since laypnr draws none and OpenROAD can't read laypnr's database.
+# Layout pictures of the placed block and the routed one, and a small one of
+# the routed block for the README. OpenROAD draws them from DEF, since laypnr
+# draws none and OpenROAD can't read laypnr's database.
 $(FLOW_BUILD)/pse_placed.def: $(FLOW_RESULTS)/3_place.odb
 	DB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
 

@@ -7,15 +7,14 @@
 
 VIEWS ?= build/views
 
-# The layout that is handed over: the flow's final results, or those of the
-# ECO that follows them
+# The layout that is handed over: the flow's final results
 FINAL_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_WORK = $(VIEWS)/work
 
 # The whole sign-off runs on this layout at 1.0 and 1.1 GHz, whose reports
 # are handed over
-SIGNOFF_OUT ?= build/signoff/pse-eco
-SIGNOFF_OUT_1100 ?= build/signoff/pse-eco-1100
+SIGNOFF_OUT ?= build/signoff/pse
+SIGNOFF_OUT_1100 ?= build/signoff/pse-1100
 
 # Each session takes VIEWS_THREADS threads: give 1 with make -j 4.
 VIEWS_THREADS ?= 4
