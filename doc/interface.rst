@@ -243,7 +243,7 @@ gives what it then does. A record counts at most one error, in the ``ERRORS0`` o
        the next quadrant
      - yes
    * - any other {parity, quadrant}
-     - dropped
+     - dropped, ``last`` included
      - yes
    * - mode 4095 with ``last`` = 1
      - carries no cost, its ``last`` ends the quadrant (the node field is
@@ -255,6 +255,8 @@ gives what it then does. A record counts at most one error, in the ``ERRORS0`` o
    * - mode below 4095 and node 450 or more
      - carries no cost, its ``last`` still ends the quadrant
      - yes
+
+The last three rows apply to a record that is used.
 
 ``last`` on a used record ends E, and the lane expects the next quadrant. A lane
 that has nothing more for a quadrant sends a mode-4095 record with ``last`` = 1.
@@ -268,10 +270,9 @@ of quadrants that it has ended and the other lane has not, where a quadrant
 ends at its ``last`` or at the first record of the next quadrant. One quadrant
 ahead, both cost sets ingest and neither lane waits for the other. A lane that
 has ended q + 1 while the other is still in q is two ahead, and its next
-quadrant, q + 2, needs the cost set that q still holds. The lane then takes the
-first record that it uses in q + 2 or later and one more record of any kind,
-and keeps both. Its ``candN_ready`` is low from the cycle after the second
-handshake until the reduction of q has finished and the set is free again.
+quadrant, q + 2, needs the cost set that q still holds. A used record whose
+quadrant's cost set is not yet free waits in the lane. The lane takes one more
+record of any kind behind it, and ``candN_ready`` is low while it holds both.
 The other lane is not held back by it.
 
 The limit counts records, not quadrants. Records that the lane drops before
@@ -339,8 +340,11 @@ A lane applies these rules in every cycle while it holds or waits. A pass start
 that a lane takes at an edge is held from that edge, and a record that waits
 waits from that edge. A record that it drops counts from the following edge,
 and a held start or a record that waited counts as dropped from the edge of the
-drop. A lane drops at the edge after the rule that lets it go applies, and its
-``candN_ready`` is high again in the next cycle. When both lanes hold pass
+drop. A lane drops a held start at the edge after the rule that lets it go
+applies, and its ``candN_ready`` is high again in the next cycle. A waiting
+record is dropped at the end of the first cycle in which it no longer waits.
+``candN_ready`` is already high in that cycle, so the lane can take its next
+record at the same edge. When both lanes hold pass
 starts of one parity and the cost set of quadrant 0 is free, they begin at the
 edge after the later of the two pass-start handshakes, where ``STATUS`` bits 2
 and 3 clear. Their next records can be taken one edge later, which is also the
@@ -467,6 +471,15 @@ Quadrants come out in order 0 to 3 and passes in order. A quadrant has
 between 1 and 64 CUs. A quadrant without any record gives one CU, the 64x64
 root with mode 4095 and bit 30 set. As an example, the root of quadrant 1
 coded whole with mode 17 gives ``0x10F08011``.
+
+With ``cu_ready`` high, the last CU of a quadrant is offered at most 1,800
+cycles after the edge at which both lanes have ended it. The figure comes from
+the block's quadrant schedule. When one lane was four quadrants ahead, the
+quadrant can wait for the reductions of the three quadrants before it, which
+take 356 cycles each from start to start. Its own reduction takes 355 cycles and
+its traceback at most 317. The ingest drain before the first of these
+reductions takes at most 50 cycles (the lane pipeline, one cycle for each of
+the 32 merge-cache entries and the bank writer).
 
 Registers
 =========
@@ -600,6 +613,8 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 one ``cfg_clk`` cycle. For a read, ``reg_rdata`` is valid in that cycle and
 holds its value until the next read completes. A write leaves it unchanged.
 ``reg_req`` high in the cycle after ``reg_ack`` is a new transfer.
+``cfg_clk`` may stop while no transfer is in flight. The core and both streams
+do not need it.
 
 The front end captures the transfer when it is idle and passes it to the core
 by a four-phase handshake. The core performs the access at one ``clk`` edge,
@@ -670,8 +685,9 @@ taken at edge m + 3. In silicon each end can come one cycle later.
 ``cfg_rst_n`` follows the same count in ``cfg_clk`` cycles. The front end
 captures no transfer in cycles n + 2 to m + 1. ``reg_ack`` is low from cycle
 n + 2, because the synchronized reset masks it at once, and ``reg_rdata`` is
-cleared at edge n + 3. After the reset it captures nothing until it sees
-the core's acknowledge low.
+cleared at edge n + 3. In cycle n + 2 ``reg_rdata`` may show the data of a
+read whose ``reg_ack`` the reset masks. After the reset it captures nothing
+until it sees the core's acknowledge low.
 
 Minimum length
 --------------
