@@ -10,8 +10,9 @@ from the power plan (specification, Power), the next seven from the
 plan of the port-buffer ECO (specification, Port buffers and the timing
 models), and the last five from a reading of release 1.5's RTL, bench and
 interface document against each other, with short directed simulations.
-The last three come from a reading of release 1.6's run record, bench and
-README.
+The next three come from a reading of release 1.6's run record, bench and
+README, and the last two from a reading of release 1.7's ingest against the
+interface's commit rule and realignment.
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -113,9 +114,10 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
        the records of different passes.
      - high
      - Each record carries its pass parity, and after a core reset each lane
-       realigns on a pass start that both lanes share.
+       realigns on a pass start that both lanes share, keeping step with the
+       other lane by {parity, quadrant} while it searches.
      - ``+test=resets`` (core reset in mid-pass with the upstream still
-       sending)
+       sending, and the upstream pacings of the next row)
    * - A shadow write held while a commit was pending could hang the register
        port when no pass followed.
      - high
@@ -294,6 +296,30 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - Release 1.7 is one ``make signoff`` from a clean checkout of one
        commit, with the record check judged, then the release bars.
      - run 18
+   * - Lane 0 enters pass n + 1 before lane 1 has sent anything of pass n.
+       Lane 1's first record of pass n differs in parity from the last pass
+       started, so it starts pass n again, loads a pending set into it and
+       decides pass n with the next pass's context.
+     - high
+     - Each lane counts the started passes that it has not entered, and only
+       a lane that enters a pass beyond every pass started starts one.
+     - ``+test=sequencing`` (a lane a whole pass behind, with a set pending,
+       committed between the starts, or none)
+   * - After a core reset one upstream runs on while the other is idle, or
+       restarts behind a record held on offer through the reset. Parity then
+       cannot tell pass k from pass k + 2, rule 2 reads the other lane's
+       records of pass k as inside pass k + 2, and the lanes begin two passes
+       apart and merge their records until the next reset.
+     - high
+     - While searching, a lane waits when its record is two or three
+       quadrants ahead of the other lane's place or when the other lane has
+       no place yet, and the record taken at the first edge gives no place.
+       Lanes three or four quadrants apart at the reset cannot be ordered by
+       {parity, quadrant}, and the interface asks the upstream to restart
+       then.
+     - ``+test=resets`` (runs on with either lane idle, restarts with and
+       without a held record), a check that each decided quadrant comes from
+       one upstream quadrant
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest
