@@ -557,19 +557,34 @@ def check_model(args):
     compare(checks, block, model, args.tolerance, f"{corner} port slacks against the router on the routed block",
             clocked)
     ports, ends = read_signoff(args.signoff_tsv)
-    unnamed = sorted({name for name, _ in clocked} - {name for name, _ in ports})
+    record = (ports, ends, read_wires(args.wires))
+
+    # An input whose worst path the run's record hides at its endpoint,
+    # behind a path from elsewhere with no more slack, is held to our timing,
+    # which the constraint check holds to that endpoint's figure.
+    reference = {}
+    hidden_keys = 0
+    for key in clocked:
+        ours = original.get(key, {}).get("slack")
+        if key in ports:
+            reference[key] = ports[key]
+        elif block[key]["direction"] == "input" and ours is not None and hidden(key, ours, record, 0.1):
+            reference[key] = ours
+            hidden_keys += 1
+    unnamed = sorted({name for name, _ in clocked} - {name for name, _ in reference})
     checks.check(not unnamed, f"{corner} sign-off run names {len({name for name, _ in clocked}) - len(unnamed)} of "
-                 f"{len({name for name, _ in clocked})} clocked ports" + (f", not {unnamed[:10]}" if unnamed else ""))
-    above = sorted(((model[key]["slack"] - ports[key], key) for key in clocked if key in ports
+                 f"{len({name for name, _ in clocked})} clocked ports, {hidden_keys} input checks hidden behind "
+                 "worse paths to the same endpoints" + (f", not {unnamed[:10]}" if unnamed else ""))
+    above = sorted(((model[key]["slack"] - reference[key], key) for key in clocked if key in reference
                     and model.get(key, {}).get("slack") is not None), reverse=True)
-    optimistic = [f"{key[0]} {key[1]}: model {model[key]['slack']:.2f}, sign-off run {ports[key]:.2f} ps"
+    optimistic = [f"{key[0]} {key[1]}: model {model[key]['slack']:.2f}, sign-off run {reference[key]:.2f} ps"
                   for gap, key in above if gap > args.tolerance]
     checks.check(not optimistic, f"{corner} model above the sign-off run by more than {args.tolerance} ps on "
                  f"{len(optimistic)} of {len(above)} port checks"
                  + (f", most {above[0][0]:.2f} ps at {above[0][1][0]} {above[0][1][1]}" if above else "")
                  + "".join(f"\n    {line}" for line in optimistic[:10]))
     if args.table:
-        write_table(Path(args.table), block, original, model, (ports, ends, read_wires(args.wires)))
+        write_table(Path(args.table), block, original, model, record)
 
     # By interface, with the sign-off run's figures beside them
     signoff = {}
@@ -650,14 +665,12 @@ def main():
     model.add_argument("--signoff-tsv", required=True, help="the sign-off run's timing facts at this corner")
     model.add_argument("--driver-libs", nargs="+", required=True, help="Liberty of the port driver")
     model.add_argument("--table", help="write every port check of the model beside the block's to this file")
-    model.add_argument("--wires", help="the wire at each port in our timing, for the table")
+    model.add_argument("--wires", required=True, help="the wire at each port in our timing")
     model.add_argument("--work", required=True)
     model.add_argument("--tolerance", type=float, default=3.0, help="ps")
     model.add_argument("--timeout", type=int, default=600, help="s")
 
     args = parser.parse_args()
-    if args.command == "model" and args.table and not args.wires:
-        parser.error("--table needs --wires")
     return {"lef": check_lef, "sdc": check_sdc, "model": check_model}[args.command](args)
 
 
