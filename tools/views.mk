@@ -193,7 +193,7 @@ views_model_check = python3 flow/check_views.py model --lib $(1) --corner $(2) -
 	--block $(VIEWS_WORK)/timing/router_$(2)/ports.tsv \
 	--other-block $(VIEWS_WORK)/timing/router_$(call views_other,$(2))/ports.tsv \
 	--original $(VIEWS_WORK)/timing/original_func_$(2)/ports.tsv \
-	--signoff-tsv $(SIGNOFF_OUT)/timing/func/$(call views_upper,$(2))/sta.tsv \
+	--signoff-tsv $(or $(4),$(SIGNOFF_OUT)/timing/func/$(call views_upper,$(2))/sta.tsv) \
 	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT) \
 	--table $(3)/ports_$(2).tsv --wires $(VIEWS_WORK)/timing/original_func_$(2)/wires.tsv
 
@@ -205,7 +205,8 @@ views_model_check_1100 = python3 flow/check_views.py model --lib $(1) --corner $
 	--other-block $(VIEWS_WORK)/timing/router-1100_$(call views_other,$(2))/ports.tsv \
 	--original $(VIEWS_WORK)/timing/original_func-1100_$(2)/ports.tsv \
 	--signoff-tsv $(SIGNOFF_OUT_1100)/timing/func/$(call views_upper,$(2))/sta.tsv \
-	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT)
+	--driver-libs $(call views_driver_lib,$(2)) --work $(3) --timeout $(VIEWS_TIMEOUT) \
+	--wires $(VIEWS_WORK)/timing/original_func-1100_$(2)/wires.tsv
 
 $(VIEWS_WORK)/check/model-1100_%.txt: $(VIEWS)/pse_top_%.lib $(VIEWS_WORK)/timing/router-1100_ss/ports.tsv \
 		$(VIEWS_WORK)/timing/router-1100_ff/ports.tsv $(VIEWS_WORK)/timing/original_func-1100_%/ports.tsv \
@@ -284,6 +285,10 @@ views-faults: $(VIEWS_FAULTS)/damaged.txt $(VIEWS_FAULTS)/handed/ports.tsv $(VIE
 		$(call views_model_check,$(VIEWS_FAULTS)/pse_top_ss_hold.lib,ss,$(VIEWS_FAULTS)/hold)
 	$(views_expect) --name "slow model in place of the fast one" --pattern "clock-to-output" -- \
 		$(call views_model_check,$(VIEWS)/pse_top_ss.lib,ff,$(VIEWS_FAULTS)/swapped)
+	awk -F'\t' '!($$1 == "slack" && $$7 == "cu_ready")' $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
+		> $(VIEWS_FAULTS)/sta_without_cu_ready.tsv
+	$(views_expect) --name "sign-off record without cu_ready's paths" --pattern "not ['cu_ready']" -- \
+		$(call views_model_check,$(VIEWS)/pse_top_ss.lib,ss,$(VIEWS_FAULTS)/unnamed,$(VIEWS_FAULTS)/sta_without_cu_ready.tsv)
 	$(views_expect) --name "abstract with two pins swapped" --pattern "follow the pin order" -- \
 		python3 flow/check_views.py lef --rtl rtl/pse_top.sv --lef $(VIEWS_FAULTS)/swapped.lef \
 		--pin-order flow/pin_order.txt --def $(FINAL_RESULTS)/6_final.def
