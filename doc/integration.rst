@@ -4,17 +4,17 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 56,071 placed standard cells and
-ten SRAM macros, each clocked through a gate of its own, and the same layout is signed off at SS in two speed
-grades, 1.0 GHz and 1.1 GHz. These notes are for the
+edges and its supply pins on M9. It holds 56,093 placed standard cells and
+ten SRAM macros, each clocked through a gate of its own, and the same layout
+is signed off at SS in two speed grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
 what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.7, release 1.5's layout signed off with the testbench of
-run 18 of ``runs/``, whose record gives the commit and run that made each
-figure. What a top sees differently from earlier releases is listed in the
+This is release 1.8, a new layout of the mended ingest, signed off with the
+testbench of run 19 of ``runs/``, whose record gives the commit and run that
+made each figure. What a top sees differently from earlier releases is listed in the
 sections that compare them, and every release is listed under Releases.
 
 Speed grades
@@ -153,7 +153,7 @@ past its synchronizer. ``scan_en`` high makes every scan flop load its scan
 input and opens every clock gate.
 
 There are eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-shift on ``clk`` and hold 1,573 or 1,574 flops each, and chain 7 shifts on
+shift on ``clk`` and hold 1,576 or 1,577 flops each, and chain 7 shifts on
 ``cfg_clk`` and holds 69. Once the clock tree stands, the clk chains are
 stitched again so that the flops of one leaf of the tree follow each other,
 so the order of every chain comes with the layout. The flow writes it to
@@ -292,9 +292,9 @@ Every strap runs the full height of the die. The straps are the block's
 supply pins, and the top feeds them from above or joins them at the north
 and south edges. The specification's static IR-drop limit of 3% per rail
 (18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
-from its own M9 pins. The block used 1.46% (10.2 mV) on VDD and 1.47% (10.3 mV) on
-VSS at 1.0 GHz in the release run, and 1.58% (11.1 mV) and 1.59% (11.1 mV)
-at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
+from its own M9 pins. The block used 1.30% (9.1 mV) on VDD and 1.43% (10.0 mV)
+on VSS at 1.0 GHz in the release run of run 19, and 1.41% (9.9 mV) and 1.55%
+(10.8 mV) at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
 the top must fit its own share beside the block's. The analysis assumes
 1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
 
@@ -384,38 +384,38 @@ Using the timing models
 * The writer leaves out the block's exceptions on the resets, so the models
   carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
   not time. Treat both as asynchronous at the top.
-* The models follow the router's timing of the block within 1.52 ps on
-  every port check, and no port check reads more than 1.50 ps above the
-  sign-off run's (``scan_in[0]`` hold at SS; 1.19 ps at FF), at both
+* The models follow the router's timing of the block within 0.79 ps on
+  every port check, and no port check reads more than 1.25 ps above the
+  sign-off run's (``cu_valid`` setup at SS; 0.70 ps at FF), at both
   grades. An input's model reads a little more hold slack the longer the
   wire from its pin to its buffer, because the model lumps that wire's
-  capacitance into the pin; every buffer lies within 60 um of its pin, and
-  a top that wants no optimism at all keeps 1.5 ps of hold margin at the
-  inputs.
+  capacitance into the pin; every port buffer lies within 2.8 um of its pin,
+  and a top that wants no optimism at all keeps 1.3 ps of margin at the
+  ports.
 
 Final reports
 =============
 
-Worst slack of the sign-off runs of run 16 in every mode and corner, at 1.0 GHz
+Worst slack of the sign-off runs of run 19 in every mode and corner, at 1.0 GHz
 (``reports/summary.txt``) and at 1.1 GHz (``reports-1100/summary.txt``), in
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
-   1.0 GHz  func    SS          0.1377    0.0288
-   1.0 GHz  func    TT          0.2502    0.0167
-   1.0 GHz  func    FF          0.3090    0.0097
-   1.1 GHz  func    SS          0.0467    0.0288
-   1.1 GHz  func    TT          0.1592    0.0167
-   1.1 GHz  func    FF          0.2180    0.0097
-   both     shift   SS          5.7773    0.0288
-   both     shift   TT          5.8402    0.0167
-   both     shift   FF          5.8694    0.0097
+   1.0 GHz  func    SS          0.1257    0.0280
+   1.0 GHz  func    TT          0.2375    0.0168
+   1.0 GHz  func    FF          0.2920    0.0096
+   1.1 GHz  func    SS          0.0347    0.0280
+   1.1 GHz  func    TT          0.1465    0.0168
+   1.1 GHz  func    FF          0.2010    0.0096
+   both     shift   SS          5.7211    0.0280
+   both     shift   TT          5.7935    0.0168
+   both     shift   FF          5.8333    0.0096
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   1.0 GHz  VDD: 1.4563 % (at most 3), 10.2 mV
-            VSS: 1.4667 % (at most 3), 10.3 mV
-   1.1 GHz  VDD: 1.5806 % (at most 3), 11.1 mV
-            VSS: 1.5879 % (at most 3), 11.1 mV
+   1.0 GHz  VDD: 1.3013 % (at most 3), 9.11 mV
+            VSS: 1.4301 % (at most 3), 10.0 mV
+   1.1 GHz  VDD: 1.4104 % (at most 3), 9.87 mV
+            VSS: 1.5489 % (at most 3), 10.8 mV
 
 Worst port slack by interface at SS and FF at 1.0 GHz, in ps, from the
 model checks (``work/check/model_ss.txt`` and ``model_ff.txt``). The
@@ -426,31 +426,33 @@ on the grade, and the candidate lanes' and CU stream's setup are 91 ps
 less at 1.1 GHz::
 
    SS  interface        check   sign-off    ours  router   model
-       candidate lanes  setup      138.1   138.1   137.4   138.0
-       candidate lanes  hold        44.5    44.5    44.5    45.4
-       CU stream        setup      223.3   223.3   223.3   223.6
-       CU stream        hold        57.6    57.6    57.7    59.0
-       register port    setup     1624.6  1624.6  1624.2  1625.2
-       register port    hold        32.6    32.6    32.5    33.0
-       scan             setup      377.3   377.3   377.4   377.4
-       scan             hold        30.1    30.1    30.1    30.9
+       candidate lanes  setup      125.7   125.7   125.4   125.9
+       candidate lanes  hold        46.0    46.0    44.8    45.3
+       CU stream        setup      196.6   196.6   196.7   196.5
+       CU stream        hold        51.1    51.1    50.9    51.4
+       register port    setup     1630.8  1630.8  1630.5  1631.2
+       register port    hold        35.4    35.4    35.4    35.9
+       scan             setup      321.1   321.1   321.1   321.2
+       scan             hold        32.9    32.9    32.9    33.2
 
-   FF  candidate lanes  setup      309.0   309.0   307.0   307.3
-       candidate lanes  hold        15.2    15.2    15.1    15.7
-       CU stream        setup      381.3   381.3   381.4   381.3
-       CU stream        hold        20.6    20.6    20.5    21.4
-       register port    setup     1787.7  1787.7  1787.6  1788.3
-       register port    hold         9.7     9.7     9.6     9.7
-       scan             setup      469.4   469.4   469.4   469.7
-       scan             hold        10.6    10.6    10.6    10.9
+   FF  candidate lanes  setup      292.0   292.0   291.8   292.1
+       candidate lanes  hold        18.1    18.1    17.8    18.0
+       CU stream        setup      367.6   367.6   367.5   367.6
+       CU stream        hold        21.9    21.9    22.0    22.2
+       register port    setup     1789.7  1789.7  1789.6  1790.1
+       register port    hold        10.7    10.7    10.7    10.8
+       scan             setup      433.3   433.3   433.2   433.1
+       scan             hold        12.5    12.5    12.5    12.6
 
-The project's own timing now reads the sign-off run's parasitics and picks
-its reference registers, so its column equals the sign-off run's. The
-models read up to 1.4 ps more hold than sign-off on the CU stream at SS
-(``cu_ready``, whose buffer lies 39.8 um from its pin) and up to 1.50 ps
-at any port (``scan_in[0]``), within the check's 3 ps. Every port's table
-of the four figures is in ``work/check/ports_ss.tsv`` and
-``ports_ff.tsv``.
+The project's own timing reads the sign-off run's parasitics and picks its
+reference registers, so its column equals the sign-off run's. The models
+read at most 1.25 ps more than sign-off at any port (``cu_valid`` setup at
+SS), within the check's 3 ps. The sign-off run records the worst path of
+each endpoint, so an input whose paths all end where a worse path from
+elsewhere ends (130 input checks at SS, 31 at FF, among them
+``cand0_data[40]``) has no figure of its own there, and its model is held
+to the project's own timing instead. Every port's table of the four figures
+is in ``work/check/ports_ss.tsv`` and ``ports_ff.tsv``.
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at the top than
 alone, so the block was closed with at least 6 ps of hold at every endpoint
@@ -473,8 +475,13 @@ compare against the ``runs/signoff.csv`` committed with its record.
      - commit
      - run
      - what it is
+   * - 1.8
+     - c8dba1e
+     - 19
+     - the ingest starts each pass once and realigns on one upstream pass; a
+       new layout with the port buffers placed at their pins
    * - 1.7
-     - in run 18
+     - fcc9813
      - 18
      - release 1.5's layout; the bench holds every surviving mutant of four
        draws to a test or a listed reason, and its last loose checks exact
@@ -507,6 +514,26 @@ compare against the ``runs/signoff.csv`` committed with its record.
      - e9a49ac
      - 9
      - 1.0 GHz alone
+
+Release 1.8 against release 1.7
+===============================
+
+Release 1.8 has a new netlist, layout and views, so a top takes all of them
+again. The ports, pins, outline and register map are unchanged. What a top
+sees differently:
+
+- A lane that enters a pass that the other lane has already started starts
+  nothing, so a set committed meanwhile stays pending for the next pass.
+- While the lanes realign after a core reset, ``candN_ready`` can also be low
+  for a record that waits for the other lane (interface, Realignment after a
+  core reset). The record taken at the first edge after the reset gives no
+  place. After a core reset with one lane three or four quadrants ahead, the
+  upstream must restart both lanes with the lead record.
+- The clk scan chains hold 1,576 or 1,577 flops (chain 7 still 69), in the
+  order of the new layout's ``scan_chains_tree.txt``.
+- The mean ``clk`` arrival at the registers is 206.0 ps at SS and 140.5 ps at
+  FF (``reports/summary.txt``), which the handed constraints carry, so a top
+  balanced to release 1.7 moves its tap.
 
 Release 1.7 against release 1.6
 ===============================

@@ -308,8 +308,9 @@ is dropped while the lanes realign.
 Parity cannot tell a pass from the pass two later, so the lanes keep step while
 they realign. A lane's place is the {parity, quadrant} of the last record that
 it dropped, or of the pass start that it holds. The record taken at the first
-edge after the reset, the first edge at which ready is high, gives no place,
-because the upstream may have held it on offer through the reset. Its parity
+edge after the reset at which ready is high (edge m + 3 in Timing of a reset)
+gives no place, because the upstream may have held it on offer through the
+reset. Its parity
 still counts for the next pass start. A record is n quadrants ahead of a place
 when n quadrants lead from the place to the record, counted modulo 8 (n from 0
 to 7). A record that is not a pass start waits in the lane, with
@@ -337,18 +338,17 @@ records (ready goes low). Then one of these happens:
 #. Otherwise the lane waits.
 
 A lane applies these rules in every cycle while it holds or waits. A pass start
-that a lane takes at an edge is held from that edge, and a record that waits
-waits from that edge. A record that it drops counts from the following edge,
-and a held start or a record that waited counts as dropped from the edge of the
-drop. A lane drops a held start at the edge after the rule that lets it go
-applies, and its ``candN_ready`` is high again in the next cycle. A waiting
+that a lane takes at an edge is held from that edge, and a record that has to
+wait waits from that edge. A record that it drops counts from the following
+edge, and a held start or a record that waited counts as dropped from the edge
+of the drop. A lane drops a held start at the edge after the rule that lets it
+go applies, and its ``candN_ready`` is high again in the next cycle. A waiting
 record is dropped at the end of the first cycle in which it no longer waits.
 ``candN_ready`` is already high in that cycle, so the lane can take its next
-record at the same edge. When both lanes hold pass
-starts of one parity and the cost set of quadrant 0 is free, they begin at the
-edge after the later of the two pass-start handshakes, where ``STATUS`` bits 2
-and 3 clear. Their next records can be taken one edge later, which is also the
-new pass's load edge.
+record at the same edge. When both lanes hold pass starts of one parity and the
+cost set of quadrant 0 is free, they begin at the edge after the later of the
+two pass-start handshakes, where ``STATUS`` bits 2 and 3 clear. Their next
+records can be taken one edge later, which is also the new pass's load edge.
 
 The lanes begin on one upstream pass when their first places are fewer than
 four quadrants apart in the upstream's order. This holds when the upstream

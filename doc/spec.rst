@@ -229,8 +229,13 @@ Ingest
 ======
 
 Each lane first checks a record's quadrant and parity against what it expects,
-as the interface document lays down, and realigns after a core reset. A used
-record enters a four-stage pipeline. The lane forms J with the lambda of the
+as the interface document lays down, and realigns after a core reset. A pass
+starts when a lane enters a pass beyond every pass already started, so each
+lane counts the started passes that it has not yet entered (at most two). While
+realigning, a lane keeps its place, the {parity, quadrant} of its last dropped
+record, and the two lanes compare places modulo eight quadrants so that they
+stay within one quadrant of each other and parity alone tells their pass
+starts apart. A used record enters a four-stage pipeline. The lane forms J with the lambda of the
 record's parity, using the 18x16 multiplier in two stages and a saturating add
 in the third.
 
@@ -981,7 +986,7 @@ Placement of the port buffers
 -----------------------------
 
 Global placement pulls each port buffer towards the logic behind it, and
-left up to 19 of them beyond the bound on the current netlist. So right after
+left 19 of them beyond the bound on release 1.8's netlist (run 19). So right after
 global placement the flow puts every input and output buffer at the core's
 edge at its pin (``flow/place.tcl``), and detailed placement gives it the
 nearest free site. The wire between the buffer and the logic behind it is
@@ -1067,8 +1072,8 @@ P = 4, before synthesis buffers:
 
 The first synthesis of the whole RTL gave 46,693 cells at P = 2, 51,916 at
 P = 3 and 55,093 at P = 4, so P is 3. The schedule is bound by the four banks
-rather than by the lanes and takes 349 cycles at P = 3. The frozen netlist has
-51,288 cells, 11,086 of them registers.
+rather than by the lanes and takes 349 cycles at P = 3. Release 1.8's netlist
+has 51,716 cells, 11,102 of them registers.
 
 Targets
 =======
@@ -1134,7 +1139,8 @@ RTL freeze
 
 The RTL is frozen at commit e3d3af7, with the outline above. From then on a
 change to the RTL needs a reason from a report, a review finding or a failing
-test, and is recorded with it.
+test, and is recorded with it. The ingest's pass tracking changed after
+such a finding in release 1.8 (design review, run 19).
 
 The 1.1 GHz grade needed no RTL change. Timed at 909 ps, the release 1.0
 layout missed by up to 35 ps in every class of path at once, the reduction
@@ -1148,8 +1154,7 @@ Own targets
 Besides the specification's targets, the project holds the block to
 targets of its own, set by the clock plan, the port-buffer bound and the
 hand-off views. They are checked by the project's scripts in ``make
-signoff``. The figures are release 1.5's layout, which releases 1.6 and 1.7
-keep unchanged (runs 16 and 18).
+signoff``. The figures are release 1.8's layout (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -1161,48 +1166,44 @@ keep unchanged (runs 16 and 18).
      - status
    * - port buffers (Port buffers and the timing models)
      - within 60 um of their pins
-     - 271 of 271, the farthest 52.3 um
+     - 271 of 271, the farthest 27.1 um (``cfg_clk``'s clock root), every
+       signal port's within 2.8 um
      - met
    * - timing models
      - every port check within 3 ps of the router's timing, and never more
        than 3 ps above the sign-off run's
-     - at most 1.52 ps from the router and 1.50 ps above the sign-off run
-       (``scan_in[0]`` hold at SS), SS and FF, both grades
-     - met
-   * - layout changes of the port-buffer ECO
-     - release 1.4's placement, pins, outline, clock tree and logic but for
-       the listed cells
-     - 1 cell added, 1 resized, 4 moved, 11 nets rerouted
+     - at most 0.79 ps from the router and 1.25 ps above the sign-off run
+       (``cu_valid`` setup at SS), SS and FF, both grades
      - met
    * - RAM clock pulses (RAM clock gates)
      - in every accessed cycle and in no other functional cycle
      - exactly the accessed cycles, RTL and routed netlist
      - met
    * - clock spread, every register outside a planned group (Clocking)
-     - about 30 ps, and release 1.4's with 0.5 ps for rerouted wires
-     - 27.57 ps at SS, 20.18 ps at FF
+     - about 30 ps
+     - 28.5 ps at SS, 23.0 ps at FF
      - met
    * - RAM clock pins, planned 38 ps (SS) and 21 ps (FF) early (RAM clock
        offset)
      - within 10 ps
-     - 34.9 to 40.9 ps and 17.7 to 24.1 ps early
+     - 32.6 to 39.2 ps and 19.9 to 26.4 ps early
      - met
    * - clock nets above the leaves
      - M5 to M7, at least double spacing
-     - 191 of 191
+     - 185 of 185
      - met
-   * - registers' latest clock arrival, against release 1.4's
-     - 210.8 ps at SS and 144.1 ps at FF, with 0.5 ps for rerouted wires
-     - 210.83 ps and 144.07 ps
-     - met
+   * - registers' latest clock arrival, against release 1.1's
+     - below 231.3 ps at SS and 148.7 ps at FF
+     - 218.3 ps and 149.7 ps
+     - open by 1.0 ps at FF
    * - registers' latest clock arrival, against release 1.3's
      - 210.5 ps at SS and 144.6 ps at FF
-     - 210.83 ps and 144.07 ps
-     - open by 0.3 ps at SS, in ``tb/pending``
+     - 218.3 ps and 149.7 ps
+     - open, in ``tb/pending``
    * - RAM-input hold buffers, against release 1.3's
      - at most 265
-     - 337
-     - open, in ``tb/pending``
+     - 170
+     - met (the row in ``tb/pending`` is release 1.5's)
    * - interface rules (registers, resets, realignment, saturation)
      - one outcome at every edge that the interface names
      - the bench checks each with one outcome (run 17, run 18)

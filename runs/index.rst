@@ -192,3 +192,15 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,860
+   * - `19 <r19_pass_tracking.rst>`_
+     - 2ebbf0d, c8dba1e
+     - the ingest starts each pass once and realigns on one upstream pass; a
+       new layout with the port buffers placed at their pins; one clean
+       ``make signoff`` with the record written, and the release bars at
+       both grades: release 1.8
+     - +34.7 ps at 1.1 GHz, +125.7 ps at 1.0 GHz
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 8,842
