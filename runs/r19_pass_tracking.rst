@@ -268,6 +268,17 @@ The project's own checks in the same command:
 So ``make signoff`` on c8dba1e exited non-zero, on the clock target above
 and on the views' model check, which the views' second run settled.
 
+The release bars then ran on the same build at both grades
+(``signoff run signoff/pse.toml --release``), side by side with the views'
+second run::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse-1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` passed on a clean clone of 4a1b12a with an empty HOME.
+
 Not run
 -------
 
