@@ -270,27 +270,32 @@ of quadrants that it has ended and the other lane has not, where a quadrant
 ends at its ``last`` or at the first record of the next quadrant. One quadrant
 ahead, both cost sets ingest and neither lane waits for the other. A lane that
 has ended q + 1 while the other is still in q is two ahead, and its next
-quadrant, q + 2, needs the cost set that q still holds. A used record whose
-quadrant's cost set is not yet free waits in the lane. The lane takes one more
-record of any kind behind it, and ``candN_ready`` is low while it holds both.
-The other lane is not held back by it.
+quadrant, q + 2, needs the cost set that q still holds.
 
-The limit counts records, not quadrants. Records that the lane drops before
-the first kept one do not count, and the two kept records can themselves end
-quadrants. For example, with lane 1 still in quadrant 0, lane 0 can send
-quadrants 0 and 1 with their ``last`` and then two records of quadrant 2, and
-its third record of quadrant 2 waits. If lane 0 instead sends quadrants 2 and 3
-as one mode-4095 record with ``last`` each, both are taken, and lane 0 has
-ended four quadrants that lane 1 has not.
+A quadrant's cost set is free when it is open and holds no quadrant or holds
+that quadrant. ``candN_ready`` is low in every cycle in which the cost set of
+the lane's E is not free, from the cycle after the handshake that moved E
+there.
+A lane two ahead therefore takes nothing until the reduction of q has freed
+the cost set, and the other lane is not held back. From records in sequence
+a lane gets at most two ahead, and its upstream's next record is then the
+first record of q + 2.
+
+A record of the quadrant after E (a missing ``last``) is taken while E's cost
+set is free. If its own quadrant's cost set is not free, it waits in the
+lane, ``candN_ready`` is low from the next cycle, and a ``last`` on it leaves
+the lane three ahead. While a record cannot move on in the lane under
+back-pressure, the lane takes at most one more record behind it, and
+``candN_ready`` is low while it holds both.
 
 A pass starts at the handshake of the first record of that pass on either lane,
 once the lanes are aligned. A lane that later enters a pass already started
-starts nothing, however far the other lane has gone on, since the two-ahead rule
-keeps it at most two passes behind. The lane classifies every record in the cycle
-that the port accepts it, so the pass start is fixed at that edge even if the
-record then waits in the lane for the cost set of quadrant 0. The pass context
-of that parity is loaded one cycle later (see Commit rule). After a
-realignment the pass starts at the edge where both lanes begin.
+starts nothing. A lane stays at most two quadrants behind, so at most one pass
+behind. The lane classifies every record in the cycle that the port accepts
+it, so the pass start is fixed at that edge even if the record then waits in
+the lane. The pass context of that parity is loaded one cycle later (see
+Commit rule). After a realignment the pass starts at the edge where both lanes
+begin.
 
 Realignment after a core reset
 ------------------------------
@@ -307,65 +312,84 @@ is dropped while the lanes realign.
 
 Parity cannot tell a pass from the pass two later, so the lanes keep step while
 they realign. A lane's place is the {parity, quadrant} of the last record that
-it dropped, or of the pass start that it holds. The record taken at the first
-edge after the reset at which ready is high (edge m + 3 in Timing of a reset)
-gives no place, because the upstream may have held it on offer through the
-reset. Its parity
-still counts for the next pass start. A record is n quadrants ahead of a place
-when n quadrants lead from the place to the record, counted modulo 8 (n from 0
-to 7). A record that is not a pass start waits in the lane, with
-``candN_ready`` low, while either of these holds:
+it took, from the edge that takes it. The record taken at the first edge after
+the reset at which ready is high (edge m + 3 in Timing of a reset) gives no
+place, because the upstream may have held it on offer through the reset. Its
+parity still counts for the next pass start. A place is n quadrants ahead of
+another when n quadrants lead from the other to it, counted modulo 8 (n from 0
+to 7). ``candN_ready`` is low in a cycle while any of these holds:
 
+* the lane holds a pass start (below);
 * the lane has a place and the other lane has none;
-* the record is two or three quadrants ahead of the other lane's place.
+* the lane's place is one, two or three quadrants ahead of the other lane's
+  place.
 
-If both lanes would wait, which only records out of sequence can cause, lane 0
-drops its record and goes on.
+A lane without a place always takes, and two lanes cannot both be ahead of
+each other, so one of them can always go on. A record that is not a pass
+start is dropped at the next edge.
 
-A lane that meets a pass start of parity x holds that record and stops taking
-records (ready goes low). Then one of these happens:
+A lane that takes a pass start of parity x holds that record, and its place is
+the start. Then one of these happens:
 
 #. The other lane holds a pass start of parity x too. Both lanes begin with
    E = {x, 0}, using their held records, once the cost set of quadrant 0 is
    free.
-#. The other lane holds no pass start, and its place or the record that it
-   waits with has parity x. That lane is already inside the pass, so this
-   lane drops its held record and goes on searching. The lanes meet at the
-   next pass start.
-#. The other lane holds a pass start of the other parity. The lanes are then
-   four quadrants apart, which their places cannot order. Lane 0 drops its
-   held record and goes on searching, so the lanes cannot wait on each other.
+#. The other lane holds no pass start, and its place has parity x. That lane
+   is at most three quadrants from the start, so it is inside the pass. This
+   lane drops its held record and goes on searching, and the lanes meet at
+   the next pass start.
+#. The other lane holds a pass start of the other parity. Only records out
+   of sequence bring this about. Lane 0 drops its held record and goes on
+   searching.
 #. Otherwise the lane waits.
 
-A lane applies these rules in every cycle while it holds or waits. A pass start
-that a lane takes at an edge is held from that edge, and a record that has to
-wait waits from that edge. A record that it drops counts from the following
-edge, and a held start or a record that waited counts as dropped from the edge
-of the drop. A lane drops a held start at the edge after the rule that lets it
-go applies, and its ``candN_ready`` is high again in the next cycle. A waiting
-record is dropped at the end of the first cycle in which it no longer waits.
-``candN_ready`` is already high in that cycle, so the lane can take its next
-record at the same edge. When both lanes hold pass starts of one parity and the
-cost set of quadrant 0 is free, they begin at the edge after the later of the
-two pass-start handshakes, where ``STATUS`` bits 2 and 3 clear. Their next
-records can be taken one edge later, which is also the new pass's load edge.
+A lane applies these rules in every cycle while it holds a start. It drops a
+held start at the edge after the rule that lets it go applies. When both lanes
+hold pass starts of one parity and the cost set of quadrant 0 is free, they
+begin at the edge after the later of the two pass-start handshakes, where
+``STATUS`` bits 2 and 3 clear. Their next records can be taken one edge later,
+which is also the new pass's load edge.
 
-The lanes begin on one upstream pass when their first places are fewer than
-four quadrants apart in the upstream's order. This holds when the upstream
-restarts both lanes with the lead record, with or without a record held on
-offer through the reset, and when it runs on through the reset with neither
-lane more than two quadrants ahead of the other, however long either upstream
-is idle. A lane three or four quadrants ahead, which the two-ahead rule allows,
-can leave places four quadrants apart. Two such upstream states look the same
-to the block and need different outcomes, so after a core reset in them the
-upstream must restart both lanes with the lead record.
+The lanes begin on one upstream pass because their places never lie four
+quadrants apart, which is the one distance that modulo 8 cannot order:
+
+* When the reset comes, the two upstreams' next records lie at most two
+  quadrants apart, since from records in sequence no lane gets more than two
+  ahead, and while the lanes realign their places lie at most one quadrant
+  apart once they have closed up (below).
+* A lane's first place lies at most one quadrant past its upstream's next
+  record, since the record at the first edge may end its quadrant, and a
+  placed lane takes nothing until the other has a place. The first places
+  therefore lie at most three quadrants apart.
+* From then on only a lane that is not ahead takes a record, and a record is
+  in its lane's place or the next quadrant. The places stay at most three
+  quadrants apart, the lane behind closes up, and then they lie at most one
+  apart.
+* Two held starts lie fewer than four quadrants apart, so they are the same
+  start, and a lane holding a start whose parity the other lane's place
+  shares is behind that lane.
+
+This holds with either upstream running on through the reset or both lanes
+restarting with the lead record, with or without a record held on offer
+through the reset, however long either upstream is idle. Two cases lie
+outside it:
+
+* After a missing ``last`` a lane can be three ahead (see Quadrant and pass
+  sequencing). A core reset in that state can leave first places four
+  quadrants apart.
+* A core reset during a realignment, before the places have closed up, finds
+  the upstreams up to four quadrants apart, since each lane may have ended a
+  quadrant with its first record and another with the record that gave its
+  place while the other upstream was idle.
+
+In both cases the lanes can begin two passes apart. An upstream that restarts
+both lanes with the lead record after such a reset is met as above.
 
 For example, the upstream is in quadrant 2 of a pass of parity 1 when the
 reset ends. Both lanes drop the rest of that pass, hold the first quadrant-0
 record of parity 0, and begin there together. If instead lane 0's upstream runs
 on at once while lane 1's is idle, lane 0 drops its first record, takes its
-place with the second, and waits until lane 1 has a place. From then on
-neither lane moves two quadrants ahead of the other.
+place with the second, and takes nothing more until lane 1 has a place.
 
 Order and throughput
 --------------------
@@ -474,9 +498,10 @@ coded whole with mode 17 gives ``0x10F08011``.
 
 With ``cu_ready`` high, the last CU of a quadrant is offered at most 1,800
 cycles after the edge at which both lanes have ended it. The figure comes from
-the block's quadrant schedule. When one lane was four quadrants ahead, the
-quadrant can wait for the reductions of the three quadrants before it, which
-take 356 cycles each from start to start. Its own reduction takes 355 cycles and
+the block's quadrant schedule. It allows the quadrant to wait for the
+reductions of three quadrants before it, more than the lanes' flow control
+leaves (see Quadrant and pass sequencing), which take 356 cycles each from
+start to start. Its own reduction takes 355 cycles and
 its traceback at most 317. The ingest drain before the first of these
 reductions takes at most 50 cycles (the lane pipeline, one cycle for each of
 the 32 merge-cache entries and the bank writer).

@@ -44,7 +44,6 @@ module pse_ingest (
   logic [1:0]  start_parity;
   logic [1:0]  place_valid;
   logic [2:0]  place [2];
-  logic [1:0]  ahead_held;
   logic [1:0]  new_pass_seen;
   logic [1:0]  new_pass_parity;
   logic [1:0]  claim [2];
@@ -77,12 +76,10 @@ module pse_ingest (
     .start_parity         (start_parity[0]),
     .place_valid          (place_valid[0]),
     .place                (place[0]),
-    .ahead_held           (ahead_held[0]),
     .other_start_held     (start_held[1]),
     .other_start_parity   (start_parity[1]),
     .other_place_valid    (place_valid[1]),
     .other_place          (place[1]),
-    .other_ahead_held     (ahead_held[1]),
     .new_pass             (new_pass_seen[0]),
     .new_pass_parity      (new_pass_parity[0]),
     .claim                (claim[0]),
@@ -116,12 +113,10 @@ module pse_ingest (
     .start_parity         (start_parity[1]),
     .place_valid          (place_valid[1]),
     .place                (place[1]),
-    .ahead_held           (ahead_held[1]),
     .other_start_held     (start_held[0]),
     .other_start_parity   (start_parity[0]),
     .other_place_valid    (place_valid[0]),
     .other_place          (place[0]),
-    .other_ahead_held     (ahead_held[0]),
     .new_pass             (new_pass_seen[1]),
     .new_pass_parity      (new_pass_parity[1]),
     .claim                (claim[1]),
@@ -139,8 +134,8 @@ module pse_ingest (
 
   // A pass starts once, when a lane enters a pass beyond every pass already
   // started. Each lane counts the started passes that it has not entered
-  // yet (at most two, by the two-ahead rule), and a lane entering one of
-  // them starts nothing.
+  // yet (at most one, since no lane takes a record of a quadrant whose cost
+  // set is not free), and a lane entering one of them starts nothing.
   logic [1:0] behind [2];
   logic [1:0] new_pass;
   logic       starting;
@@ -166,7 +161,7 @@ module pse_ingest (
     end
   end
 
-  behind_two_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (behind[0] <= 2'd2) && (behind[1] <= 2'd2))
+  behind_one_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (behind[0] <= 2'd1) && (behind[1] <= 2'd1))
     else $error("a lane is %0d and %0d passes behind", $sampled(behind[0]), $sampled(behind[1]));
 
   one_lane_behind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (behind[0] == 2'd0) || (behind[1] == 2'd0))

@@ -25,12 +25,10 @@ module pse_ingest_lane #(
   output logic        start_parity,
   output logic        place_valid,
   output logic [2:0]  place,
-  output logic        ahead_held,
   input  logic        other_start_held,
   input  logic        other_start_parity,
   input  logic        other_place_valid,
   input  logic [2:0]  other_place,
-  input  logic        other_ahead_held,
 
   output logic        new_pass,
   output logic        new_pass_parity,
@@ -110,9 +108,14 @@ module pse_ingest_lane #(
 
   assign port_record = {fresh, aligned, port_take, port_match_next, expected, cand_last, cand_data};
 
-  // A lane holding a record while realigning takes nothing more, so that
-  // the record behind it is classified once the lane is aligned.
-  assign cand_ready = rst_n & ~skid_valid & ~start_held & ~search_wait;
+  // A lane holding a pass start takes nothing more, so that the record
+  // behind it is classified once the lane is aligned. While searching, a
+  // lane ahead of the other's place takes nothing (search_wait), and once
+  // aligned a lane takes no record of a quadrant whose cost set is not free
+  // (set_wait), so that no lane ends a quadrant two ahead of the other.
+  logic set_wait;
+
+  assign cand_ready = rst_n & ~skid_valid & ~start_held & ~search_wait & ~set_wait;
   assign accept = cand_valid & cand_ready;
 
   always_ff @(posedge clk) begin
@@ -179,47 +182,50 @@ module pse_ingest_lane #(
 
   // Realignment on a pass start. A searching lane remembers the parity of
   // the last record that it took, and as its place the {parity, quadrant}
-  // of the last record that it dropped, leaving out a record taken at the
-  // first edge, which may be one that the upstream held on offer through the
-  // reset. A lane that holds a pass start is at that start. Places are
-  // ordered by their distance modulo eight quadrants.
+  // of the last record that it took, leaving out a record taken at the
+  // first edge, which may be one that the upstream held on offer through
+  // the reset. A record in hand counts from the edge that takes it. Places
+  // are compared modulo eight quadrants, which orders them while they lie
+  // at most three quadrants apart: each lane's first place lies at most one
+  // quadrant past where its upstream stood, the upstreams stood at most two
+  // apart, and from then on the lane ahead takes nothing.
   logic       history_valid;
   logic       history_parity;
   logic       own_place_valid;
   logic [2:0] own_place;
+  logic       in_hand;
   logic       pass_start_seen;
   logic       begin_pass;
   logic       yield_start;
   logic [2:0] lead;
   logic       ahead;
 
-  assign pass_start_seen = in_valid & ~rec_classified & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
+  assign in_hand = in_valid & ~rec_classified;
+  assign pass_start_seen = in_hand & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
   assign start_held = pass_start_seen;
-  assign start_parity = rec_tag[2];   // of the record in hand, held or not
-  assign place_valid = own_place_valid | start_held;
-  assign place = start_held ? rec_tag : own_place;
+  assign start_parity = rec_tag[2];
+  assign place_valid = own_place_valid | (in_hand & ~rec_first_edge);
+  assign place = (in_hand & ~rec_first_edge) ? rec_tag : own_place;
 
-  // A record two or three quadrants ahead of the other lane's place waits,
-  // and so does every record of a placed lane while the other has no place,
-  // so that the lanes stay within one quadrant of each other. Two lanes
-  // that would both wait, which only records out of sequence can bring
-  // about, let lane 0 go on.
-  assign lead = rec_tag - other_place;
-  assign ahead = other_place_valid ? (lead == 3'd2) | (lead == 3'd3) : own_place_valid;
-  assign ahead_held = in_valid & ~rec_classified & ~pass_start_seen & ahead;
-  assign search_wait = ahead_held & ~(TIE_YIELD & other_ahead_held);
+  // A placed lane takes nothing while the other has no place or while its
+  // place is one to three quadrants ahead of the other's. The two cannot
+  // both be ahead, and a lane without a place always takes.
+  assign lead = place - other_place;
+  assign ahead = ~other_place_valid | (lead == 3'd1) | (lead == 3'd2) | (lead == 3'd3);
+  assign search_wait = ~aligned & place_valid & ahead;
+
+  assign set_wait = aligned & ~set_takes(expected, set_open, set_claimed, set_tag);
 
   assign begin_pass = start_held & other_start_held & (other_start_parity == rec_tag[2])
                     & set_takes({rec_tag[2], 2'd0}, set_open, set_claimed, set_tag) & ~hold;
 
-  // A lane gives way when the other holds no start and is already inside
-  // the pass: its place, or the record that it waits with ahead of the
-  // start, has the start's parity. Lanes holding starts of different parity
-  // are four quadrants apart, which their places cannot order, and lane 0
-  // gives way so that the two never wait on each other.
+  // A lane gives way when the other holds no start and its place has the
+  // start's parity: being at most three quadrants from the start, the other
+  // lane is then inside the pass. Lanes holding starts of different parity
+  // are four quadrants apart, which only records out of sequence bring
+  // about, and lane 0 gives way.
   assign yield_start = start_held
                      & ((~other_start_held & other_place_valid & (other_place[2] == rec_tag[2]))
-                       | (~other_start_held & other_ahead_held & (other_start_parity == rec_tag[2]))
                        | (other_start_held & (other_start_parity != rec_tag[2]) & TIE_YIELD));
 
   // take or drop a classified record
@@ -239,7 +245,7 @@ module pse_ingest_lane #(
 
   assign take_aligned = in_valid & rec_classified & rec_take & target_free & ~hold;
   assign drop_aligned = in_valid & rec_classified & ~rec_take;
-  assign drop_realign = in_valid & ~rec_classified & ((~pass_start_seen & ~search_wait) | yield_start);
+  assign drop_realign = in_hand & (~pass_start_seen | yield_start);
 
   assign take = take_aligned | begin_pass;
   assign consume = take | drop_aligned | drop_realign;
