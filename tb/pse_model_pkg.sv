@@ -432,13 +432,13 @@ package pse_model_pkg;
       complete();
     endfunction
 
-    // Once a lane has ended quadrant q + 1 while the other is still in q, it keeps at
-    // most two records, counted from the first one that it uses in q + 2 or later.
+    // While the other lane is still in quadrant q, a lane uses at most one record in
+    // q + 2 or later, the record of q + 2 that ends q + 1 for a missing last.
     function void check_ahead(input int lane);
       for (int index = lane_index[1-lane] + 2; index <= lane_index[lane]; index++) begin
         if (first_use[lane].exists(index)) begin
-          if (accepted[lane] - first_use[lane][index] + 1 > 2) begin
-            fault($sformatf("lane %0d kept a third record after quadrant %0d while lane %0d is in quadrant %0d", lane,
+          if (accepted[lane] - first_use[lane][index] + 1 > 1) begin
+            fault($sformatf("lane %0d took a second record after quadrant %0d while lane %0d is in quadrant %0d", lane,
                             lane_index[1-lane] + 1, 1 - lane, lane_index[1-lane]));
           end
           return;
@@ -575,6 +575,8 @@ package pse_model_pkg;
         word_queue_t words;
         int index;
         int upstream;
+        int other;
+        int mixed;
         index = quadrants_done;
         if (!pass_config.exists(index / 4)) begin
           if (index / 4 < passes_started) begin
@@ -584,19 +586,24 @@ package pse_model_pkg;
           pass_config[index / 4] = CONFIG_RESET;
         end
         upstream = 0;
+        other = 0;
+        mixed = 0;
         foreach (stored[i]) begin
           if (stored[i].index == index) begin
             if (records.size() == 0) begin
               upstream = stored[i].upstream;
             end else if (stored[i].upstream != upstream) begin
-              fault($sformatf("quadrant %0d mixes records of upstream pass %0d quadrant %0d and pass %0d quadrant %0d",
-                              index, upstream >>> 2, upstream & 3, stored[i].upstream >>> 2, stored[i].upstream & 3));
-              upstream = stored[i].upstream;
+              other = stored[i].upstream;
+              mixed++;
             end
             records.push_back(stored[i].record);
           end else begin
             rest.push_back(stored[i]);
           end
+        end
+        if (mixed > 0) begin
+          fault($sformatf("quadrant %0d mixes records of upstream pass %0d quadrant %0d and %0d of pass %0d quadrant %0d",
+                          index, upstream >>> 2, upstream & 3, mixed, other >>> 2, other & 3));
         end
         stored = rest;
         words = pse_reference::reduce_quadrant(records, pass_config[index / 4], quadrant_tag[index][1:0]);

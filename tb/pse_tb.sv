@@ -261,97 +261,80 @@ module pse_tb;
   end
 
   // lane ready against the handshakes
+  bit ready_check;
+  int ready_ignored;
   bit realign_begun;
   bit realign_just_begun;
   bit search_first_edge;
-  bit search_valid [2];
-  logic [2:0] search_tag [2];
-  bit search_first [2];
+  bit search_holding [2];
   bit search_history_valid [2];
   bit search_history_parity [2];
   bit search_place_valid [2];
   logic [2:0] search_place [2];
-  bit ahead_full [2];
-  // begins, drops by rule 2 on a place, rule 3, rule 2 on a waiting record
-  int rule_count [1:4];
+  bit two_ahead [2];
+  // begins, drops by rule 2, drops by rule 3
+  int rule_count [1:3];
   int wait_cycles_seen;
-  int tie_drops;
   int realign_checked;
   int ahead_checked;
 
-  // records that a lane has kept since its first record used two quadrants ahead
-  function automatic int kept_ahead(input int lane);
-    for (int index = model.lane_index[1-lane] + 2; index <= model.lane_index[lane]; index++) begin
-      if (model.first_use[lane].exists(index)) begin
-        return model.accepted[lane] - model.first_use[lane][index] + 1;
-      end
-    end
-    return 0;
-  endfunction
-
-  // realignment state of the cycle before an edge, from the records taken and dropped
-  function automatic bit search_start(input int lane);
-    return search_valid[lane] && search_history_valid[lane] && search_tag[lane][1:0] == 2'd0 &&
-           search_tag[lane][2] != search_history_parity[lane];
-  endfunction
-
-  function automatic bit search_has_place(input int lane);
-    return search_place_valid[lane] || search_start(lane);
-  endfunction
-
-  function automatic logic [2:0] search_place_of(input int lane);
-    return search_start(lane) ? search_tag[lane] : search_place[lane];
-  endfunction
-
-  // a record that is not a pass start, two or three quadrants ahead of the other
-  // lane's place, or in a placed lane while the other has no place
+  // A placed lane is ahead while the other has no place or while its place is one to
+  // three quadrants ahead of the other's.
   function automatic bit search_ahead(input int lane);
     logic [2:0] lead;
-    if (!search_valid[lane] || search_start(lane)) begin
+    if (!search_place_valid[lane]) begin
       return 0;
     end
-    if (!search_has_place(1 - lane)) begin
-      return search_place_valid[lane];
+    if (!search_place_valid[1-lane]) begin
+      return 1;
     end
-    lead = search_tag[lane] - search_place_of(1 - lane);
-    return lead == 3'd2 || lead == 3'd3;
+    lead = search_place[lane] - search_place[1-lane];
+    return lead >= 3'd1 && lead <= 3'd3;
   endfunction
 
-  // both lanes ahead: lane 0 goes on
-  function automatic bit search_waits(input int lane);
-    return search_ahead(lane) && !(lane == 0 && search_ahead(1));
+  function automatic bit search_ready(input int lane);
+    return !search_holding[lane] && !search_ahead(lane);
   endfunction
 
-  // rule 2 on a place or on a waiting record, or rule 3, for a lane holding a pass start
+  // rule 2 or rule 3 for a lane holding a pass start, or 0 while it waits
   function automatic int search_yield_rule(input int lane);
     int other;
     bit parity;
     other = 1 - lane;
-    parity = search_tag[lane][2];
-    if (!search_start(lane)) begin
+    if (!search_holding[lane]) begin
       return 0;
     end
-    if (search_start(other)) begin
-      return (lane == 0 && search_tag[other][2] != parity) ? 3 : 0;
+    parity = search_place[lane][2];
+    if (search_holding[other]) begin
+      return (lane == 0 && search_place[other][2] != parity) ? 3 : 0;
     end
     if (search_place_valid[other] && search_place[other][2] == parity) begin
       return 2;
     end
-    if (search_waits(other) && search_tag[other][2] == parity) begin
-      return 4;
-    end
     return 0;
+  endfunction
+
+  // Under +no_ready_check a wrong ready is counted and not failed.
+  function automatic void ready_wrong(input string text);
+    if (ready_check) begin
+      fail(text);
+    end else begin
+      ready_ignored++;
+    end
   endfunction
 
   // The realignment rules act on the state of the cycle before an edge, and a record
   // taken at an edge is in the lane from that edge. After a core reset both cost sets
   // are open, so the lanes begin at the edge after the later pass start. The rules run
   // until the first edge at which the core samples its reset.
+  //
+  // Aligned lanes are only checked one way. A lane that has ended two quadrants more
+  // than the other must hold ready low, but ready may also be low at other times, for
+  // example while the reduction of the quadrant one ahead still holds its cost set or
+  // under back-pressure, and the bench does not follow the cost sets.
   function automatic void follow_lane_ready(input bit taken [2]);
     logic ready [2];
-    logic want [2];
     bit begin_now;
-    bit drop [2];
     int rule [2];
 
     if (core_reset_low(cycle - 1)) begin
@@ -367,10 +350,10 @@ module pse_tb;
       realign_just_begun = 0;
       search_first_edge = 1;
       for (int lane = 0; lane < 2; lane++) begin
-        search_valid[lane] = 0;
+        search_holding[lane] = 0;
         search_history_valid[lane] = 0;
         search_place_valid[lane] = 0;
-        ahead_full[lane] = 0;
+        two_ahead[lane] = 0;
       end
       return;
     end
@@ -381,19 +364,18 @@ module pse_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (!realign_begun) begin
         realign_checked++;
-        want[lane] = !search_start(lane) && !search_waits(lane);
-        wait_cycles_seen += search_waits(lane);
-        if (ready[lane] !== want[lane]) begin
-          fail($sformatf("lane %0d ready %b while realigning, want %b (%s; lane %0d %s)", lane, ready[lane], want[lane],
-                         search_describe(lane), 1 - lane, search_describe(1 - lane)));
+        wait_cycles_seen += !search_holding[lane] && search_ahead(lane);
+        if (ready[lane] !== search_ready(lane)) begin
+          ready_wrong($sformatf("lane %0d ready %b while realigning, want %b (%s; lane %0d %s)", lane, ready[lane],
+                                search_ready(lane), search_describe(lane), 1 - lane, search_describe(1 - lane)));
         end
       end else if (realign_just_begun && ready[lane] !== 1'b1) begin
-        fail($sformatf("lane %0d ready %b in the cycle after the lanes began", lane, ready[lane]));
-      end else if (ahead_full[lane]) begin
+        ready_wrong($sformatf("lane %0d ready %b in the cycle after the lanes began", lane, ready[lane]));
+      end else if (two_ahead[lane]) begin
         ahead_checked++;
         if (ready[lane] !== 1'b0) begin
-          fail($sformatf("lane %0d ready %b with two records kept while lane %0d is in quadrant %0d", lane, ready[lane],
-                         1 - lane, model.lane_index[1-lane]));
+          ready_wrong($sformatf("lane %0d ready %b at quadrant %0d while lane %0d is in quadrant %0d", lane,
+                                ready[lane], model.lane_index[lane], 1 - lane, model.lane_index[1-lane]));
         end
       end
     end
@@ -406,30 +388,16 @@ module pse_tb;
     // drop or begin at this edge
     realign_just_begun = 0;
     if (!realign_begun) begin
-      begin_now = search_start(0) && search_start(1) && search_tag[0][2] == search_tag[1][2];
+      begin_now = search_holding[0] && search_holding[1] && search_place[0][2] == search_place[1][2];
       for (int lane = 0; lane < 2; lane++) begin
         rule[lane] = begin_now ? 0 : search_yield_rule(lane);
-        drop[lane] = search_valid[lane] && !begin_now &&
-                     ((!search_start(lane) && !search_waits(lane)) || rule[lane] != 0);
-        if (drop[lane] && lane == 0 && search_ahead(0) && search_ahead(1)) begin
-          tie_drops++;
-        end
       end
       for (int lane = 0; lane < 2; lane++) begin
-        if (!drop[lane]) begin
-          continue;
-        end
         if (rule[lane] != 0) begin
           rule_count[rule[lane]]++;
           model.drop_held(lane);
+          search_holding[lane] = 0;
         end
-        search_history_valid[lane] = 1;
-        search_history_parity[lane] = search_tag[lane][2];
-        if (!search_first[lane]) begin
-          search_place_valid[lane] = 1;
-          search_place[lane] = search_tag[lane];
-        end
-        search_valid[lane] = 0;
       end
       if (begin_now) begin
         rule_count[1]++;
@@ -445,27 +413,29 @@ module pse_tb;
         continue;
       end
       record = record_t'(lane == 0 ? cand0_data : cand1_data);
-      search_valid[lane] = 1;
-      search_tag[lane] = {record.parity, record.quadrant};
-      search_first[lane] = search_first_edge;
+      search_holding[lane] = search_history_valid[lane] && record.quadrant == 2'd0 &&
+                             record.parity != search_history_parity[lane];
+      search_history_valid[lane] = 1;
+      search_history_parity[lane] = record.parity;
+      if (!search_first_edge) begin
+        search_place_valid[lane] = 1;
+        search_place[lane] = {record.parity, record.quadrant};
+      end
     end
     search_first_edge = 0;
 
-    // the ahead limit, from the model's count of this edge
+    // two quadrants ahead, from the model's count of this edge
     for (int lane = 0; lane < 2; lane++) begin
-      ahead_full[lane] = realign_begun && kept_ahead(lane) >= 2;
+      two_ahead[lane] = realign_begun && model.aligned && model.lane_index[lane] >= model.lane_index[1-lane] + 2;
     end
   endfunction
 
   function automatic string search_describe(input int lane);
-    string text;
-    text = search_valid[lane] ? $sformatf("record {%0d, %0d}%s", search_tag[lane][2], search_tag[lane][1:0],
-                                          search_start(lane) ? " held as a pass start" :
-                                          search_waits(lane) ? " waiting" : "") : "no record";
-    if (search_place_valid[lane]) begin
-      text = {text, $sformatf(", place {%0d, %0d}", search_place[lane][2], search_place[lane][1:0])};
+    if (!search_place_valid[lane]) begin
+      return "no place";
     end
-    return text;
+    return $sformatf("%s {%0d, %0d}", search_holding[lane] ? "holds the pass start" : "place", search_place[lane][2],
+                     search_place[lane][1:0]);
   endfunction
 
   // CU stream: compare every word, check the handshake and drive cu_ready
@@ -1992,19 +1962,21 @@ module pse_tb;
   localparam int SET_FREE_CYCLES_MOST = 400 + 32;
 
   // Lane 1 stays in quadrant 0 of the pass while lane 0 ends quadrants 0 and 1 and goes
-  // on. Lane 0 may keep two more records, then holds ready low until the reduction of
-  // quadrant 0 has freed the set that quadrant 2 needs. At the limit lane 0 offers just
-  // two, quadrants 2 and 3 as one last record each. Past it, it offers all of quadrant 2.
-  task automatic lane_ahead(input int pass, input bit past_limit);
+  // on. Lane 0 then takes nothing until the reduction of quadrant 0 has freed the set
+  // that quadrant 2 needs. With missing_last, lane 0 ends quadrant 1 without last and
+  // sends quadrant 2 as one empty record with last. That record is taken, ends quadrant 1
+  // with one error, waits for the set and leaves lane 0 three ahead, so lane 0 then takes
+  // nothing until lane 1 has also ended quadrant 1 and its reduction has freed the set
+  // that quadrant 3 needs.
+  task automatic lane_ahead(input int pass, input bit missing_last);
     item_queue_t items [2][4];
-    item_queue_t open_quadrant;
     item_queue_t none;
-    record_t final_record;
     logic parity;
     int base;
     int offered;
     int kept;
     int waited;
+    int high;
     int low;
 
     parity = 1'(pass);
@@ -2012,91 +1984,122 @@ module pse_tb;
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       scattered_quadrant(2'(quadrant), parity, pass, 15, 0, items[0][quadrant], items[1][quadrant]);
     end
-    if (!past_limit) begin
+    if (missing_last) begin
+      items[0][1] = without_last(items[0][1]);
       items[0][2] = append_last(none, 2'd2, parity, pass);
-      items[0][3] = append_last(none, 2'd3, parity, pass);
-    end
-    open_quadrant = items[1][0];
-    final_record = record_t'(open_quadrant[open_quadrant.size()-1].data);
-    if (final_record.mode == MODE_EMPTY) begin
-      void'(open_quadrant.pop_back());
-    end else begin
-      open_quadrant[open_quadrant.size()-1].last = 0;
     end
     offered = items[0][2].size() + items[0][3].size();
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       push_items(0, items[0][quadrant]);
     end
-    push_items(1, open_quadrant);
+    push_items(1, without_last(items[1][0]));
 
-    // lane 0 at its limit
+    // lane 0 stopped ahead
     waited = 0;
-    while ((lane_queue[1].size() > 0 || lane_queue[0].size() > offered - 2) && waited < 5000) begin
+    while ((lane_queue[1].size() > 0 || lane_queue[0].size() > offered) && waited < 5000) begin
       @(posedge clk);
       waited++;
     end
     wait_cycles(200);
     kept = offered - lane_queue[0].size();
-    $display("lane 0 ended %0d quadrants more than lane 1 and kept %0d of %0d records, ready %b", model.lane_index[0] -
-             model.lane_index[1], kept, offered, cand0_ready);
-    if (model.lane_index[1] != base || kept != 2 || cand0_ready !== 1'b0) begin
-      fail($sformatf("lane 0 %s its limit: kept %0d records, ready %b", past_limit ? "past" : "at", kept, cand0_ready));
+    $display("lane 0 ended %0d quadrants more than lane 1 and took %0d of the %0d records after them, ready %b",
+             model.lane_index[0] - model.lane_index[1], kept, offered, cand0_ready);
+    if (model.lane_index[1] != base || model.lane_index[0] != base + (missing_last ? 3 : 2) ||
+        kept != (missing_last ? 1 : 0) || cand0_ready !== 1'b0) begin
+      fail($sformatf("lane 0 %s: %0d quadrants ahead, took %0d records, ready %b", missing_last ?
+                     "after a missing last" : "two ahead", model.lane_index[0] - model.lane_index[1], kept,
+                     cand0_ready));
     end
 
-    // lane 1 ends quadrant 0, and lane 0 waits for its reduction
+    // lane 1 ends quadrant 0
     push_items(1, append_last(none, 2'd0, parity, pass));
     waited = 0;
     while (model.lane_index[1] == base && waited < 1000) begin
       @(posedge clk);
       waited++;
     end
-    if (offered - lane_queue[0].size() != 2) begin
-      fail($sformatf("lane 0 took %0d records past its limit", offered - lane_queue[0].size() - 2));
+
+    // Three ahead, lane 0 needs the set of quadrant 1, which lane 1 has not ended.
+    if (missing_last) begin
+      high = 0;
+      for (int wait_cycle = 0; wait_cycle < SET_FREE_CYCLES_MOST + 200; wait_cycle++) begin
+        @(posedge clk);
+        high += (cand0_ready === 1'b1);
+      end
+      $display("lane 0 ready high in %0d of %0d cycles while lane 1 is in quadrant 1", high,
+               SET_FREE_CYCLES_MOST + 200);
+      if (high != 0) begin
+        fail($sformatf("lane 0 ready high in %0d cycles while the set of its quadrant 3 holds quadrant 1", high));
+      end
+      push_items(1, items[1][1]);
+      waited = 0;
+      while (model.lane_index[1] == base + 1 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
     end
+    if (offered - lane_queue[0].size() != kept) begin
+      fail($sformatf("lane 0 took %0d records while it waited", offered - lane_queue[0].size() - kept));
+    end
+
+    // lane 0 waits for the reduction of the quadrant that lane 1 has just ended
     low = 0;
     while (cand0_ready !== 1'b1 && low < 5000) begin
       @(posedge clk);
       low++;
     end
-    $display("lane 0 ready low for %0d cycles after lane 1 ended quadrant 0", low);
+    $display("lane 0 ready low for %0d cycles after lane 1 ended quadrant %0d", low, missing_last ? 1 : 0);
     if (low < REDUCTION_CYCLES_LEAST) begin
-      fail($sformatf("lane 0 ready after %0d cycles, before the reduction of quadrant 0 can end", low));
+      fail($sformatf("lane 0 ready after %0d cycles, before the reduction of quadrant %0d can end", low,
+                     missing_last ? 1 : 0));
     end
     if (low > SET_FREE_CYCLES_MOST) begin
-      fail($sformatf("lane 0 ready after %0d cycles, more than %0d after lane 1 ended quadrant 0", low,
-                     SET_FREE_CYCLES_MOST));
+      fail($sformatf("lane 0 ready after %0d cycles, more than %0d after lane 1 ended quadrant %0d", low,
+                     SET_FREE_CYCLES_MOST, missing_last ? 1 : 0));
     end
-    for (int quadrant = 1; quadrant < 4; quadrant++) begin
+    for (int quadrant = missing_last ? 2 : 1; quadrant < 4; quadrant++) begin
       push_items(1, items[1][quadrant]);
     end
     drain(30000);
   endtask
+
+  // a quadrant's items without its last, as an upstream that misses it sends them
+  function automatic item_queue_t without_last(input item_queue_t items);
+    item_queue_t result;
+    record_t final_record;
+    result = items;
+    final_record = record_t'(result[result.size()-1].data);
+    if (final_record.mode == MODE_EMPTY) begin
+      void'(result.pop_back());
+    end else begin
+      result[result.size()-1].last = 0;
+    end
+    return result;
+  endfunction
 
   // One empty record with last on a lane while it realigns
   function automatic item_t realign_item(input int lane, input logic [1:0] quadrant, input logic parity, input int gap);
     return make_item(make_record(0, 0, quadrant, parity, 0, MODE_EMPTY), 1, -2 - lane, gap);
   endfunction
 
-  // Realignment before the first pass. Both lanes hold pass starts of different
-  // parity, so lane 0 drops by rule 3, and its next record makes lane 1 drop by rule 2
-  // on a place. Lane 1 then holds parity 0 while lane 0 waits with a record two
-  // quadrants ahead of it, of parity 0, and lane 1 drops by rule 2 on that record. Next
-  // both lanes wait with records two and three quadrants ahead of each other, and lane 0
-  // drops. The priming records meet the same tie, and both lanes begin on pass 0. The
+  // Realignment before the first pass. Lane 0 takes {1, 3} and waits until lane 1 has a
+  // place, {0, 3}, four quadrants away, so neither is ahead. Both then hold pass starts
+  // of different parity, and lane 0 drops by rule 3. Its next record {1, 1} makes lane 1
+  // drop by rule 2 and leaves lane 0 one ahead, and lane 1's priming record then leaves
+  // lane 1 two ahead until lane 0 has taken its own. Both lanes begin on pass 0. The
   // fragments belong to no pass, so the records of each lane get a pass id of their own.
   task automatic push_realignment_cases();
-    push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd1, 1'b1, 0),
-                    realign_item(0, 2'd2, 1'b0, 4), realign_item(0, 2'd3, 1'b0, 0), realign_item(0, 2'd0, 1'b1, 0)});
-    push_items(1, '{realign_item(1, 2'd3, 1'b0, 0), realign_item(1, 2'd0, 1'b1, 0), realign_item(1, 2'd0, 1'b0, 0),
-                    realign_item(1, 2'd1, 1'b0, 0), realign_item(1, 2'd1, 1'b1, 1)});
+    push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd1, 1'b1, 0)});
+    push_items(1, '{realign_item(1, 2'd3, 1'b0, 3), realign_item(1, 2'd0, 1'b1, 0)});
   endtask
 
-  // Lane 0 ends quadrants 0 and 1 of pass n, sends quadrant 2 as one empty record with
-  // last and enters pass n + 1 with a record of node 5 without last, which ends quadrant
-  // 3 with one error. The two-ahead rule then stops lane 0, and only then does lane 1
-  // send its pass n. Pass n keeps the set that it loaded at its own load edge, and a set
-  // committed since stays pending for the next pass to start. The set C2 is committed
-  // after pass n + 1 started (pending), between the two starts (between) or not at all.
+  // Lane 1 stays in quadrant 2 of pass n while lane 0 ends it, sends quadrant 3 without
+  // last and enters pass n + 1 with a record of node 5 without last. That record ends
+  // quadrant 3 with one error and starts pass n + 1 at its handshake, then waits for the
+  // set that quadrant 2 holds. Lane 1 enters pass n + 1 later, which starts nothing, so
+  // pass n + 1 keeps the set that it loaded at its own load edge, and a set committed
+  // since stays pending for pass n + 2. The set C2 is committed after pass n + 1 started
+  // (pending), between the two starts (between) or not at all.
   localparam int BEHIND_NONE = 0;
   localparam int BEHIND_PENDING = 1;
   localparam int BEHIND_BETWEEN = 2;
@@ -2136,9 +2139,10 @@ module pse_tb;
     if (commit_case == BEHIND_BETWEEN) begin
       hold_from_pass = pass + 1;
     end
-    push_items(0, items[0][0][0]);
-    push_items(0, items[0][1][0]);
-    push_items(0, append_last(none, 2'd2, parity, pass));
+    for (int quadrant = 0; quadrant < 3; quadrant++) begin
+      push_items(0, items[0][quadrant][0]);
+    end
+    push_items(0, without_last(items[0][3][0]));
     lane_queue[0].push_back(make_item(make_record(32'(1000 + random_below(1000)), 16'(random_below(4000)), 2'd0, !parity,
                                                   9'd5, 12'd77), 0, pass + 1, 0));
     for (int step = 1; step < 3; step++) begin
@@ -2146,6 +2150,9 @@ module pse_tb;
         push_items(0, items[step][quadrant][0]);
       end
     end
+    push_items(1, items[0][0][1]);
+    push_items(1, items[0][1][1]);
+    push_items(1, without_last(items[0][2][1]));
     wait_pass_start(pass);
     while (!model.load_edge.exists(pass)) begin
       @(posedge clk);
@@ -2163,17 +2170,27 @@ module pse_tb;
     end
 
     // lane 0 stopped two ahead
+    while (lane_queue[1].size() > 0) begin
+      @(posedge clk);
+    end
     wait_cycles(100);
     $display("lane 0 at quadrant %0d and lane 1 at %0d, pass %0d started at edge %0d and pass %0d at %0d, lane 0 ready %b",
              model.lane_index[0], model.lane_index[1], pass, model.start_edge[pass], pass + 1, model.start_edge[pass+1],
              cand0_ready);
-    if (model.lane_index[0] != 4 * pass + 4 || model.lane_index[1] != 4 * pass || cand0_ready !== 1'b0) begin
-      fail("lane 0 is not a whole pass ahead of lane 1 and stopped");
+    if (model.lane_index[0] != 4 * pass + 4 || model.lane_index[1] != 4 * pass + 2 || cand0_ready !== 1'b0) begin
+      fail("lane 0 is not in the next pass two quadrants ahead of lane 1 and stopped");
     end
     reg_check(REG_COMMIT);
     reg_check(REG_STATUS);
 
-    // lane 1 enters pass n at A, and COMMIT is read at A + 2
+    // Lane 1 ends pass n, and once the reduction of quadrant 2 has freed its set for
+    // quadrant 0 of pass n + 1, lane 1 enters that pass at A and COMMIT is read at A + 2.
+    push_items(1, append_last(none, 2'd2, parity, pass));
+    push_items(1, items[0][3][1]);
+    while (lane_queue[1].size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(SET_FREE_CYCLES_MOST);
     capture = next_capture(0);
     access = edges_before(capture) + 3;
     fork
@@ -2181,9 +2198,7 @@ module pse_tb;
       begin
         int size;
         wait_after_edge(access - 4);
-        for (int quadrant = 0; quadrant < 4; quadrant++) begin
-          push_items(1, items[0][quadrant][1]);
-        end
+        push_items(1, items[1][0][1]);
         size = lane_queue[1].size();
         while (lane_queue[1].size() == size) begin
           @(posedge clk);
@@ -2191,16 +2206,17 @@ module pse_tb;
         entry = taken_edge[1];
       end
     join
-    $display("lane 1 enters pass %0d at A %0d, COMMIT read at %0d", pass, entry, access);
+    $display("lane 1 enters pass %0d at A %0d, COMMIT read at %0d", pass + 1, entry, access);
     if (entry != access - 2) begin
-      fail($sformatf("lane 1 entered pass %0d at edge %0d, want %0d", pass, entry, access - 2));
+      fail($sformatf("lane 1 entered pass %0d at edge %0d, want %0d", pass + 1, entry, access - 2));
     end
     reg_check(REG_STATUS);
     reg_check(REG_COMMIT);
-    for (int step = 1; step < 3; step++) begin
-      for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        push_items(1, items[step][quadrant][1]);
-      end
+    for (int quadrant = 1; quadrant < 4; quadrant++) begin
+      push_items(1, items[1][quadrant][1]);
+    end
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      push_items(1, items[2][quadrant][1]);
     end
 
     // C2 pending up to the load edge of pass n + 2
@@ -2218,7 +2234,7 @@ module pse_tb;
     check_counters();
   endtask
 
-  // sequencing phases: a missing last on lane 1, lane 0 a whole pass ahead, an empty
+  // sequencing phases: a missing last on lane 1, lane 0 in the pass after lane 1, an empty
   // pass start after a reset
 
   // Lane 1 sends the root of quadrant 0 without last, then a mode-4095 record of
@@ -2341,12 +2357,12 @@ module pse_tb;
     push_cluster_pass(3);
     drain(30000);
 
-    // lane 0 ahead of lane 1, at the limit and then past it
+    // lane 0 two and then three quadrants ahead of lane 1
     lane_ahead(4, 0);
     lane_ahead(5, 1);
-    if (rule_count[2] == 0 || rule_count[3] == 0 || rule_count[4] == 0 || tie_drops == 0 || ahead_checked == 0) begin
-      fail($sformatf("drops by rule 2 %0d on a place and %0d on a waiting record, by rule 3 %0d, %0d ties, %0d cycles %s",
-                     rule_count[2], rule_count[4], rule_count[3], tie_drops, ahead_checked, "at the ahead limit"));
+    if (rule_count[2] == 0 || rule_count[3] == 0 || wait_cycles_seen == 0 || ahead_checked == 0) begin
+      fail($sformatf("drops by rule 2 %0d and by rule 3 %0d, %0d lane-cycles ahead while realigning, %0d two ahead",
+                     rule_count[2], rule_count[3], wait_cycles_seen, ahead_checked));
     end
     $display("record errors %0d and %0d", model.errors[0], model.errors[1]);
     if (model.errors[0] == 0 || model.errors[1] == 0) begin
@@ -2360,7 +2376,7 @@ module pse_tb;
     reg_check(REG_ERRORS1);
     missing_last_lane1(6);
 
-    // lane 0 a whole pass ahead of lane 1
+    // lane 0 in the next pass while lane 1 is still in quadrant 2
     lane_behind_pass(7, BEHIND_PENDING);
     lane_behind_pass(10, BEHIND_BETWEEN);
     lane_behind_pass(13, BEHIND_NONE);
@@ -3496,6 +3512,12 @@ module pse_tb;
       end
     end
     drain(30000);
+    check_pacing(name, begin_pass, last_pass);
+  endtask
+
+  // Every quadrant from the begin pass to the last pass decided, each from records of
+  // one upstream quadrant, which the model checks as it reduces them.
+  task automatic check_pacing(input string name, input int begin_pass, input int last_pass);
     $display("%s: lanes began on passes %0d and %0d, %0d quadrants decided", name, model.held_pass[0],
              model.held_pass[1], model.quadrants_done);
     if (!model.aligned || model.held_pass[0] != begin_pass || model.held_pass[1] != begin_pass ||
@@ -3504,7 +3526,89 @@ module pse_tb;
                      model.held_pass[0], model.held_pass[1], model.quadrants_done, begin_pass,
                      4 * (last_pass - begin_pass + 1)));
     end
+    if (model.faults > 0) begin
+      fail($sformatf("%s: %0d model faults", name, model.faults));
+    end
     check_counters();
+  endtask
+
+  // Lane 0 two quadrants ahead when the core reset comes, with the lanes aligned in pass
+  // k. Lane 1 has taken three records of quadrant 1 without last. Lane 0 ends quadrants
+  // 1 and 2, and its upstream then offers quadrant 3 as one empty record with last,
+  // quadrant 0 of pass k + 1 as one empty record with last (or as one record and the
+  // empty one, with zero_record), and the rest of the passes. Through and after the
+  // reset lane 0 runs on, at up to one record a cycle, while lane 1 is idle until 280
+  // cycles after the reset and then sends one record every third cycle. Both lanes must
+  // begin on pass k + 1.
+  task automatic reset_two_ahead(input string name, input int pass, input bit zero_record);
+    item_queue_t items [2][$];
+    item_queue_t rest;
+    item_queue_t none;
+    item_t first;
+    int base;
+    int cut;
+    int waited;
+
+    drain(20000, 8);
+    for (int step = 0; step < 4; step++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        item_queue_t lane0;
+        item_queue_t lane1;
+        scattered_quadrant(2'(quadrant), 1'(pass + step), pass + step, 12, 0, lane0, lane1);
+        items[0].push_back(lane0);
+        items[1].push_back(lane1);
+      end
+    end
+    items[0][3] = append_last(none, 2'd3, 1'(pass), pass);
+    first = items[0][4][0];
+    first.last = 0;
+    items[0][4] = append_last(none, 2'd0, !1'(pass), pass + 1);
+    if (zero_record) begin
+      items[0][4].push_front(first);
+    end
+
+    // lane 1 into quadrant 1, and lane 0 as far as its ready allows
+    base = model.lane_index[0];
+    cut = (items[1][1].size() > 4) ? 3 : items[1][1].size() - 1;
+    for (int quadrant = 0; quadrant < 16; quadrant++) begin
+      push_items(0, items[0][quadrant]);
+    end
+    push_items(1, items[1][0]);
+    for (int index = 0; index < cut; index++) begin
+      lane_queue[1].push_back(items[1][1][index]);
+    end
+    for (int index = cut; index < items[1][1].size(); index++) begin
+      rest.push_back(items[1][1][index]);
+    end
+    for (int quadrant = 2; quadrant < 16; quadrant++) begin
+      rest = {rest, items[1][quadrant]};
+    end
+    foreach (rest[index]) begin
+      rest[index].gap = 2;
+    end
+    waited = 0;
+    while ((lane_queue[1].size() > 0 || model.lane_index[0] < base + 3 || lane_stall[0] < 100) && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("%s: core reset with lane 0 %0d quadrants ahead of lane 1 and %0d records queued, ready %b", name,
+             model.lane_index[0] - model.lane_index[1], lane_queue[0].size(), cand0_ready);
+    if (waited >= 10000 || model.lane_index[0] < model.lane_index[1] + 2) begin
+      fail($sformatf("%s: lane 0 not two ahead at the reset, %0d records left on lane 1, lanes at %0d and %0d",
+                     name, lane_queue[1].size(), model.lane_index[0], model.lane_index[1]));
+    end
+
+    // lane 1's upstream goes on 280 cycles after the reset
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        @(posedge rst_n);
+        wait_cycles(280);
+        push_items(1, rest);
+      end
+    join
+    drain(30000);
+    check_pacing(name, pass + 1, pass + 3);
   endtask
 
   // each upstream pacing that the interface allows after a core reset alone
@@ -3526,6 +3630,8 @@ module pse_tb;
     reset_pacing("lane 1 two quadrants ahead runs on, lane 0 idle 2000 cycles", 50, '{1, 3}, '{50, 0}, 0, 0,
                  '{2000, 0}, 51);
     reset_pacing("both lanes in one quadrant run on", 56, '{2, 2}, '{40, 70}, 0, 0, '{0, 0}, 57);
+    reset_two_ahead("lane 0 two ahead offers quadrant 3 and an empty quadrant 0 of the next pass", 62, 0);
+    reset_two_ahead("lane 0 two ahead offers quadrant 3 and one record of quadrant 0 of the next pass", 68, 1);
     if (wait_cycles_seen == waits) begin
       fail("no lane waited while realigning after a core reset");
     end
@@ -3639,6 +3745,7 @@ module pse_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    ready_check = !$test$plusargs("no_ready_check");
     random_seed(seed);
     $display("test %s seed %0d", test_name, seed);
     check_model();
@@ -3666,10 +3773,12 @@ module pse_tb;
     if (model.faults > 0) begin
       fail($sformatf("%0d model faults", model.faults));
     end
-    $display("ready checked in %0d realigning and %0d ahead-limit lane-cycles; %0d lane-cycles waited, %0d ties",
-             realign_checked, ahead_checked, wait_cycles_seen, tie_drops);
-    $display("begins %0d, drops by rule 2 %0d on a place and %0d on a waiting record, by rule 3 %0d", rule_count[1],
-             rule_count[2], rule_count[4], rule_count[3]);
+    $display("ready checked in %0d realigning and %0d two-ahead lane-cycles; %0d lane-cycles ahead while realigning",
+             realign_checked, ahead_checked, wait_cycles_seen);
+    $display("begins %0d, drops by rule 2 %0d, by rule 3 %0d", rule_count[1], rule_count[2], rule_count[3]);
+    if (!ready_check) begin
+      fail($sformatf("ready not checked (+no_ready_check), %0d lane-cycles with a wrong ready", ready_ignored));
+    end
     $display("%0d CU words checked in %0d cycles", words_checked, cycle);
     $display("%0d register transfers close after a reset, checked at reg_ack", unplanned_transfers);
     if (failures == 0) begin
