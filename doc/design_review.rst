@@ -11,8 +11,9 @@ plan of the port-buffer ECO (specification, Port buffers and the timing
 models), and the last five from a reading of release 1.5's RTL, bench and
 interface document against each other, with short directed simulations.
 The next three come from a reading of release 1.6's run record, bench and
-README, and the last two from a reading of release 1.7's ingest against the
-interface's commit rule and realignment.
+README, the next two from a reading of release 1.7's ingest against the
+interface's commit rule and realignment, and the last one from a reading of
+release 1.8's realignment against the lanes' flow control.
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -303,23 +304,38 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - high
      - Each lane counts the started passes that it has not entered, and only
        a lane that enters a pass beyond every pass started starts one.
-     - ``+test=sequencing`` (a lane a whole pass behind, with a set pending,
-       committed between the starts, or none)
+     - ``+test=sequencing`` (lane 1 entering a pass that lane 0 started,
+       with a set pending, committed between the starts, or none)
    * - After a core reset one upstream runs on while the other is idle, or
        restarts behind a record held on offer through the reset. Parity then
        cannot tell pass k from pass k + 2, rule 2 reads the other lane's
        records of pass k as inside pass k + 2, and the lanes begin two passes
        apart and merge their records until the next reset.
      - high
-     - While searching, a lane waits when its record is two or three
-       quadrants ahead of the other lane's place or when the other lane has
-       no place yet, and the record taken at the first edge gives no place.
-       Lanes three or four quadrants apart at the reset cannot be ordered by
-       {parity, quadrant}, and the interface asks the upstream to restart
-       then.
+     - While searching, a lane's place is the last record that it took, the
+       record taken at the first edge aside, and a placed lane takes nothing
+       while the other has no place or while it is one to three quadrants
+       ahead, so that the places stay fewer than four quadrants apart.
      - ``+test=resets`` (runs on with either lane idle, restarts with and
        without a held record), a check that each decided quadrant comes from
        one upstream quadrant
+   * - A lane two quadrants ahead took a record of the next quadrant that
+       waited for its cost set, and one more behind it. Records in sequence
+       could end two further quadrants that way, so a core reset could find
+       the upstreams four quadrants apart, where places modulo eight look
+       the same whichever lane is ahead. With one upstream idle the lanes
+       began two passes apart and merged upstream quadrants 16 and 8.
+     - high
+     - An aligned lane's ready is low while the cost set of its next
+       quadrant is not free, so from records in sequence no lane gets more
+       than two ahead, and the realignment keeps the first places at most
+       three quadrants apart. A lane three ahead after a missing ``last``,
+       and a second core reset before the places have closed up, remain
+       outside it, and the interface says so.
+     - ``+test=resets`` (lane 0 two ahead offering empty quadrants 3 and 0,
+       or quadrant 3 and a record of quadrant 0, running on through the
+       reset while lane 1 is idle), ``+test=sequencing`` (a lane two ahead
+       takes nothing; a missing ``last`` leaves it three ahead)
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest
