@@ -229,13 +229,16 @@ Ingest
 ======
 
 Each lane first checks a record's quadrant and parity against what it expects,
-as the interface document lays down, and realigns after a core reset. A pass
+as the interface document lays down, and realigns after a core reset. A lane
+takes no record while the cost set of its expected quadrant is not free, so
+neither lane ends more than two quadrants that the other has not. A pass
 starts when a lane enters a pass beyond every pass already started, so each
-lane counts the started passes that it has not yet entered (at most two). While
-realigning, a lane keeps its place, the {parity, quadrant} of its last dropped
-record, and the two lanes compare places modulo eight quadrants so that they
-stay within one quadrant of each other and parity alone tells their pass
-starts apart. A used record enters a four-stage pipeline. The lane forms J with the lambda of the
+lane counts the started passes that it has not yet entered (at most one).
+While realigning, a lane keeps its place, the {parity, quadrant} of the last
+record that it took, and a placed lane takes nothing while it is ahead of the
+other's place, so that the places stay fewer than four quadrants apart,
+modulo eight orders them, and parity alone tells their pass starts apart. A
+used record enters a four-stage pipeline. The lane forms J with the lambda of the
 record's parity, using the 18x16 multiplier in two stages and a saturating add
 in the third.
 
