@@ -100,24 +100,15 @@ synchronized by two flops in its own domain before the logic sees it.
      - outlasts the core's request synchronizer
 
 When both resets are asserted together, the order in which they rise is
-free. After a core reset each candidate lane realigns on a pass start, as
-*Okahandja-PSE interface* describes (Realignment after a core reset), and the
-two lanes begin on one upstream pass, with either upstream running on or
-both restarting, and either one idle for any time. While they search, a
-lane whose place is one to three quadrants ahead of the other lane's, or
-that has a place while the other has none, holds ready low. A record that the
-upstream held on offer through the reset is taken at the first edge and
-gives no place. An upstream that restarts should lead each lane with one
-quadrant-3 mode-4095 record with ``last`` of the parity opposite to its first
-pass.
-
-Aligned, a lane's ready is low while the cost set of its next quadrant is
-not free, so from records in sequence no lane gets more than two quadrants
-ahead of the other. Two states lie outside the realignment's reach: a lane
-three ahead after a missing ``last``, and a second core reset that comes
-during a realignment before the lanes' places have closed up. After a core
-reset in either, the lanes can begin two passes apart unless the upstream
-restarts both lanes with the lead record.
+free. After a core reset each candidate lane realigns on a pass start by the
+rules of *Okahandja-PSE interface* (Realignment after a core reset), and the
+two lanes begin on one upstream pass whether either upstream runs on or both
+restart, and however long either one is idle. An upstream that restarts
+should lead each lane with one quadrant-3 mode-4095 record with ``last`` of
+the parity opposite to its first pass. The same section names the two states
+that lie outside the rules, a lane three ahead after a missing ``last`` and a
+second core reset before the lanes' places have closed up; after a core
+reset in either, the upstream should restart both lanes that way.
 
 Register port
 -------------
