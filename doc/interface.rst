@@ -339,8 +339,8 @@ the start. Then one of these happens:
    lane drops its held record and goes on searching, and the lanes meet at
    the next pass start.
 #. The other lane holds a pass start of the other parity. Only records out
-   of sequence bring this about. Lane 0 drops its held record and goes on
-   searching.
+   of sequence or the two cases below bring this about. Lane 0 drops its
+   held record and goes on searching.
 #. Otherwise the lane waits.
 
 A lane applies these rules in every cycle while it holds a start. It drops a
@@ -354,9 +354,10 @@ The lanes begin on one upstream pass because their places never lie four
 quadrants apart, which is the one distance that modulo 8 cannot order:
 
 * When the reset comes, the two upstreams' next records lie at most two
-  quadrants apart, since from records in sequence no lane gets more than two
-  ahead, and while the lanes realign their places lie at most one quadrant
-  apart once they have closed up (below).
+  quadrants apart. From records in sequence no aligned lane gets more than
+  two ahead, and a realigning lane's upstream stands at most one quadrant
+  past the lane's place, so lanes whose places have closed up to one
+  quadrant (below) stand at most two apart too.
 * A lane's first place lies at most one quadrant past its upstream's next
   record, since the record at the first edge may end its quadrant, and a
   placed lane takes nothing until the other has a place. The first places
