@@ -112,7 +112,8 @@ module pse_ingest_lane #(
   // behind it is classified once the lane is aligned. While searching, a
   // lane ahead of the other's place takes nothing (search_wait), and once
   // aligned a lane takes no record of a quadrant whose cost set is not free
-  // (set_wait), so that no lane ends a quadrant two ahead of the other.
+  // (set_wait), so that from records in sequence no lane gets more than two
+  // quadrants ahead of the other.
   logic set_wait;
 
   assign cand_ready = rst_n & ~skid_valid & ~start_held & ~search_wait & ~set_wait;
@@ -222,8 +223,8 @@ module pse_ingest_lane #(
   // A lane gives way when the other holds no start and its place has the
   // start's parity: being at most three quadrants from the start, the other
   // lane is then inside the pass. Lanes holding starts of different parity
-  // are four quadrants apart, which only records out of sequence bring
-  // about, and lane 0 gives way.
+  // are four quadrants apart, which records out of sequence or a reset
+  // beyond the realignment's reach bring about, and lane 0 gives way.
   assign yield_start = start_held
                      & ((~other_start_held & other_place_valid & (other_place[2] == rec_tag[2]))
                        | (other_start_held & (other_start_parity != rec_tag[2]) & TIE_YIELD));
