@@ -12,9 +12,9 @@ what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.8, a new layout of the mended ingest, signed off with the
-testbench of run 19 of ``runs/``, whose record gives the commit and run that
-made each figure. What a top sees differently from earlier releases is listed in the
+This is release 1.9, a new layout of the ingest with its new flow control and
+realignment, signed off with the testbench of run 20 of ``runs/``, whose
+record gives the commit and run that made each figure. What a top sees differently from earlier releases is listed in the
 sections that compare them, and every release is listed under Releases.
 
 Speed grades
@@ -288,9 +288,9 @@ Every strap runs the full height of the die. The straps are the block's
 supply pins, and the top feeds them from above or joins them at the north
 and south edges. The specification's static IR-drop limit of 3% per rail
 (18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
-from its own M9 pins. The block used 1.30% (9.1 mV) on VDD and 1.43% (10.0 mV)
-on VSS at 1.0 GHz in the release run of run 19, and 1.41% (9.9 mV) and 1.55%
-(10.8 mV) at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
+from its own M9 pins. The block used 1.26% (8.8 mV) on VDD and 1.37% (9.6 mV)
+on VSS at 1.0 GHz in the release run of run 20, and 1.37% (9.6 mV) and 1.49%
+(10.4 mV) at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
 the top must fit its own share beside the block's. The analysis assumes
 1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
 
@@ -392,26 +392,26 @@ Using the timing models
 Final reports
 =============
 
-Worst slack of the sign-off runs of run 19 in every mode and corner, at 1.0 GHz
+Worst slack of the sign-off runs of run 20 in every mode and corner, at 1.0 GHz
 (``reports/summary.txt``) and at 1.1 GHz (``reports-1100/summary.txt``), in
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
-   1.0 GHz  func    SS          0.1257    0.0280
-   1.0 GHz  func    TT          0.2375    0.0168
-   1.0 GHz  func    FF          0.2920    0.0096
-   1.1 GHz  func    SS          0.0347    0.0280
-   1.1 GHz  func    TT          0.1465    0.0168
-   1.1 GHz  func    FF          0.2010    0.0096
-   both     shift   SS          5.7211    0.0280
-   both     shift   TT          5.7935    0.0168
-   both     shift   FF          5.8333    0.0096
+   1.0 GHz  func    SS          0.1384    0.0261
+   1.0 GHz  func    TT          0.2440    0.0168
+   1.0 GHz  func    FF          0.2958    0.0096
+   1.1 GHz  func    SS          0.0474    0.0261
+   1.1 GHz  func    TT          0.1530    0.0168
+   1.1 GHz  func    FF          0.2048    0.0096
+   both     shift   SS          5.7619    0.0261
+   both     shift   TT          5.8298    0.0168
+   both     shift   FF          5.8664    0.0096
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   1.0 GHz  VDD: 1.3013 % (at most 3), 9.11 mV
-            VSS: 1.4301 % (at most 3), 10.0 mV
-   1.1 GHz  VDD: 1.4104 % (at most 3), 9.87 mV
-            VSS: 1.5489 % (at most 3), 10.8 mV
+   1.0 GHz  VDD: 1.2627 % (at most 3), 8.84 mV
+            VSS: 1.3739 % (at most 3), 9.62 mV
+   1.1 GHz  VDD: 1.368 % (at most 3), 9.58 mV
+            VSS: 1.4859 % (at most 3), 10.4 mV
 
 Worst port slack by interface at SS and FF at 1.0 GHz, in ps, from the
 model checks (``work/check/model_ss.txt`` and ``model_ff.txt``). The
@@ -422,31 +422,30 @@ on the grade, and the candidate lanes' and CU stream's setup are 91 ps
 less at 1.1 GHz::
 
    SS  interface        check   sign-off    ours  router   model
-       candidate lanes  setup      125.7   125.7   125.4   125.9
-       candidate lanes  hold        46.0    46.0    44.8    45.3
-       CU stream        setup      196.6   196.6   196.7   196.5
-       CU stream        hold        51.1    51.1    50.9    51.4
-       register port    setup     1630.8  1630.8  1630.5  1631.2
-       register port    hold        35.4    35.4    35.4    35.9
-       scan             setup      321.1   321.1   321.1   321.2
-       scan             hold        32.9    32.9    32.9    33.2
+       candidate lanes  setup      141.6   141.6   140.4   140.8
+       candidate lanes  hold        45.3    45.3    45.0    45.5
+       CU stream        setup      187.2   187.2   187.1   187.2
+       CU stream        hold        57.0    57.0    51.9    52.3
+       register port    setup     1645.9  1645.9  1645.5  1646.2
+       register port    hold        35.6    35.6    35.6    35.9
+       scan             setup      382.7   382.7   382.7   383.2
+       scan             hold        34.1    34.1    34.1    34.4
 
-   FF  candidate lanes  setup      292.0   292.0   291.8   292.1
-       candidate lanes  hold        18.1    18.1    17.8    18.0
-       CU stream        setup      367.6   367.6   367.5   367.6
-       CU stream        hold        21.9    21.9    22.0    22.2
-       register port    setup     1789.7  1789.7  1789.6  1790.1
-       register port    hold        10.7    10.7    10.7    10.8
-       scan             setup      433.3   433.3   433.2   433.1
-       scan             hold        12.5    12.5    12.5    12.6
+   FF  candidate lanes  setup      295.8   295.8   295.6   295.9
+       candidate lanes  hold        17.7    17.7    17.6    17.8
+       CU stream        setup      362.4   362.4   362.3   362.1
+       CU stream        hold        19.9    19.9    17.6    17.7
+       register port    setup     1790.8  1790.8  1790.6  1791.0
+       register port    hold        10.5    10.5    10.5    10.5
+       scan             setup      466.5   466.5   466.5   466.8
+       scan             hold        11.3    11.3    11.3    11.4
 
 The project's own timing reads the sign-off run's parasitics and picks its
 reference registers, so its column equals the sign-off run's. The models
-read at most 1.25 ps more than sign-off at any port (``cu_valid`` setup at
-SS), within the check's 3 ps. The sign-off run records the worst path of
+read at most 0.72 ps more than sign-off at any port (``reg_addr[9]`` setup
+at SS), within the check's 3 ps. The sign-off run records the worst path of
 each endpoint, so an input whose paths all end where a worse path from
-elsewhere ends (130 input checks at SS, 31 at FF, among them
-``cand0_data[40]``) has no figure of its own there, and its model is held
+elsewhere ends (110 input checks at SS, 31 at FF) has no figure of its own there, and its model is held
 to the project's own timing instead. Every port's table of the four figures
 is in ``work/check/ports_ss.tsv`` and ``ports_ff.tsv``.
 
@@ -471,6 +470,11 @@ compare against the ``runs/signoff.csv`` committed with its record.
      - commit
      - run
      - what it is
+   * - 1.9
+     - f75799f
+     - 20
+     - no lane takes a record of a quadrant whose cost set is not free, and
+       the realignment keeps step by place; a new layout
    * - 1.8
      - c8dba1e
      - 19
@@ -510,6 +514,29 @@ compare against the ``runs/signoff.csv`` committed with its record.
      - e9a49ac
      - 9
      - 1.0 GHz alone
+
+Release 1.9 against release 1.8
+===============================
+
+Release 1.9 has a new netlist, layout and views, so a top takes all of them
+again. The ports, pins, outline and register map are unchanged. What a top
+sees differently:
+
+- An aligned lane holds ``candN_ready`` low while the cost set of its
+  expected quadrant is not free. A lane two quadrants ahead no longer takes
+  a record that waits and one more behind it; it takes nothing until the
+  reduction has freed the set.
+- While the lanes realign after a core reset, a lane holds ready low while
+  it holds a pass start, has a place while the other lane has none, or has
+  a place one to three quadrants ahead of the other's. No record waits in
+  the lane (interface, Realignment after a core reset). A top whose upstream
+  restarts after a core reset to meet release 1.8's limit may keep doing
+  so.
+- The clk scan chains hold 1,576 or 1,577 flops (chain 7 still 69), in the
+  order of the new layout's ``scan_chains_tree.txt``.
+- The mean ``clk`` arrival at the registers is 202.7 ps at SS and 140.0 ps at
+  FF (``reports/summary.txt``), which the handed constraints carry, so a top
+  balanced to release 1.8 moves its tap.
 
 Release 1.8 against release 1.7
 ===============================

@@ -1075,8 +1075,8 @@ P = 4, before synthesis buffers:
 
 The first synthesis of the whole RTL gave 46,693 cells at P = 2, 51,916 at
 P = 3 and 55,093 at P = 4, so P is 3. The schedule is bound by the four banks
-rather than by the lanes and takes 349 cycles at P = 3. Release 1.8's netlist
-has 51,716 cells, 11,102 of them registers.
+rather than by the lanes and takes 349 cycles at P = 3. Release 1.9's netlist
+has 51,871 cells, 11,102 of them registers.
 
 Targets
 =======
@@ -1143,7 +1143,9 @@ RTL freeze
 The RTL is frozen at commit e3d3af7, with the outline above. From then on a
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded with it. The ingest's pass tracking changed after
-such a finding in release 1.8 (design review, run 19).
+such a finding in release 1.8 (design review, run 19), and the lanes' flow
+control and realignment after another in release 1.9 (design review, run
+20).
 
 The 1.1 GHz grade needed no RTL change. Timed at 909 ps, the release 1.0
 layout missed by up to 35 ps in every class of path at once, the reduction
@@ -1157,7 +1159,7 @@ Own targets
 Besides the specification's targets, the project holds the block to
 targets of its own, set by the clock plan, the port-buffer bound and the
 hand-off views. They are checked by the project's scripts in ``make
-signoff``. The figures are release 1.8's layout (run 19).
+signoff``. The figures are release 1.9's layout (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -1169,14 +1171,14 @@ signoff``. The figures are release 1.8's layout (run 19).
      - status
    * - port buffers (Port buffers and the timing models)
      - within 60 um of their pins
-     - 271 of 271, the farthest 27.1 um (``cfg_clk``'s clock root), every
-       signal port's within 2.8 um
+     - 271 of 271, the farthest 27.5 um (``cfg_clk``'s clock root), every
+       signal port's within 2.9 um
      - met
    * - timing models
      - every port check within 3 ps of the router's timing, and never more
        than 3 ps above the sign-off run's
-     - at most 0.79 ps from the router and 1.25 ps above the sign-off run
-       (``cu_valid`` setup at SS), SS and FF, both grades
+     - at most 0.71 ps from the router and 0.72 ps above the sign-off run
+       (``reg_addr[9]`` setup at SS), SS and FF, both grades
      - met
    * - RAM clock pulses (RAM clock gates)
      - in every accessed cycle and in no other functional cycle
@@ -1184,29 +1186,25 @@ signoff``. The figures are release 1.8's layout (run 19).
      - met
    * - clock spread, every register outside a planned group (Clocking)
      - about 30 ps
-     - 28.5 ps at SS, 23.0 ps at FF
+     - 28.4 ps at SS, 24.5 ps at FF
      - met
    * - RAM clock pins, planned 38 ps (SS) and 21 ps (FF) early (RAM clock
        offset)
      - within 10 ps
-     - 32.6 to 39.2 ps and 19.9 to 26.4 ps early
+     - 31.8 to 37.2 ps and 20.8 to 26.4 ps early
      - met
    * - clock nets above the leaves
      - M5 to M7, at least double spacing
-     - 185 of 185
+     - 205 of 205
      - met
    * - registers' latest clock arrival, against release 1.1's
      - below 231.3 ps at SS and 148.7 ps at FF
-     - 218.3 ps and 149.7 ps
-     - open by 1.0 ps at FF
-   * - registers' latest clock arrival, against release 1.3's
-     - 210.5 ps at SS and 144.6 ps at FF
-     - 218.3 ps and 149.7 ps
-     - open, in ``tb/pending``
+     - 217.3 ps and 152.5 ps
+     - open by 3.8 ps at FF, in ``tb/pending``
    * - RAM-input hold buffers, against release 1.3's
      - at most 265
-     - 170
-     - met (the row in ``tb/pending`` is release 1.5's)
+     - 222
+     - met
    * - interface rules (registers, resets, realignment, saturation)
      - one outcome at every edge that the interface names
      - the bench checks each with one outcome (run 17, run 18)

@@ -204,3 +204,15 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,842
+   * - `20 <r20_lane_step.rst>`_
+     - 84dcda5, f75799f
+     - no lane takes a record of a quadrant whose cost set is not free, and
+       realigning lanes keep step by place; a new layout; one clean ``make
+       signoff`` with the record written, and the release bars at both
+       grades: release 1.9
+     - +47.4 ps at 1.1 GHz, +138.4 ps at 1.0 GHz
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 8,880
