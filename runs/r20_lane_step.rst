@@ -252,6 +252,17 @@ The project's own checks in the same command:
 So ``make signoff`` on f75799f exited non-zero on the clock target above
 alone.
 
+The release bars then ran on the same build at both grades (``signoff run
+signoff/pse.toml --release``), the 1.0 GHz grade from the point where its
+record was written and the 1.1 GHz grade after the command ended::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse-1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` passed on a clean clone of 554f023 with an empty HOME.
+
 Not run
 -------
 
