@@ -44,6 +44,8 @@ module pse_ingest (
   logic [1:0]  start_parity;
   logic [1:0]  place_valid;
   logic [2:0]  place [2];
+  logic [1:0]  recent_valid;
+  logic [1:0]  recent_parity;
   logic [1:0]  new_pass_seen;
   logic [1:0]  new_pass_parity;
   logic [1:0]  claim [2];
@@ -76,10 +78,14 @@ module pse_ingest (
     .start_parity         (start_parity[0]),
     .place_valid          (place_valid[0]),
     .place                (place[0]),
+    .recent_valid         (recent_valid[0]),
+    .recent_parity        (recent_parity[0]),
     .other_start_held     (start_held[1]),
     .other_start_parity   (start_parity[1]),
     .other_place_valid    (place_valid[1]),
     .other_place          (place[1]),
+    .other_recent_valid   (recent_valid[1]),
+    .other_recent_parity  (recent_parity[1]),
     .new_pass             (new_pass_seen[0]),
     .new_pass_parity      (new_pass_parity[0]),
     .claim                (claim[0]),
@@ -113,10 +119,14 @@ module pse_ingest (
     .start_parity         (start_parity[1]),
     .place_valid          (place_valid[1]),
     .place                (place[1]),
+    .recent_valid         (recent_valid[1]),
+    .recent_parity        (recent_parity[1]),
     .other_start_held     (start_held[0]),
     .other_start_parity   (start_parity[0]),
     .other_place_valid    (place_valid[0]),
     .other_place          (place[0]),
+    .other_recent_valid   (recent_valid[0]),
+    .other_recent_parity  (recent_parity[0]),
     .new_pass             (new_pass_seen[1]),
     .new_pass_parity      (new_pass_parity[1]),
     .claim                (claim[1]),

@@ -25,10 +25,14 @@ module pse_ingest_lane #(
   output logic        start_parity,
   output logic        place_valid,
   output logic [2:0]  place,
+  output logic        recent_valid,
+  output logic        recent_parity,
   input  logic        other_start_held,
   input  logic        other_start_parity,
   input  logic        other_place_valid,
   input  logic [2:0]  other_place,
+  input  logic        other_recent_valid,
+  input  logic        other_recent_parity,
 
   output logic        new_pass,
   output logic        new_pass_parity,
@@ -83,37 +87,35 @@ module pse_ingest_lane #(
   assign port_new_pass = aligned & port_take & (~taken_any | (port_tag[2] != taken_parity));
   assign port_error = aligned & (~port_take | port_bad | port_match_next);
 
-  // The first edge after a core reset, at which the upstream may hand over
-  // a record that it held on offer through the reset
-  logic fresh;
+  // Record on offer and not taken at the last edge. The sender holds it, so
+  // its tag is where the upstream stands. There is no reset, so that an
+  // offer held through a core reset is seen once the reset ends.
+  logic       seen_valid;
+  logic [2:0] seen_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh <= 1'b1;
-    end else begin
-      fresh <= 1'b0;
-    end
+    seen_valid <= cand_valid & ~accept;
+    seen_tag <= port_tag;
   end
 
   // input register and skid register, each with its classification
-  // {taken at the first edge, aligned, take, ends the quadrant before,
-  // previous expected}
+  // {aligned, take, ends the quadrant before, previous expected}
   logic        in_valid;
-  logic [79:0] in_record;
+  logic [78:0] in_record;
   logic        skid_valid;
-  logic [79:0] skid_record;
-  logic [79:0] port_record;
+  logic [78:0] skid_record;
+  logic [78:0] port_record;
   logic        consume;
   logic        search_wait;
 
-  assign port_record = {fresh, aligned, port_take, port_match_next, expected, cand_last, cand_data};
+  assign port_record = {aligned, port_take, port_match_next, expected, cand_last, cand_data};
 
   // A lane holding a pass start takes nothing more, so that the record
   // behind it is classified once the lane is aligned. While searching, a
-  // lane ahead of the other's place takes nothing (search_wait), and once
-  // aligned a lane takes no record of a quadrant whose cost set is not free
-  // (set_wait), so that from records in sequence no lane gets more than two
-  // quadrants ahead of the other.
+  // lane takes nothing unless both places are known and its own is not
+  // ahead (search_wait), and once aligned a lane takes no record of a
+  // quadrant whose cost set is not free (set_wait), so that from records in
+  // sequence no lane gets more than two quadrants ahead of the other.
   logic set_wait;
 
   assign cand_ready = rst_n & ~skid_valid & ~start_held & ~search_wait & ~set_wait;
@@ -145,7 +147,6 @@ module pse_ingest_lane #(
   end
 
   // record fields
-  logic        rec_first_edge;
   logic        rec_classified;
   logic        rec_take;
   logic        rec_end_before;
@@ -159,7 +160,6 @@ module pse_ingest_lane #(
   logic        rec_empty;
   logic        rec_bad;
 
-  assign rec_first_edge = in_record[79];
   assign rec_classified = in_record[78];
   assign rec_take = in_record[77];
   assign rec_end_before = in_record[76];
@@ -181,20 +181,20 @@ module pse_ingest_lane #(
     set_takes = open[tag[0]] & (~claimed[tag[0]] | (claimed_tag == tag));
   endfunction
 
-  // Realignment on a pass start. A searching lane remembers the parity of
-  // the last record that it took, and as its place the {parity, quadrant}
-  // of the last record that it took, leaving out a record taken at the
-  // first edge, which may be one that the upstream held on offer through
-  // the reset. A record in hand counts from the edge that takes it. Places
-  // are compared modulo eight quadrants, which orders them while they lie
-  // at most three quadrants apart: each lane's first place lies at most one
-  // quadrant past where its upstream stood, the upstreams stood at most two
-  // apart, and from then on the lane ahead takes nothing.
+  // Realignment on a pass start. A searching lane's place is where its
+  // upstream's next record stands: the pass start that it holds, else the
+  // quadrant that follows the record in hand, else the record seen on
+  // offer, else the quadrant that follows the last record dropped. No lane
+  // takes a record while its place is ahead or either place is unknown, so
+  // the upstreams stay at most two quadrants apart through any number of
+  // core resets, and places compared modulo eight quadrants stay ordered.
   logic       history_valid;
   logic       history_parity;
-  logic       own_place_valid;
-  logic [2:0] own_place;
+  logic       stand_valid;
+  logic [2:0] stand;
   logic       in_hand;
+  logic       in_hand_placed;
+  logic [2:0] rec_stand;
   logic       pass_start_seen;
   logic       begin_pass;
   logic       yield_start;
@@ -205,28 +205,39 @@ module pse_ingest_lane #(
   assign pass_start_seen = in_hand & history_valid & (rec_tag[1:0] == 2'd0) & (rec_tag[2] != history_parity);
   assign start_held = pass_start_seen;
   assign start_parity = rec_tag[2];
-  assign place_valid = own_place_valid | (in_hand & ~rec_first_edge);
-  assign place = (in_hand & ~rec_first_edge) ? rec_tag : own_place;
+  assign in_hand_placed = in_hand & ~pass_start_seen;
+  assign rec_stand = (rec_last && rec_tag[1:0] == 2'd3) ? {~rec_tag[2], 2'd0}
+                   : {rec_tag[2], rec_tag[1:0] + {1'b0, rec_last}};
+  assign place_valid = pass_start_seen | in_hand_placed | seen_valid | stand_valid;
+  assign place = pass_start_seen ? rec_tag
+               : in_hand_placed ? rec_stand
+               : seen_valid ? seen_tag
+               : stand;
+  assign recent_valid = in_hand | history_valid;
+  assign recent_parity = in_hand ? rec_tag[2] : history_parity;
 
-  // A placed lane takes nothing while the other has no place or while its
-  // place is one to three quadrants ahead of the other's. The two cannot
-  // both be ahead, and a lane without a place always takes.
+  // A lane takes nothing while either place is unknown or while its own is
+  // one to three quadrants ahead of the other's. The two cannot both be
+  // ahead, so one lane can always go on once both upstreams offer.
   assign lead = place - other_place;
-  assign ahead = ~other_place_valid | (lead == 3'd1) | (lead == 3'd2) | (lead == 3'd3);
-  assign search_wait = ~aligned & place_valid & ahead;
+  assign ahead = (lead == 3'd1) | (lead == 3'd2) | (lead == 3'd3);
+  assign search_wait = ~aligned & ~(place_valid & other_place_valid & ~ahead);
 
   assign set_wait = aligned & ~set_takes(expected, set_open, set_claimed, set_tag);
 
   assign begin_pass = start_held & other_start_held & (other_start_parity == rec_tag[2])
                     & set_takes({rec_tag[2], 2'd0}, set_open, set_claimed, set_tag) & ~hold;
 
-  // A lane gives way when the other holds no start and its place has the
-  // start's parity: being at most three quadrants from the start, the other
-  // lane is then inside the pass. Lanes holding starts of different parity
-  // are four quadrants apart, which records out of sequence or a reset
-  // beyond the realignment's reach bring about, and lane 0 gives way.
+  // A lane gives way when the other holds no start and stands inside the
+  // pass: its place has the start's parity and is past quadrant 0, or has
+  // entered quadrant 0 with a record of that parity, since otherwise its
+  // next record is the same start. Being at most two quadrants from the
+  // start, the other lane cannot be in the pass after. Lanes holding starts
+  // of different parity are four quadrants apart, which only records out of
+  // sequence bring about, and lane 0 gives way.
   assign yield_start = start_held
-                     & ((~other_start_held & other_place_valid & (other_place[2] == rec_tag[2]))
+                     & ((~other_start_held & other_place_valid & (other_place[2] == rec_tag[2])
+                         & ((other_place[1:0] != 2'd0) | ~other_recent_valid | (other_recent_parity == rec_tag[2])))
                        | (other_start_held & (other_start_parity != rec_tag[2]) & TIE_YIELD));
 
   // take or drop a classified record
@@ -287,17 +298,15 @@ module pse_ingest_lane #(
       taken_parity <= 1'b0;
       history_valid <= 1'b0;
       history_parity <= 1'b0;
-      own_place_valid <= 1'b0;
-      own_place <= 3'd0;
+      stand_valid <= 1'b0;
+      stand <= 3'd0;
       error <= 1'b0;
     end else begin
       if (drop_realign) begin
         history_valid <= 1'b1;
         history_parity <= rec_tag[2];
-        if (!rec_first_edge) begin
-          own_place_valid <= 1'b1;
-          own_place <= rec_tag;
-        end
+        stand_valid <= 1'b1;
+        stand <= rec_stand;
       end
       if (begin_pass) begin
         aligned <= 1'b1;
