@@ -249,7 +249,7 @@ package pse_model_pkg;
 
     // realignment
     bit aligned;
-    bit seen [2];
+    bit settled [2];
     bit last_parity [2];
     bit holding [2];
     record_t held_record [2];
@@ -491,8 +491,8 @@ package pse_model_pkg;
       if (holding[lane]) begin
         fault($sformatf("lane %0d took a record while it holds a pass start", lane));
       end
-      pass_start = seen[lane] && record.quadrant == 2'd0 && record.parity != last_parity[lane];
-      seen[lane] = 1;
+      pass_start = settled[lane] && record.quadrant == 2'd0 && record.parity != last_parity[lane];
+      settled[lane] = 1;
       last_parity[lane] = record.parity;
       holding[lane] = 0;
       if (!pass_start) begin

@@ -265,12 +265,14 @@ module pse_tb;
   int ready_ignored;
   bit realign_begun;
   bit realign_just_begun;
-  bit search_first_edge;
+  bit search_last_parity [2];
   bit search_holding [2];
-  bit search_history_valid [2];
-  bit search_history_parity [2];
-  bit search_place_valid [2];
-  logic [2:0] search_place [2];
+  bit search_start_parity [2];
+  bit search_in_lane [2];
+  bit search_seen [2];
+  logic [2:0] search_seen_tag [2];
+  bit search_taken [2];
+  logic [2:0] search_taken_place [2];
   bit two_ahead [2];
   // begins, drops by rule 2, drops by rule 3
   int rule_count [1:3];
@@ -278,40 +280,105 @@ module pse_tb;
   int realign_checked;
   int ahead_checked;
 
-  // A placed lane is ahead while the other has no place or while its place is one to
-  // three quadrants ahead of the other's.
-  function automatic bit search_ahead(input int lane);
-    logic [2:0] lead;
-    if (!search_place_valid[lane]) begin
-      return 0;
-    end
-    if (!search_place_valid[1-lane]) begin
+  // Lane-cycles and drops of the realignment cases. A drop by rule 2 while the other lane
+  // stands at quadrant 0 with nothing taken needs records out of sequence, since that lane
+  // takes at the same edge as the lane that takes the start, so it is counted only.
+  int unplaced_waits;
+  int seen_before_taking;
+  int seen_after_reset;
+  int drop_past_start;
+  int drop_untaken;
+  int drop_by_parity;
+  int kept_by_parity;
+
+  // why a realigning lane holds ready low
+  localparam int SEARCH_TAKES = 0;
+  localparam int SEARCH_HOLDS = 1;
+  localparam int SEARCH_UNPLACED = 2;
+  localparam int SEARCH_OTHER_UNPLACED = 3;
+  localparam int SEARCH_AHEAD = 4;
+
+  function automatic logic [2:0] quadrant_after(input logic [2:0] tag);
+    return (tag[1:0] == 2'd3) ? {!tag[2], 2'd0} : {tag[2], tag[1:0] + 2'd1};
+  endfunction
+
+  // The place of a realigning lane: its held start, else where the upstream's next
+  // record stands, from the record in the lane, a seen record or the last record dropped.
+  function automatic bit search_placed(input int lane, output logic [2:0] place);
+    place = 3'd0;
+    if (search_holding[lane]) begin
+      place = {search_start_parity[lane], 2'd0};
       return 1;
     end
-    lead = search_place[lane] - search_place[1-lane];
+    if (search_in_lane[lane]) begin
+      place = search_taken_place[lane];
+      return 1;
+    end
+    if (search_seen[lane]) begin
+      place = search_seen_tag[lane];
+      return 1;
+    end
+    place = search_taken_place[lane];
+    return search_taken[lane];
+  endfunction
+
+  function automatic logic [2:0] search_place(input int lane);
+    logic [2:0] place;
+    void'(search_placed(lane, place));
+    return place;
+  endfunction
+
+  // one to three quadrants ahead of the other lane's place
+  function automatic bit search_ahead(input int lane);
+    logic [2:0] lead;
+    lead = search_place(lane) - search_place(1 - lane);
     return lead >= 3'd1 && lead <= 3'd3;
   endfunction
 
-  function automatic bit search_ready(input int lane);
-    return !search_holding[lane] && !search_ahead(lane);
+  function automatic int search_wait(input int lane);
+    logic [2:0] place;
+    if (search_holding[lane]) begin
+      return SEARCH_HOLDS;
+    end
+    if (!search_placed(lane, place)) begin
+      return SEARCH_UNPLACED;
+    end
+    if (!search_placed(1 - lane, place)) begin
+      return SEARCH_OTHER_UNPLACED;
+    end
+    if (search_ahead(lane)) begin
+      return SEARCH_AHEAD;
+    end
+    return SEARCH_TAKES;
+  endfunction
+
+  // Rule 2 lets a held start go while the other lane stands inside its pass: past
+  // quadrant 0, or in quadrant 0 with nothing taken since the reset or with a last record
+  // of that parity, since otherwise the other lane's next record is the same start.
+  function automatic bit search_inside(input int lane, input bit parity, output int clause);
+    logic [2:0] place;
+    clause = 0;
+    if (search_holding[lane] || !search_placed(lane, place) || place[2] != parity) begin
+      return 0;
+    end
+    clause = (place[1:0] != 2'd0) ? 1 : !search_taken[lane] ? 2 : (search_last_parity[lane] == parity) ? 3 : 0;
+    return clause != 0;
   endfunction
 
   // rule 2 or rule 3 for a lane holding a pass start, or 0 while it waits
   function automatic int search_yield_rule(input int lane);
     int other;
+    int clause;
     bit parity;
     other = 1 - lane;
     if (!search_holding[lane]) begin
       return 0;
     end
-    parity = search_place[lane][2];
+    parity = search_start_parity[lane];
     if (search_holding[other]) begin
-      return (lane == 0 && search_place[other][2] != parity) ? 3 : 0;
+      return (lane == 0 && search_start_parity[other] != parity) ? 3 : 0;
     end
-    if (search_place_valid[other] && search_place[other][2] == parity) begin
-      return 2;
-    end
-    return 0;
+    return search_inside(other, parity, clause) ? 2 : 0;
   endfunction
 
   // Under +no_ready_check a wrong ready is counted and not failed.
@@ -326,7 +393,8 @@ module pse_tb;
   // The realignment rules act on the state of the cycle before an edge, and a record
   // taken at an edge is in the lane from that edge. After a core reset both cost sets
   // are open, so the lanes begin at the edge after the later pass start. The rules run
-  // until the first edge at which the core samples its reset.
+  // until the first edge at which the core samples its reset. A record on offer and not
+  // taken at an edge is seen in the cycle after it, also when the core was in reset.
   //
   // Aligned lanes are only checked one way. A lane that has ended two quadrants more
   // than the other must hold ready low, but ready may also be low at other times, for
@@ -336,7 +404,14 @@ module pse_tb;
     logic ready [2];
     bit begin_now;
     int rule [2];
+    int reason [2];
+    bit offered [2];
+    logic [2:0] offered_tag [2];
 
+    offered[0] = cand0_valid;
+    offered[1] = cand1_valid;
+    offered_tag[0] = {cand0_data[21], cand0_data[23:22]};
+    offered_tag[1] = {cand1_data[21], cand1_data[23:22]};
     if (core_reset_low(cycle - 1)) begin
       for (int lane = 0; lane < 2; lane++) begin
         if ((lane == 0 ? cand0_ready : cand1_ready) !== 1'b0) begin
@@ -348,11 +423,13 @@ module pse_tb;
     if (!powered || core_reset_low(cycle - 1)) begin
       realign_begun = 0;
       realign_just_begun = 0;
-      search_first_edge = 1;
       for (int lane = 0; lane < 2; lane++) begin
         search_holding[lane] = 0;
-        search_history_valid[lane] = 0;
-        search_place_valid[lane] = 0;
+        search_in_lane[lane] = 0;
+        search_taken[lane] = 0;
+        search_seen[lane] = offered[lane];
+        search_seen_tag[lane] = offered_tag[lane];
+        seen_after_reset += powered && offered[lane] && !core_reset_low(cycle);
         two_ahead[lane] = 0;
       end
       return;
@@ -362,12 +439,16 @@ module pse_tb;
     ready[0] = cand0_ready;
     ready[1] = cand1_ready;
     for (int lane = 0; lane < 2; lane++) begin
+      reason[lane] = search_wait(lane);
       if (!realign_begun) begin
         realign_checked++;
-        wait_cycles_seen += !search_holding[lane] && search_ahead(lane);
-        if (ready[lane] !== search_ready(lane)) begin
+        wait_cycles_seen += reason[lane] == SEARCH_AHEAD;
+        unplaced_waits += reason[lane] == SEARCH_OTHER_UNPLACED;
+        seen_before_taking += !search_taken[lane] && search_seen[lane];
+        if (ready[lane] !== (reason[lane] == SEARCH_TAKES)) begin
           ready_wrong($sformatf("lane %0d ready %b while realigning, want %b (%s; lane %0d %s)", lane, ready[lane],
-                                search_ready(lane), search_describe(lane), 1 - lane, search_describe(1 - lane)));
+                                reason[lane] == SEARCH_TAKES, search_describe(lane), 1 - lane,
+                                search_describe(1 - lane)));
         end
       end else if (realign_just_begun && ready[lane] !== 1'b1) begin
         ready_wrong($sformatf("lane %0d ready %b in the cycle after the lanes began", lane, ready[lane]));
@@ -388,9 +469,24 @@ module pse_tb;
     // drop or begin at this edge
     realign_just_begun = 0;
     if (!realign_begun) begin
-      begin_now = search_holding[0] && search_holding[1] && search_place[0][2] == search_place[1][2];
+      begin_now = search_holding[0] && search_holding[1] && search_start_parity[0] == search_start_parity[1];
       for (int lane = 0; lane < 2; lane++) begin
         rule[lane] = begin_now ? 0 : search_yield_rule(lane);
+      end
+
+      // which part of rule 2 lets a start go, and starts kept at the other's quadrant 0
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [2:0] place;
+        int clause;
+        if (begin_now || !search_holding[lane] || search_holding[1-lane]) begin
+          continue;
+        end
+        void'(search_inside(1 - lane, search_start_parity[lane], clause));
+        drop_past_start += clause == 1;
+        drop_untaken += clause == 2;
+        drop_by_parity += clause == 3;
+        kept_by_parity += rule[lane] == 0 && search_placed(1 - lane, place) &&
+                          place == {search_start_parity[lane], 2'd0};
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (rule[lane] != 0) begin
@@ -406,23 +502,29 @@ module pse_tb;
       end
     end
 
-    // records taken at this edge
+    // records taken and seen at this edge
     for (int lane = 0; lane < 2 && !realign_begun; lane++) begin
       record_t record;
+      logic [2:0] tag;
+      bit pass_start;
+      search_in_lane[lane] = 0;
+      search_seen[lane] = offered[lane] && !taken[lane];
+      search_seen_tag[lane] = offered_tag[lane];
       if (!taken[lane]) begin
         continue;
       end
       record = record_t'(lane == 0 ? cand0_data : cand1_data);
-      search_holding[lane] = search_history_valid[lane] && record.quadrant == 2'd0 &&
-                             record.parity != search_history_parity[lane];
-      search_history_valid[lane] = 1;
-      search_history_parity[lane] = record.parity;
-      if (!search_first_edge) begin
-        search_place_valid[lane] = 1;
-        search_place[lane] = {record.parity, record.quadrant};
+      tag = {record.parity, record.quadrant};
+      pass_start = search_taken[lane] && record.quadrant == 2'd0 && record.parity != search_last_parity[lane];
+      if (pass_start) begin
+        search_holding[lane] = 1;
+        search_start_parity[lane] = record.parity;
       end
+      search_in_lane[lane] = !pass_start;
+      search_taken[lane] = 1;
+      search_taken_place[lane] = (lane == 0 ? cand0_last : cand1_last) ? quadrant_after(tag) : tag;
+      search_last_parity[lane] = record.parity;
     end
-    search_first_edge = 0;
 
     // two quadrants ahead, from the model's count of this edge
     for (int lane = 0; lane < 2; lane++) begin
@@ -431,11 +533,14 @@ module pse_tb;
   endfunction
 
   function automatic string search_describe(input int lane);
-    if (!search_place_valid[lane]) begin
+    logic [2:0] place;
+    if (!search_placed(lane, place)) begin
       return "no place";
     end
-    return $sformatf("%s {%0d, %0d}", search_holding[lane] ? "holds the pass start" : "place", search_place[lane][2],
-                     search_place[lane][1:0]);
+    return $sformatf("%s {%0d, %0d}%s", search_holding[lane] ? "holds the pass start" :
+                     search_in_lane[lane] ? "place from the record in the lane" :
+                     search_seen[lane] ? "place from a seen record" : "place from the last record dropped",
+                     place[2], place[1:0], search_taken[lane] ? "" : ", nothing taken");
   endfunction
 
   // CU stream: compare every word, check the handshake and drive cu_ready
@@ -2082,12 +2187,12 @@ module pse_tb;
     return make_item(make_record(0, 0, quadrant, parity, 0, MODE_EMPTY), 1, -2 - lane, gap);
   endfunction
 
-  // Realignment before the first pass. Lane 0 takes {1, 3} and waits until lane 1 has a
-  // place, {0, 3}, four quadrants away, so neither is ahead. Both then hold pass starts
-  // of different parity, and lane 0 drops by rule 3. Its next record {1, 1} makes lane 1
-  // drop by rule 2 and leaves lane 0 one ahead, and lane 1's priming record then leaves
-  // lane 1 two ahead until lane 0 has taken its own. Both lanes begin on pass 0. The
-  // fragments belong to no pass, so the records of each lane get a pass id of their own.
+  // Realignment before the first pass. Lane 0 sees {1, 3} and waits until lane 1 sees
+  // {0, 3}, four quadrants away, so neither is ahead and both take. Both then hold pass
+  // starts of different parity, and lane 0 drops by rule 3. Once lane 0 sees its next
+  // record {1, 1}, lane 1 drops by rule 2, its priming record leaves it two ahead until
+  // lane 0 has taken its own, and both lanes begin on pass 0. The fragments belong to no
+  // pass, so the records of each lane get a pass id of their own.
   task automatic push_realignment_cases();
     push_items(0, '{realign_item(0, 2'd3, 1'b1, 0), realign_item(0, 2'd0, 1'b0, 0), realign_item(0, 2'd1, 1'b1, 0)});
     push_items(1, '{realign_item(1, 2'd3, 1'b0, 3), realign_item(1, 2'd0, 1'b1, 0)});
@@ -3361,12 +3466,15 @@ module pse_tb;
     test_mode = 1;
     wait_cycles(2);
 
-    // core reset
+    // core reset, with a record offered on each lane while it lasts
     #0.3;
     rst_n = 0;
     @(posedge clk);
     if (cand0_ready !== 1'b0 || cand1_ready !== 1'b0) begin
       fail("test mode: candidate ready still high at the first edge of a core reset");
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane].push_back(make_item(make_record(0, 0, 2'd3, 1'b1, 0, MODE_EMPTY), 1, -1, 0));
     end
     repeat (CORE_RESET_CYCLES - 1) begin
       @(posedge clk);
@@ -3378,7 +3486,7 @@ module pse_tb;
     rst_n = 1;
     @(posedge clk);
     if (cand0_ready !== 1'b1 || cand1_ready !== 1'b1) begin
-      fail("test mode: candidate ready low at the first edge after a core reset");
+      fail("test mode: candidate ready low at the first edge after a core reset, with a record on offer");
     end
     reg_check(REG_STATUS);
     reg_check(REG_LAMBDA);
@@ -3436,9 +3544,10 @@ module pse_tb;
   // Lane L has sent through quadrant sent_quadrant[L] of pass k, sent_percent[L] of its
   // records, when rst_n falls. Run on, each upstream offers the rest of passes k to k + 3
   // from the fall, after idle[L] cycles, so a record offered at once is held through the
-  // reset. Restarted, lane 1 may hold its next record on offer (offer), and after the
-  // reset each upstream leads with the empty record {not x, 3} after idle[L] cycles and
-  // sends pass k again, as pass k + 2, then k + 3. The lanes must begin on pass begin_pass.
+  // reset. Restarted, lane 1 may offer its next record early in the reset and withdraw it
+  // before the reset ends (offer), and after the reset each upstream leads with the empty
+  // record {not x, 3} after idle[L] cycles and sends pass k again, as pass k + 2, then
+  // k + 3. The lanes must begin on pass begin_pass.
   task automatic reset_pacing(input string name, input int pass, input int sent_quadrant [2],
                               input int sent_percent [2], input bit restart, input bit offer, input int idle [2],
                               input int begin_pass);
@@ -3493,6 +3602,11 @@ module pse_tb;
             lane_queue[lane].push_back(stream[lane][sent[lane]]);
           end
         end
+        if (restart && offer) begin
+          wait_cycles(8);
+          #0.5;
+          withdraw_offers();
+        end
       end
     join
 
@@ -3538,9 +3652,12 @@ module pse_tb;
   // quadrant 0 of pass k + 1 as one empty record with last (or as one record and the
   // empty one, with zero_record), and the rest of the passes. Through and after the
   // reset lane 0 runs on, at up to one record a cycle, while lane 1 is idle until 280
-  // cycles after the reset and then sends one record every third cycle. Both lanes must
-  // begin on pass k + 1.
-  task automatic reset_two_ahead(input string name, input int pass, input bit zero_record);
+  // cycles after the reset and then sends one record every third cycle. With
+  // second_reset, another core reset comes that many cycles after the first one ends, and
+  // lane 1 stays idle until 280 cycles after the second. Lane 0 must take nothing until
+  // lane 1 has a place, so at the second reset lane 0's upstream still offers quadrant 3
+  // of pass k, and both lanes must begin on pass k + 1.
+  task automatic reset_two_ahead(input string name, input int pass, input bit zero_record, input int second_reset = 0);
     item_queue_t items [2][$];
     item_queue_t rest;
     item_queue_t none;
@@ -3548,6 +3665,7 @@ module pse_tb;
     int base;
     int cut;
     int waited;
+    int queued;
 
     drain(20000, 8);
     for (int step = 0; step < 4; step++) begin
@@ -3598,29 +3716,146 @@ module pse_tb;
                      name, lane_queue[1].size(), model.lane_index[0], model.lane_index[1]));
     end
 
-    // lane 1's upstream goes on 280 cycles after the reset
+    // lane 1's upstream goes on 280 cycles after the last reset
     fork
       core_reset(CORE_RESET_CYCLES);
       begin
         @(posedge rst_n);
+        if (second_reset > 0) begin
+          queued = lane_queue[0].size();
+          wait_cycles(second_reset);
+          $display("%s: second core reset with %0d records queued on lane 0", name, lane_queue[0].size());
+          if (lane_queue[0].size() != queued) begin
+            fail($sformatf("%s: lane 0 took %0d records while lane 1 had no place", name,
+                           queued - lane_queue[0].size()));
+          end
+          core_reset(CORE_RESET_CYCLES);
+        end
         wait_cycles(280);
         push_items(1, rest);
       end
     join
-    drain(30000);
+    drain(second_reset > 0 ? 15000 : 30000);
     check_pacing(name, pass + 1, pass + 3);
   endtask
 
-  // each upstream pacing that the interface allows after a core reset alone
+  // A restarting upstream gives up its queue and the record on offer while the core is
+  // in reset, because a record still offered when the reset ends counts as where it stands.
+  function automatic void withdraw_offers();
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane] = {};
+      lane_valid[lane] = 0;
+      lane_fresh[lane] = 1;
+      lane_idle[lane] = 0;
+    end
+  endfunction
+
+  // Both upstreams restart after a core reset and lead with the empty record {not x, 3}
+  // before pass k, so that the lanes begin on pass k whatever state the test before left.
+  task automatic restart_upstreams(input int pass);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(4);
+        #0.5;
+        withdraw_offers();
+      end
+    join
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane].push_back(make_item(make_record(0, 0, 2'd3, !1'(pass), 0, MODE_EMPTY), 1, -1, 0));
+    end
+  endtask
+
+  // A second core reset while lane 1 is still in a long quadrant. With the lanes aligned
+  // in pass k, lane 1 sends quadrant 0 and then quadrant 1 as about 1,100 records, one
+  // every third cycle, and lane 0 ends quadrants 0 and 1 and stops. From the fall of the
+  // first reset lane 0's upstream offers quadrants 2 and 3 of pass k and quadrant 0 of
+  // pass k + 1 as one empty record with last each, then the rest of the passes, at up to
+  // one record a cycle. The second reset comes 300 cycles after the first one ends. Lane
+  // 0 must take nothing until lane 1 has ended quadrant 1, and both lanes must begin on
+  // pass k + 1.
+  task automatic reset_in_long_quadrant(input string name, input int pass);
+    item_queue_t items [2][$];
+    item_queue_t lane0;
+    item_queue_t lane1;
+    item_queue_t none;
+    int waited;
+    int queued;
+
+    for (int step = 0; step < 4; step++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        scattered_quadrant(2'(quadrant), 1'(pass + step), pass + step, 12, 0, lane0, lane1);
+        items[0].push_back(lane0);
+        items[1].push_back(lane1);
+      end
+    end
+    scattered_quadrant(2'd1, 1'(pass), pass, 100, 0, lane0, lane1);
+    items[1][1] = {without_last(lane0), lane1};
+    for (int index = 0; index < items[1][1].size(); index++) begin
+      items[1][1][index].gap = 2;
+    end
+    items[0][2] = append_last(none, 2'd2, 1'(pass), pass);
+    items[0][3] = append_last(none, 2'd3, 1'(pass), pass);
+    items[0][4] = append_last(none, 2'd0, !1'(pass), pass + 1);
+
+    // lane 0 through quadrant 1, lane 1 into its long quadrant
+    push_items(0, items[0][0]);
+    push_items(0, items[0][1]);
+    for (int quadrant = 0; quadrant < 16; quadrant++) begin
+      push_items(1, items[1][quadrant]);
+    end
+    waited = 0;
+    while ((lane_queue[0].size() > 0 || model.lane_index[0] < 2 || model.lane_index[1] < 1) && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    $display("%s: core reset with lane 0 at quadrant %0d and lane 1 at quadrant %0d, %0d records queued on lane 1",
+             name, model.lane_index[0], model.lane_index[1], lane_queue[1].size());
+    if (waited >= 10000 || model.lane_index[0] != 2 || model.lane_index[1] != 1) begin
+      fail($sformatf("%s: lanes at quadrants %0d and %0d at the first reset, want 2 and 1", name, model.lane_index[0],
+                     model.lane_index[1]));
+    end
+
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(3);
+        for (int quadrant = 2; quadrant < 16; quadrant++) begin
+          push_items(0, items[0][quadrant]);
+        end
+        @(posedge rst_n);
+        queued = lane_queue[0].size();
+        wait_cycles(300);
+        $display("%s: second core reset with %0d and %0d records queued", name, lane_queue[0].size(),
+                 lane_queue[1].size());
+        if (lane_queue[0].size() != queued) begin
+          fail($sformatf("%s: lane 0 took %0d records while it was ahead of lane 1", name,
+                         queued - lane_queue[0].size()));
+        end
+        core_reset(CORE_RESET_CYCLES);
+      end
+    join
+    drain(20000);
+    check_pacing(name, pass + 1, pass + 3);
+  endtask
+
+  // each upstream pacing that the interface allows after a core reset alone, then a
+  // second core reset during a realignment in two ways
   task automatic run_reset_pacings();
     int waits;
+    int cases_before [6];
+    int cases_after [6];
+    string case_name [6];
     waits = wait_cycles_seen;
+    cases_before = '{unplaced_waits, seen_before_taking, seen_after_reset, drop_past_start, drop_by_parity,
+                     kept_by_parity};
     ready_mode = READY_ALWAYS;
     configure(random_settings(10));
     reset_pacing("lane 0 a quadrant ahead runs on, lane 1 idle 4000 cycles", 20, '{4, 3}, '{0, 50}, 0, 0, '{0, 4000},
                  22);
-    reset_pacing("restart, lane 1 holds {x, 1} on offer and leads 1500 cycles later", 26, '{1, 1}, '{50, 60}, 1, 1,
-                 '{0, 1500}, 28);
+    reset_pacing("restart, lane 1 withdraws {x, 1} offered in the reset and leads 1500 cycles later", 26, '{1, 1},
+                 '{50, 60}, 1, 1, '{0, 1500}, 28);
     reset_pacing("restart without a held record, lane 0 leads 2500 cycles later", 32, '{1, 2}, '{30, 10}, 1, 0,
                  '{2500, 0}, 34);
     reset_pacing("lane 1 a quadrant ahead runs on, lane 0 idle 3000 cycles", 38, '{2, 3}, '{50, 0}, 0, 0, '{3000, 0},
@@ -3632,8 +3867,23 @@ module pse_tb;
     reset_pacing("both lanes in one quadrant run on", 56, '{2, 2}, '{40, 70}, 0, 0, '{0, 0}, 57);
     reset_two_ahead("lane 0 two ahead offers quadrant 3 and an empty quadrant 0 of the next pass", 62, 0);
     reset_two_ahead("lane 0 two ahead offers quadrant 3 and one record of quadrant 0 of the next pass", 68, 1);
+    reset_pacing("lane 1 two quadrants ahead in the next pass runs on", 74, '{3, 5}, '{50, 0}, 0, 0, '{0, 0}, 76);
+    restart_upstreams(80);
+    reset_two_ahead("lane 0 two ahead, a second reset while it holds the start of the next pass", 80, 0, 200);
+    restart_upstreams(86);
+    reset_in_long_quadrant("lane 1 in a long quadrant, a second reset while lane 0 waits ahead", 86);
     if (wait_cycles_seen == waits) begin
       fail("no lane waited while realigning after a core reset");
+    end
+    cases_after = '{unplaced_waits, seen_before_taking, seen_after_reset, drop_past_start, drop_by_parity,
+                    kept_by_parity};
+    case_name = '{"a lane waiting for the other lane's place", "a place from a seen record before any take",
+                  "a record seen after a reset", "a drop by rule 2 past quadrant 0",
+                  "a drop by rule 2 on the last parity", "a start held while the other lane stands at its quadrant 0"};
+    foreach (cases_after[index]) begin
+      if (cases_after[index] == cases_before[index]) begin
+        fail($sformatf("never reached after a core reset: %s", case_name[index]));
+      end
     end
   endtask
 
@@ -3776,6 +4026,12 @@ module pse_tb;
     $display("ready checked in %0d realigning and %0d two-ahead lane-cycles; %0d lane-cycles ahead while realigning",
              realign_checked, ahead_checked, wait_cycles_seen);
     $display("begins %0d, drops by rule 2 %0d, by rule 3 %0d", rule_count[1], rule_count[2], rule_count[3]);
+    $display("realigning: %0d lane-cycles waiting for the other's place, %0d placed by a seen record before a take",
+             unplaced_waits, seen_before_taking);
+    $display("realigning: %0d records seen after a reset, rule 2 past quadrant 0 %0d, before a take %0d, on parity %0d",
+             seen_after_reset, drop_past_start, drop_untaken, drop_by_parity);
+    $display("realigning: %0d lane-cycles with a start held while the other lane stands at its quadrant 0",
+             kept_by_parity);
     if (!ready_check) begin
       fail($sformatf("ready not checked (+no_ready_check), %0d lane-cycles with a wrong ready", ready_ignored));
     end
