@@ -12,8 +12,10 @@ models), and the last five from a reading of release 1.5's RTL, bench and
 interface document against each other, with short directed simulations.
 The next three come from a reading of release 1.6's run record, bench and
 README, the next two from a reading of release 1.7's ingest against the
-interface's commit rule and realignment, and the last one from a reading of
-release 1.8's realignment against the lanes' flow control.
+interface's commit rule and realignment, the next one from a reading of
+release 1.8's realignment against the lanes' flow control, and the last one
+from a reading of release 1.9's realignment against a sequence of core
+resets.
 Each case is fixed in the block specification or the interface document, and
 each names the bench run (by its ``+test`` plusarg) or the check that covers
 it. Runs marked netlist are repeated on the synthesized and routed netlists.
@@ -328,14 +330,29 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
      - high
      - An aligned lane's ready is low while the cost set of its next
        quadrant is not free, so from records in sequence no lane gets more
-       than two ahead, and the realignment keeps the first places at most
-       three quadrants apart. A lane three ahead after a missing ``last``,
-       and a second core reset before the places have closed up, remain
-       outside it, and the interface says so.
+       than two ahead. A lane three ahead after a missing ``last`` remains
+       outside the realignment, and the interface says so.
      - ``+test=resets`` (lane 0 two ahead offering empty quadrants 3 and 0,
        or quadrant 3 and a record of quadrant 0, running on through the
        reset while lane 1 is idle), ``+test=sequencing`` (a lane two ahead
        takes nothing; a missing ``last`` leaves it three ahead)
+   * - A second core reset during a realignment found the upstreams up to
+       four quadrants apart. A lane learned where its upstream stood only by
+       taking records, and the record taken at the first edge and the one
+       that gave its place could each end a quadrant while the other upstream
+       was idle or still in a long quadrant. A reset keeps nothing, so these
+       moves added up over successive resets, and the lanes began two passes
+       apart with no error counted.
+     - high
+     - A lane reads its upstream's place from the record on offer, which the
+       sender holds until it is taken, and takes nothing while either place
+       is unknown or its own is ahead. No record is taken blind, so the
+       upstreams never move apart during a realignment. An upstream that
+       restarts withdraws a record held on offer, since that record cannot be
+       told from one of the new sequence.
+     - ``+test=resets`` (a second core reset with lane 0's upstream four
+       quadrants ahead of lane 1's and lane 1 idle; the same with both
+       upstreams active and lane 1 in a long quadrant)
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest

@@ -102,13 +102,15 @@ synchronized by two flops in its own domain before the logic sees it.
 When both resets are asserted together, the order in which they rise is
 free. After a core reset each candidate lane realigns on a pass start by the
 rules of *Okahandja-PSE interface* (Realignment after a core reset), and the
-two lanes begin on one upstream pass whether either upstream runs on or both
-restart, and however long either one is idle. An upstream that restarts
-should lead each lane with one quadrant-3 mode-4095 record with ``last`` of
-the parity opposite to its first pass. The same section names the two states
-that lie outside the rules, a lane three ahead after a missing ``last`` and a
-second core reset before the lanes' places have closed up; after a core
-reset in either, the upstream should restart both lanes that way.
+two lanes begin on one upstream pass after any number of core resets, whether
+either upstream runs on or both restart, and however long either one is idle.
+Each lane reads where its upstream stands from the record on offer. An
+upstream that restarts should therefore lead each lane with one quadrant-3
+mode-4095 record with ``last`` of the parity opposite to its first pass, and
+must withdraw a record that it holds on offer while the reset lasts. The same
+section names the one state that lies outside the rules, a lane three ahead
+after a missing ``last``. After a core reset in that state the upstream should
+restart both lanes.
 
 Register port
 -------------

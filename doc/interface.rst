@@ -290,8 +290,8 @@ back-pressure, the lane takes at most one more record behind it, and
 
 A pass starts at the handshake of the first record of that pass on either lane,
 once the lanes are aligned. A lane that later enters a pass already started
-starts nothing. A lane stays at most two quadrants behind, so at most one pass
-behind. The lane classifies every record in the cycle that the port accepts
+starts nothing. A lane stays at most three quadrants behind (two from records in
+sequence), so at most one pass behind. The lane classifies every record in the cycle that the port accepts
 it, so the pass start is fixed at that edge even if the record then waits in
 the lane. The pass context of that parity is loaded one cycle later (see
 Commit rule). After a realignment the pass starts at the edge where both lanes
@@ -304,29 +304,41 @@ After a core reset neither lane knows where the upstream stands, so each lane
 realigns on a pass start before it uses any record. While realigning, a lane
 drops the records that it takes, counts no errors and its ``STATUS`` bit is
 set. A quadrant-0 record whose parity differs from the previous record taken on
-that lane is a pass start of that parity. The first record after the reset does
-not count as a pass start. The upstream that starts after a reset of both sides
-should therefore lead each lane with one record of quadrant 3, mode 4095 and
-``last``, of the parity opposite to its first pass. Without it the first pass
-is dropped while the lanes realign.
+that lane since the reset is a pass start of that parity, so the first record
+after the reset is never one. An upstream that starts after a reset of both
+sides should therefore lead each lane with one record of quadrant 3, mode 4095
+and ``last``, of the parity opposite to its first pass. Without it the first
+pass is dropped while the lanes realign.
 
 Parity cannot tell a pass from the pass two later, so the lanes keep step while
-they realign. A lane's place is the {parity, quadrant} of the last record that
-it took, from the edge that takes it. The record taken at the first edge after
-the reset at which ready is high (edge m + 3 in Timing of a reset) gives no
-place, because the upstream may have held it on offer through the reset. Its
-parity still counts for the next pass start. A place is n quadrants ahead of
-another when n quadrants lead from the other to it, counted modulo 8 (n from 0
-to 7). ``candN_ready`` is low in a cycle while any of these holds:
+they realign. Each lane reads where its upstream stands from the record on
+offer, which the sender holds until it is taken. A record is seen in a cycle
+when it was on offer in the cycle before and was not taken at the edge between.
+Records on offer during the reset are seen as well, so a record on offer in
+cycle m + 1 (Timing of a reset) is seen in cycle m + 2 and can be taken at edge
+m + 3. A lane's place is the {parity, quadrant} at which its upstream's next
+record stands, taken from the first of these that applies:
 
-* the lane holds a pass start (below);
-* the lane has a place and the other lane has none;
+#. the pass start that the lane holds (below);
+#. the record taken at the edge that began the cycle, or the quadrant after it
+   if the record carries ``last``;
+#. the record seen on offer;
+#. the last record taken since the reset, or the quadrant after it if that
+   record carries ``last``.
+
+A lane that has taken nothing and sees nothing has no place. A place is n
+quadrants ahead of another when n quadrants lead from the other to it, counted
+modulo 8 (n from 0 to 7). ``candN_ready`` is low in a cycle while any of these
+holds:
+
+* the lane holds a pass start;
+* either lane has no place;
 * the lane's place is one, two or three quadrants ahead of the other lane's
   place.
 
-A lane without a place always takes, and two lanes cannot both be ahead of
-each other, so one of them can always go on. A record that is not a pass
-start is dropped at the next edge.
+Two lanes cannot both be ahead of each other, so once both upstreams offer, one
+of them can always go on. A record that is not a pass start is dropped at the
+next edge.
 
 A lane that takes a pass start of parity x holds that record, and its place is
 the start. Then one of these happens:
@@ -334,13 +346,15 @@ the start. Then one of these happens:
 #. The other lane holds a pass start of parity x too. Both lanes begin with
    E = {x, 0}, using their held records, once the cost set of quadrant 0 is
    free.
-#. The other lane holds no pass start, and its place has parity x. That lane
-   is at most three quadrants from the start, so it is inside the pass. This
-   lane drops its held record and goes on searching, and the lanes meet at
-   the next pass start.
-#. The other lane holds a pass start of the other parity. Only records out
-   of sequence or the two cases below bring this about. Lane 0 drops its
-   held record and goes on searching.
+#. The other lane holds no pass start and stands inside the pass: its place has
+   parity x, and either lies past quadrant 0 or was reached by a record of
+   parity x (or by none, since the reset). This lane drops its held record and
+   goes on searching, and the lanes meet at the next pass start. A place of
+   {x, 0} reached from the pass before is left out, because the other lane's
+   next record is then the same start.
+#. The other lane holds a pass start of the other parity. Only records out of
+   sequence bring this about. Lane 0 drops its held record and goes on
+   searching.
 #. Otherwise the lane waits.
 
 A lane applies these rules in every cycle while it holds a start. It drops a
@@ -350,47 +364,40 @@ begin at the edge after the later of the two pass-start handshakes, where
 ``STATUS`` bits 2 and 3 clear. Their next records can be taken one edge later,
 which is also the new pass's load edge.
 
-The lanes begin on one upstream pass because their places never lie four
-quadrants apart, which is the one distance that modulo 8 cannot order:
+The lanes begin on one upstream pass because the two upstreams never stand
+four quadrants apart, which is the one distance that modulo 8 cannot order:
 
-* When the reset comes, the two upstreams' next records lie at most two
-  quadrants apart. From records in sequence no aligned lane gets more than
-  two ahead, and a realigning lane's upstream stands at most one quadrant
-  past the lane's place, so lanes whose places have closed up to one
-  quadrant (below) stand at most two apart too.
-* A lane's first place lies at most one quadrant past its upstream's next
-  record, since the record at the first edge may end its quadrant, and a
-  placed lane takes nothing until the other has a place. The first places
-  therefore lie at most three quadrants apart.
-* From then on only a lane that is not ahead takes a record, and a record is
-  in its lane's place or the next quadrant. The places stay at most three
-  quadrants apart, the lane behind closes up, and then they lie at most one
+* From records in sequence no aligned lane gets more than two ahead, so when a
+  core reset comes the two upstreams' next records lie at most two quadrants
   apart.
-* Two held starts lie fewer than four quadrants apart, so they are the same
-  start, and a lane holding a start whose parity the other lane's place
-  shares is behind that lane.
+* With records in sequence each place is exactly where that upstream's next
+  record stands. A lane takes a record only while both places are known and
+  its own is not ahead, and a record moves its upstream by at most one
+  quadrant. The upstreams therefore never move further apart during a
+  realignment, however long either one is idle, and a further core reset
+  finds them at most two quadrants apart again.
+* Two held starts therefore lie fewer than four quadrants apart, so they are
+  the same start, and a lane holding a start whose pass the other lane stands
+  inside is behind that lane.
 
-This holds with either upstream running on through the reset or both lanes
-restarting with the lead record, with or without a record held on offer
-through the reset, however long either upstream is idle. Two cases lie
-outside it:
-
-* After a missing ``last`` a lane can be three ahead (see Quadrant and pass
-  sequencing). A core reset in that state can leave first places four
-  quadrants apart.
-* A core reset during a realignment, before the places have closed up, finds
-  the upstreams up to four quadrants apart, since each lane may have ended a
-  quadrant with its first record and another with the record that gave its
-  place while the other upstream was idle.
-
-In both cases the lanes can begin two passes apart. An upstream that restarts
-both lanes with the lead record after such a reset is met as above.
+This holds after any number of core resets, at any time, with either upstream
+running on through a reset (with or without a record held on offer through it)
+or both restarting with the lead record. An upstream that restarts
+must not offer a record from before its restart once the core reset has ended.
+The lanes read a record on offer as where the upstream stands, and such a
+record cannot be told from one of the new sequence until it is taken. A record
+that the upstream still holds on offer when it restarts is therefore withdrawn
+while the reset lasts. One state lies outside the rules: after a missing
+``last`` a lane can be three ahead (see Quadrant and pass sequencing), and a core
+reset in that state can leave the upstreams four quadrants apart. The lanes can
+then begin two passes apart. An upstream that restarts both lanes with the lead
+record after such a reset is met as above.
 
 For example, the upstream is in quadrant 2 of a pass of parity 1 when the
 reset ends. Both lanes drop the rest of that pass, hold the first quadrant-0
 record of parity 0, and begin there together. If instead lane 0's upstream runs
-on at once while lane 1's is idle, lane 0 drops its first record, takes its
-place with the second, and takes nothing more until lane 1 has a place.
+on at once while lane 1's is idle, lane 0 takes nothing until lane 1's upstream
+offers a record, and then only while lane 0's place is not ahead.
 
 Order and throughput
 --------------------
@@ -706,7 +713,8 @@ cycles n + 2 to m + 1, and the core's flops are held in reset at the edges
 from n + 3 to m + 2. ``cand0_ready``, ``cand1_ready`` and ``cu_valid`` are low
 in each cycle in which the synchronized reset is low, so no record or CU word
 passes at an edge at which the core samples its reset. The first record can be
-taken at edge m + 3. In silicon each end can come one cycle later.
+taken at edge m + 3, once both lanes see a record on offer (Realignment after a
+core reset). In silicon each end can come one cycle later.
 
 ``cfg_rst_n`` follows the same count in ``cfg_clk`` cycles. The front end
 captures no transfer in cycles n + 2 to m + 1. ``reg_ack`` is low from cycle

@@ -234,11 +234,14 @@ takes no record while the cost set of its expected quadrant is not free, so
 neither lane ends more than two quadrants that the other has not. A pass
 starts when a lane enters a pass beyond every pass already started, so each
 lane counts the started passes that it has not yet entered (at most one).
-While realigning, a lane keeps its place, the {parity, quadrant} of the last
-record that it took, and a placed lane takes nothing while it is ahead of the
-other's place, so that the places stay fewer than four quadrants apart,
-modulo eight orders them, and parity alone tells their pass starts apart. A
-used record enters a four-stage pipeline. The lane forms J with the lambda of the
+While realigning, a lane's place is where its upstream's next record stands,
+read from the pass start that it holds, the record that it has just taken, the
+record seen on offer (a register with no reset samples the port every cycle)
+or the last record that it took. A lane takes nothing while either place is
+unknown or its own is ahead of the other's. The upstreams then never move
+further apart than the two quadrants that the flow control allows, whatever
+core resets come, so modulo eight orders the places and parity alone tells
+their pass starts apart. A used record enters a four-stage pipeline. The lane forms J with the lambda of the
 record's parity, using the 18x16 multiplier in two stages and a saturating add
 in the third.
 
