@@ -304,27 +304,21 @@ module pse_tb;
 
   // The place of a realigning lane: its held start, else where the upstream's next
   // record stands, from the record in the lane, a seen record or the last record dropped.
-  function automatic bit search_placed(input int lane, output logic [2:0] place);
-    place = 3'd0;
-    if (search_holding[lane]) begin
-      place = {search_start_parity[lane], 2'd0};
-      return 1;
-    end
-    if (search_in_lane[lane]) begin
-      place = search_taken_place[lane];
-      return 1;
-    end
-    if (search_seen[lane]) begin
-      place = search_seen_tag[lane];
-      return 1;
-    end
-    place = search_taken_place[lane];
-    return search_taken[lane];
+  function automatic bit search_placed(input int lane);
+    return search_holding[lane] || search_in_lane[lane] || search_seen[lane] || search_taken[lane];
   endfunction
 
   function automatic logic [2:0] search_place(input int lane);
     logic [2:0] place;
-    void'(search_placed(lane, place));
+    if (search_holding[lane]) begin
+      place = {search_start_parity[lane], 2'd0};
+    end else if (search_in_lane[lane]) begin
+      place = search_taken_place[lane];
+    end else if (search_seen[lane]) begin
+      place = search_seen_tag[lane];
+    end else begin
+      place = search_taken_place[lane];
+    end
     return place;
   endfunction
 
@@ -336,39 +330,38 @@ module pse_tb;
   endfunction
 
   function automatic int search_wait(input int lane);
-    logic [2:0] place;
+    int reason;
     if (search_holding[lane]) begin
-      return SEARCH_HOLDS;
+      reason = SEARCH_HOLDS;
+    end else if (!search_placed(lane)) begin
+      reason = SEARCH_UNPLACED;
+    end else if (!search_placed(1 - lane)) begin
+      reason = SEARCH_OTHER_UNPLACED;
+    end else if (search_ahead(lane)) begin
+      reason = SEARCH_AHEAD;
+    end else begin
+      reason = SEARCH_TAKES;
     end
-    if (!search_placed(lane, place)) begin
-      return SEARCH_UNPLACED;
-    end
-    if (!search_placed(1 - lane, place)) begin
-      return SEARCH_OTHER_UNPLACED;
-    end
-    if (search_ahead(lane)) begin
-      return SEARCH_AHEAD;
-    end
-    return SEARCH_TAKES;
+    return reason;
   endfunction
 
   // Rule 2 lets a held start go while the other lane stands inside its pass: past
   // quadrant 0, or in quadrant 0 with nothing taken since the reset or with a last record
   // of that parity, since otherwise the other lane's next record is the same start.
-  function automatic bit search_inside(input int lane, input bit parity, output int clause);
+  function automatic int search_inside(input int lane, input bit parity);
     logic [2:0] place;
+    int clause;
+    place = search_place(lane);
     clause = 0;
-    if (search_holding[lane] || !search_placed(lane, place) || place[2] != parity) begin
-      return 0;
+    if (!search_holding[lane] && search_placed(lane) && place[2] == parity) begin
+      clause = (place[1:0] != 2'd0) ? 1 : !search_taken[lane] ? 2 : (search_last_parity[lane] == parity) ? 3 : 0;
     end
-    clause = (place[1:0] != 2'd0) ? 1 : !search_taken[lane] ? 2 : (search_last_parity[lane] == parity) ? 3 : 0;
-    return clause != 0;
+    return clause;
   endfunction
 
   // rule 2 or rule 3 for a lane holding a pass start, or 0 while it waits
   function automatic int search_yield_rule(input int lane);
     int other;
-    int clause;
     bit parity;
     other = 1 - lane;
     if (!search_holding[lane]) begin
@@ -378,7 +371,7 @@ module pse_tb;
     if (search_holding[other]) begin
       return (lane == 0 && search_start_parity[other] != parity) ? 3 : 0;
     end
-    return search_inside(other, parity, clause) ? 2 : 0;
+    return (search_inside(other, parity) != 0) ? 2 : 0;
   endfunction
 
   // Under +no_ready_check a wrong ready is counted and not failed.
@@ -476,17 +469,16 @@ module pse_tb;
 
       // which part of rule 2 lets a start go, and starts kept at the other's quadrant 0
       for (int lane = 0; lane < 2; lane++) begin
-        logic [2:0] place;
         int clause;
         if (begin_now || !search_holding[lane] || search_holding[1-lane]) begin
           continue;
         end
-        void'(search_inside(1 - lane, search_start_parity[lane], clause));
+        clause = search_inside(1 - lane, search_start_parity[lane]);
         drop_past_start += clause == 1;
         drop_untaken += clause == 2;
         drop_by_parity += clause == 3;
-        kept_by_parity += rule[lane] == 0 && search_placed(1 - lane, place) &&
-                          place == {search_start_parity[lane], 2'd0};
+        kept_by_parity += rule[lane] == 0 && search_placed(1 - lane) &&
+                          search_place(1 - lane) == {search_start_parity[lane], 2'd0};
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (rule[lane] != 0) begin
@@ -534,7 +526,8 @@ module pse_tb;
 
   function automatic string search_describe(input int lane);
     logic [2:0] place;
-    if (!search_placed(lane, place)) begin
+    place = search_place(lane);
+    if (!search_placed(lane)) begin
       return "no place";
     end
     return $sformatf("%s {%0d, %0d}%s", search_holding[lane] ? "holds the pass start" :
