@@ -290,6 +290,7 @@ module pse_tb;
   int drop_untaken;
   int drop_by_parity;
   int kept_by_parity;
+  int kept_by_lane [2];
 
   // why a realigning lane holds ready low
   localparam int SEARCH_TAKES = 0;
@@ -479,6 +480,8 @@ module pse_tb;
         drop_by_parity += clause == 3;
         kept_by_parity += rule[lane] == 0 && search_placed(1 - lane) &&
                           search_place(1 - lane) == {search_start_parity[lane], 2'd0};
+        kept_by_lane[lane] += rule[lane] == 0 && search_placed(1 - lane) &&
+                              search_place(1 - lane) == {search_start_parity[lane], 2'd0};
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (rule[lane] != 0) begin
@@ -3540,10 +3543,14 @@ module pse_tb;
   // reset. Restarted, lane 1 may offer its next record early in the reset and withdraw it
   // before the reset ends (offer), and after the reset each upstream leads with the empty
   // record {not x, 3} after idle[L] cycles and sends pass k again, as pass k + 2, then
-  // k + 3. The lanes must begin on pass begin_pass.
+  // k + 3. The lanes must begin on pass begin_pass. With start_gap, restarted lane 0
+  // offers pass k + 2 that many cycles after its lead record, so that lane 1 holds the
+  // pass start while lane 0's place is the same start, reached from the lead record of
+  // the other parity, and lane 1 must wait for lane 0.
   task automatic reset_pacing(input string name, input int pass, input int sent_quadrant [2],
                               input int sent_percent [2], input bit restart, input bit offer, input int idle [2],
-                              input int begin_pass);
+                              input int begin_pass, input int start_gap = 0);
+    int kept_before;
     item_queue_t items [2][$];
     item_queue_t stream [2];
     int sent [2];
@@ -3604,6 +3611,7 @@ module pse_tb;
     join
 
     // the upstream restarts with the lead record
+    kept_before = kept_by_lane[1];
     if (restart) begin
       for (int lane = 0; lane < 2; lane++) begin
         lane_queue[lane].push_back(make_item(make_record(0, 0, 2'd3, !1'(pass), 0, MODE_EMPTY), 1, -1, idle[lane]));
@@ -3613,6 +3621,9 @@ module pse_tb;
           item_queue_t lane0;
           item_queue_t lane1;
           scattered_quadrant(2'(quadrant), 1'(pass + step), pass + step, 12, 0, lane0, lane1);
+          if (step == 2 && quadrant == 0 && start_gap > 0) begin
+            lane0[0].gap = start_gap;
+          end
           push_items(0, lane0);
           push_items(1, lane1);
         end
@@ -3620,6 +3631,9 @@ module pse_tb;
     end
     drain(30000);
     check_pacing(name, begin_pass, last_pass);
+    if (start_gap > 0 && kept_by_lane[1] == kept_before) begin
+      fail($sformatf("%s: lane 1 never held the pass start while lane 0 stood at it", name));
+    end
   endtask
 
   // Every quadrant from the begin pass to the last pass decided, each from records of
@@ -3865,6 +3879,8 @@ module pse_tb;
     reset_two_ahead("lane 0 two ahead, a second reset while it holds the start of the next pass", 80, 0, 200);
     restart_upstreams(86);
     reset_in_long_quadrant("lane 1 in a long quadrant, a second reset while lane 0 waits ahead", 86);
+    reset_pacing("restart, lane 0 offers its first pass 40 cycles after its lead record", 92, '{1, 2}, '{50, 50}, 1, 0,
+                 '{0, 0}, 94, 40);
     if (wait_cycles_seen == waits) begin
       fail("no lane waited while realigning after a core reset");
     end
