@@ -22,6 +22,14 @@ module reset_tb;
   localparam real END_TIME = 220.0;
 
   localparam logic [11:0] REG_STATUS = 12'h009;
+
+  // Both upstreams hold the lead record {1, 3}, mode 4095 with last, on offer
+  // from power-up and through both resets. A realigning lane's ready is high
+  // only once both lanes see a record on offer, and one on offer during the
+  // reset is seen in its first cycle out of reset. Taken again in every
+  // cycle, the record is never a pass start, so the lanes stay realigning
+  // and nothing is emitted.
+  localparam logic [71:0] LEAD_RECORD = {32'd0, 16'd0, 2'd3, 1'b1, 9'd0, 12'hFFF};
   localparam logic [31:0] STATUS_REALIGNING = 32'h0000_000C;
 
   logic clk;
@@ -51,14 +59,14 @@ module reset_tb;
     .cfg_clk(cfg_clk),
     .rst_n(rst_n),
     .cfg_rst_n(cfg_rst_n),
-    .cand0_valid(1'b0),
+    .cand0_valid(1'b1),
     .cand0_ready(cand0_ready),
-    .cand0_last(1'b0),
-    .cand0_data(72'd0),
-    .cand1_valid(1'b0),
+    .cand0_last(1'b1),
+    .cand0_data(LEAD_RECORD),
+    .cand1_valid(1'b1),
     .cand1_ready(cand1_ready),
-    .cand1_last(1'b0),
-    .cand1_data(72'd0),
+    .cand1_last(1'b1),
+    .cand1_data(LEAD_RECORD),
     .cu_valid(cu_valid),
     .cu_ready(1'b1),
     .cu_data(cu_data),
