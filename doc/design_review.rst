@@ -350,9 +350,11 @@ it. Runs marked netlist are repeated on the synthesized and routed netlists.
        upstreams never move apart during a realignment. An upstream that
        restarts withdraws a record held on offer, since that record cannot be
        told from one of the new sequence.
-     - ``+test=resets`` (a second core reset with lane 0's upstream four
-       quadrants ahead of lane 1's and lane 1 idle; the same with both
-       upstreams active and lane 1 in a long quadrant)
+     - ``+test=resets`` (a second core reset while lane 0, two quadrants
+       ahead, offers one-record quadrants 3 and 0 and lane 1 is idle; the
+       same with both upstreams active and lane 1 in a long quadrant; a
+       restart in which lane 1 holds the pass start while lane 0's place is
+       that start)
 
 The review also corrected two figures without a fault. The reduction's list
 schedule takes about 350 cycles (347 for P = 4), not 430, and the longest

@@ -4,7 +4,7 @@ Okahandja-PSE integration notes
 
 ``pse_top`` is handed to the top level as one hardened block on ASAP7, a
 rectangle of 211.194 x 132.030 um with its signal pins on the south and west
-edges and its supply pins on M9. It holds 56,093 placed standard cells and
+edges and its supply pins on M9. It holds 56,290 placed standard cells and
 ten SRAM macros, each clocked through a gate of its own, and the same layout
 is signed off at SS in two speed grades, 1.0 GHz and 1.1 GHz. These notes are for the
 owner of the top level. They give what the block needs from the chip and
@@ -12,8 +12,8 @@ what each view is and how it was checked. What is seen at the ports is
 specified in *Okahandja-PSE interface*, and the reasons behind the
 floorplan and the budgets are given in *Okahandja-PSE block specification*.
 
-This is release 1.9, a new layout of the ingest with its new flow control and
-realignment, signed off with the testbench of run 20 of ``runs/``, whose
+This is release 1.10, a new layout of the ingest with its realignment by
+the record on offer, signed off with the testbench of run 21 of ``runs/``, whose
 record gives the commit and run that made each figure. What a top sees differently from earlier releases is listed in the
 sections that compare them, and every release is listed under Releases.
 
@@ -290,9 +290,9 @@ Every strap runs the full height of the die. The straps are the block's
 supply pins, and the top feeds them from above or joins them at the north
 and south edges. The specification's static IR-drop limit of 3% per rail
 (18.9 mV at 0.63 V) is the block's share of the chip's budget, measured
-from its own M9 pins. The block used 1.26% (8.8 mV) on VDD and 1.37% (9.6 mV)
-on VSS at 1.0 GHz in the release run of run 20, and 1.37% (9.6 mV) and 1.49%
-(10.4 mV) at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
+from its own M9 pins. The block used 1.46% (10.2 mV) on VDD and 1.53% (10.7 mV)
+on VSS at 1.0 GHz in the release run of run 21, and 1.59% (11.1 mV) and 1.65%
+(11.6 mV) at 1.1 GHz, where the same work a second draws more power. The drop of the top's grid to the pins comes on top, so
 the top must fit its own share beside the block's. The analysis assumes
 1.5 mW for each 256x34 SRAM and 2.5 mW for each 256x64 SRAM, 17 mW in all.
 
@@ -382,38 +382,38 @@ Using the timing models
 * The writer leaves out the block's exceptions on the resets, so the models
   carry hold arcs on ``rst_n`` and ``cfg_rst_n`` that the block itself does
   not time. Treat both as asynchronous at the top.
-* The models follow the router's timing of the block within 0.79 ps on
-  every port check, and no port check reads more than 1.25 ps above the
-  sign-off run's (``cu_valid`` setup at SS; 0.70 ps at FF), at both
-  grades. An input's model reads a little more hold slack the longer the
-  wire from its pin to its buffer, because the model lumps that wire's
-  capacitance into the pin; every port buffer lies within 2.8 um of its pin,
-  and a top that wants no optimism at all keeps 1.3 ps of margin at the
-  ports.
+* The models follow the router's timing of the block within 0.78 ps on
+  every port check, and no port check reads more than 0.80 ps above the
+  sign-off run's (``scan_in[7]`` setup at SS; 0.54 ps at FF), at both
+  grades (run 21). An input's model reads a little more hold slack the
+  longer the wire from its pin to its buffer, because the model lumps that
+  wire's capacitance into the pin; every signal port's buffer lies within
+  3.2 um of its pin, and a top that wants no optimism at all keeps the
+  0.80 ps above as margin at the ports.
 
 Final reports
 =============
 
-Worst slack of the sign-off runs of run 20 in every mode and corner, at 1.0 GHz
+Worst slack of the sign-off runs of run 21 in every mode and corner, at 1.0 GHz
 (``reports/summary.txt``) and at 1.1 GHz (``reports-1100/summary.txt``), in
 ns. Only the setup of mode ``func`` differs between the grades::
 
    grade    mode    corner       setup      hold
-   1.0 GHz  func    SS          0.1384    0.0261
-   1.0 GHz  func    TT          0.2440    0.0168
-   1.0 GHz  func    FF          0.2958    0.0096
-   1.1 GHz  func    SS          0.0474    0.0261
-   1.1 GHz  func    TT          0.1530    0.0168
-   1.1 GHz  func    FF          0.2048    0.0096
-   both     shift   SS          5.7619    0.0261
-   both     shift   TT          5.8298    0.0168
-   both     shift   FF          5.8664    0.0096
+   1.0 GHz  func    SS          0.1372    0.0274
+   1.0 GHz  func    TT          0.2467    0.0162
+   1.0 GHz  func    FF          0.3007    0.0090
+   1.1 GHz  func    SS          0.0462    0.0274
+   1.1 GHz  func    TT          0.1557    0.0162
+   1.1 GHz  func    FF          0.2097    0.0090
+   both     shift   SS          5.7566    0.0274
+   both     shift   TT          5.8248    0.0162
+   both     shift   FF          5.8640    0.0090
 
    Static IR drop per rail (estimate, abstract SRAMs with assumed power)
-   1.0 GHz  VDD: 1.2627 % (at most 3), 8.84 mV
-            VSS: 1.3739 % (at most 3), 9.62 mV
-   1.1 GHz  VDD: 1.368 % (at most 3), 9.58 mV
-            VSS: 1.4859 % (at most 3), 10.4 mV
+   1.0 GHz  VDD: 1.4606 % (at most 3), 10.2 mV
+            VSS: 1.525 % (at most 3), 10.7 mV
+   1.1 GHz  VDD: 1.5853 % (at most 3), 11.1 mV
+            VSS: 1.6519 % (at most 3), 11.6 mV
 
 Worst port slack by interface at SS and FF at 1.0 GHz, in ps, from the
 model checks (``work/check/model_ss.txt`` and ``model_ff.txt``). The
@@ -424,30 +424,30 @@ on the grade, and the candidate lanes' and CU stream's setup are 91 ps
 less at 1.1 GHz::
 
    SS  interface        check   sign-off    ours  router   model
-       candidate lanes  setup      141.6   141.6   140.4   140.8
-       candidate lanes  hold        45.3    45.3    45.0    45.5
-       CU stream        setup      187.2   187.2   187.1   187.2
-       CU stream        hold        57.0    57.0    51.9    52.3
-       register port    setup     1645.9  1645.9  1645.5  1646.2
-       register port    hold        35.6    35.6    35.6    35.9
-       scan             setup      382.7   382.7   382.7   383.2
-       scan             hold        34.1    34.1    34.1    34.4
+       candidate lanes  setup      138.0   138.0   134.0   134.4
+       candidate lanes  hold        48.6    48.6    48.1    48.5
+       CU stream        setup      200.5   200.5   200.5   200.7
+       CU stream        hold        61.3    61.3    61.4    61.8
+       register port    setup     1603.8  1603.8  1603.4  1604.2
+       register port    hold        34.9    34.9    35.0    35.2
+       scan             setup      371.9   371.9   372.0   372.2
+       scan             hold        27.4    27.4    27.4    27.7
 
-   FF  candidate lanes  setup      295.8   295.8   295.6   295.9
-       candidate lanes  hold        17.7    17.7    17.6    17.8
-       CU stream        setup      362.4   362.4   362.3   362.1
-       CU stream        hold        19.9    19.9    17.6    17.7
-       register port    setup     1790.8  1790.8  1790.6  1791.0
-       register port    hold        10.5    10.5    10.5    10.5
-       scan             setup      466.5   466.5   466.5   466.8
-       scan             hold        11.3    11.3    11.3    11.4
+   FF  candidate lanes  setup      300.7   300.7   300.4   300.7
+       candidate lanes  hold        17.5    17.5    17.5    17.7
+       CU stream        setup      371.7   371.7   371.5   371.8
+       CU stream        hold        24.6    24.6    24.5    24.7
+       register port    setup     1775.8  1775.8  1775.6  1776.2
+       register port    hold        10.2    10.2    10.3    10.2
+       scan             setup      465.5   465.5   465.4   465.7
+       scan             hold        10.7    10.7    10.8    10.7
 
 The project's own timing reads the sign-off run's parasitics and picks its
 reference registers, so its column equals the sign-off run's. The models
-read at most 0.72 ps more than sign-off at any port (``reg_addr[9]`` setup
+read at most 0.80 ps more than sign-off at any port (``scan_in[7]`` setup
 at SS), within the check's 3 ps. The sign-off run records the worst path of
 each endpoint, so an input whose paths all end where a worse path from
-elsewhere ends (110 input checks at SS, 31 at FF) has no figure of its own there, and its model is held
+elsewhere ends (102 input checks at SS, 31 at FF) has no figure of its own there, and its model is held
 to the project's own timing instead. Every port's table of the four figures
 is in ``work/check/ports_ss.tsv`` and ``ports_ff.tsv``.
 
@@ -472,6 +472,12 @@ compare against the ``runs/signoff.csv`` committed with its record.
      - commit
      - run
      - what it is
+   * - 1.10
+     - eda3789
+     - 21
+     - realigning lanes read their places from the records on offer, so the
+       lanes begin on one upstream pass after any number of core resets; a
+       new layout
    * - 1.9
      - f75799f
      - 20
@@ -516,6 +522,30 @@ compare against the ``runs/signoff.csv`` committed with its record.
      - e9a49ac
      - 9
      - 1.0 GHz alone
+
+Release 1.10 against release 1.9
+================================
+
+Release 1.10 has a new netlist, layout and views, so a top takes all of them
+again. The ports, pins, outline and register map are unchanged. What a top
+sees differently:
+
+- While the lanes realign after a core reset, each lane reads where its
+  upstream stands from the record on offer, which the sender holds until it
+  is taken, as well as from the records that it takes. A lane that has a
+  place takes nothing while it is ahead of the other lane or the other lane
+  has no place, so the lanes begin on one upstream pass after any number of
+  core resets, at any time (interface, Realignment after a core reset). The
+  restart that release 1.9 asked for after a second core reset during a
+  realignment is no longer needed.
+- An upstream that restarts after a core reset withdraws a record that it
+  still holds on offer while the reset lasts, since the lanes read a record
+  on offer as where the upstream stands.
+- The clk scan chains hold 1,576 or 1,577 flops (chain 7 still 69), 11,104
+  flops in all, in the order of the new layout's ``scan_chains_tree.txt``.
+- The mean ``clk`` arrival at the registers is 196.0 ps at SS and 134.2 ps at
+  FF (``reports/summary.txt``), which the handed constraints carry, so a top
+  balanced to release 1.9 moves its tap.
 
 Release 1.9 against release 1.8
 ===============================

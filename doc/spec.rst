@@ -1078,8 +1078,8 @@ P = 4, before synthesis buffers:
 
 The first synthesis of the whole RTL gave 46,693 cells at P = 2, 51,916 at
 P = 3 and 55,093 at P = 4, so P is 3. The schedule is bound by the four banks
-rather than by the lanes and takes 349 cycles at P = 3. Release 1.9's netlist
-has 51,871 cells, 11,102 of them registers.
+rather than by the lanes and takes 349 cycles at P = 3. Release 1.10's netlist
+has 51,896 cells, 11,104 of them registers.
 
 Targets
 =======
@@ -1146,9 +1146,9 @@ RTL freeze
 The RTL is frozen at commit e3d3af7, with the outline above. From then on a
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded with it. The ingest's pass tracking changed after
-such a finding in release 1.8 (design review, run 19), and the lanes' flow
+such a finding in release 1.8 (design review, run 19), the lanes' flow
 control and realignment after another in release 1.9 (design review, run
-20).
+20), and the realignment again in release 1.10 (design review, run 21).
 
 The 1.1 GHz grade needed no RTL change. Timed at 909 ps, the release 1.0
 layout missed by up to 35 ps in every class of path at once, the reduction
@@ -1162,7 +1162,7 @@ Own targets
 Besides the specification's targets, the project holds the block to
 targets of its own, set by the clock plan, the port-buffer bound and the
 hand-off views. They are checked by the project's scripts in ``make
-signoff``. The figures are release 1.9's layout (run 20).
+signoff``. The figures are release 1.10's layout (run 21).
 
 .. list-table::
    :header-rows: 1
@@ -1174,14 +1174,14 @@ signoff``. The figures are release 1.9's layout (run 20).
      - status
    * - port buffers (Port buffers and the timing models)
      - within 60 um of their pins
-     - 271 of 271, the farthest 27.5 um (``cfg_clk``'s clock root), every
-       signal port's within 2.9 um
+     - 271 of 271, the farthest 31.8 um (``cfg_clk``'s clock root), every
+       signal port's within 3.2 um
      - met
    * - timing models
      - every port check within 3 ps of the router's timing, and never more
        than 3 ps above the sign-off run's
-     - at most 0.71 ps from the router and 0.72 ps above the sign-off run
-       (``reg_addr[9]`` setup at SS), SS and FF, both grades
+     - at most 0.78 ps from the router and 0.80 ps above the sign-off run
+       (``scan_in[7]`` setup at SS), SS and FF, both grades
      - met
    * - RAM clock pulses (RAM clock gates)
      - in every accessed cycle and in no other functional cycle
@@ -1189,25 +1189,25 @@ signoff``. The figures are release 1.9's layout (run 20).
      - met
    * - clock spread, every register outside a planned group (Clocking)
      - about 30 ps
-     - 28.4 ps at SS, 24.5 ps at FF
+     - 27.0 ps at SS, 20.1 ps at FF
      - met
    * - RAM clock pins, planned 38 ps (SS) and 21 ps (FF) early (RAM clock
        offset)
      - within 10 ps
-     - 31.8 to 37.2 ps and 20.8 to 26.4 ps early
+     - 34.8 to 41.1 ps and 17.7 to 23.9 ps early
      - met
    * - clock nets above the leaves
      - M5 to M7, at least double spacing
-     - 205 of 205
+     - 192 of 192
      - met
    * - registers' latest clock arrival, against release 1.1's
      - below 231.3 ps at SS and 148.7 ps at FF
-     - 217.3 ps and 152.5 ps
-     - open by 3.8 ps at FF, in ``tb/pending``
+     - 207.7 ps and 142.5 ps
+     - met
    * - RAM-input hold buffers, against release 1.3's
      - at most 265
-     - 222
-     - met
+     - 362
+     - open by 97 (run 21)
    * - interface rules (registers, resets, realignment, saturation)
      - one outcome at every edge that the interface names
      - the bench checks each with one outcome (run 17, run 18)

@@ -216,3 +216,16 @@ sign-off's where the run reached it, else the flow's own at the slow corner
      - 0
      - 0
      - 8,880
+   * - `21 <r21_record_on_offer.rst>`_
+     - 13fa266, eda3789
+     - realigning lanes read their places from the records on offer, so the
+       lanes begin on one upstream pass after any number of core resets; a
+       new layout; one clean ``make signoff`` with the record written, the
+       own netlist checks again after a fix of the reset check's stimulus,
+       and the release bars at both grades: release 1.10
+     - +46.2 ps at 1.1 GHz, +137.2 ps at 1.0 GHz
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 8,889

@@ -1,34 +1,34 @@
 name,figure,value
 pse,bench_cycles_per_pass,2000
 pse,bench_cycles_per_pass_unordered,5797
-pse,cell_area_um2,8879.67
+pse,cell_area_um2,8888.8
 pse,core_area_um2,27147.2
 pse,die_area_um2,27883.9
 pse,excepted_endpoints,832
 pse,exceptions,14
-pse,hold_slack_ns,0.00957
+pse,hold_slack_ns,0.008993
 pse,max_delays_ns,11
 pse,period_ns,1
-pse,power_mw,48.6879
-pse,setup_slack_ns,0.138406
-pse,synth_cells,51871
-pse,timed_endpoints,45786
-pse,wire_length_um,417289
+pse,power_mw,48.6259
+pse,setup_slack_ns,0.137227
+pse,synth_cells,51896
+pse,timed_endpoints,45796
+pse,wire_length_um,421426
 pse-1100,bench_cycles_per_pass,2000
 pse-1100,bench_cycles_per_pass_unordered,5797
-pse-1100,cell_area_um2,8879.67
+pse-1100,cell_area_um2,8888.8
 pse-1100,core_area_um2,27147.2
 pse-1100,die_area_um2,27883.9
 pse-1100,excepted_endpoints,832
 pse-1100,exceptions,14
-pse-1100,hold_slack_ns,0.00957
+pse-1100,hold_slack_ns,0.008993
 pse-1100,max_delays_ns,10.909
 pse-1100,period_ns,0.909
-pse-1100,power_mw,51.6266
-pse-1100,setup_slack_ns,0.047406
-pse-1100,synth_cells,51871
-pse-1100,timed_endpoints,45786
-pse-1100,wire_length_um,417289
+pse-1100,power_mw,51.5587
+pse-1100,setup_slack_ns,0.046227
+pse-1100,synth_cells,51896
+pse-1100,timed_endpoints,45796
+pse-1100,wire_length_um,421426
 pse-eco,bench_cycles_per_pass,2000
 pse-eco,bench_cycles_per_pass_unordered,5797
 pse-eco,cell_area_um2,8860.06
