@@ -46,9 +46,9 @@ The mend
   upstreams never move apart, and a further core reset finds them as close
   as the last one did.
 - **Rule 2.** A lane lets its held start go while the other lane stands
-  inside the pass: the other's place has the start's parity and lies past
-  quadrant 0, or the other lane has taken nothing since the reset, or its
-  last record had that parity. The ingest passes the other lane whether it
+  inside the pass: the other's place has the start's parity and either lies
+  past quadrant 0 or was reached by a record of that parity, or by none
+  since the reset. The ingest passes the other lane whether it
   has taken a record and that record's parity for this.
 - **Restart.** A record on offer counts as where the upstream stands, and a
   record from before a restart cannot be told from one of the new sequence
@@ -185,9 +185,8 @@ release 1.9) and the cost RAMs' write data and addresses the rest, spread
 over seven of the eight where release 1.9 had them on four. The buffers
 moved between RAMs with the placement, and the block's hold buffers in all
 fell by 36, as those on register inputs outside the candidate lanes fell
-by 204; no cause in the RTL
-change was found, and no layout change was tried in this run. Hold is met at
-every RAM input in the sign-off run. The target is open, in the
+by 204. No cause in the RTL change was found, and no layout change was
+tried in this run. Hold is met at every RAM input in the sign-off run. The target is open, in the
 specification's Own targets and the README; ``make signoff`` does not count
 these buffers, so the item is not a row of ``tb/pending``.
 
@@ -245,8 +244,9 @@ realignment state, and no port sees either:
   record leaves the lane only by being dropped or by the begin, so in every
   such cycle the lane's record register holds the last record dropped, and
   both versions hold the quadrant after it.
-- **2 / 99, lane 0's "has taken a record" flag reads a record in hand as
-  none.** It differs from the RTL only while lane 0 has dropped nothing since
+- **2 / 99, lane 0's "has taken a record" flag inverted for the record in
+  hand**, so that it reads a record in hand as none and an empty lane as
+  one. It differs from the RTL only while lane 0 has dropped nothing since
   the reset, and lane 1's rule 2 reads it only while lane 1 holds a start.
   Lane 1 takes a start only while lane 0 has a place and neither lane is
   ahead, so lane 0's place is then the same start. If lane 0 sees that
@@ -256,8 +256,8 @@ realignment state, and no port sees either:
   quadrant ahead, and lane 1 would not have taken its start.
 
 The draw reports both as survivors, so its own proof did not show either
-equivalent. The default draw catches 30 of 30 and 20 of 20 (3 and 2 others proved
-equivalent). Coverage is 100% of lines (1,004 of 1,004) and 99.2% of
+equivalent. The default draw catches 30 of 30 and 20 of 20 (3 and 2 others
+proved equivalent). Coverage is 100% of lines (1,004 of 1,004) and 99.2% of
 branches (386 of 389).
 
 Release
@@ -307,7 +307,19 @@ with the line above. No other file that ``make signoff`` reads differs
 between 13fa266 and eda3789, so the sign-off runs and the views of 13fa266
 stand for eda3789; a clean ``make signoff`` of eda3789 itself was not run.
 
-BARS_TBD
+The release bars then ran on the same build at both grades (``signoff run
+signoff/pse.toml --release``, at 1.1 GHz with ``-D grade=-1100 -D
+bench_period=0.909``), the 1.0 GHz grade from the point where its record
+was written and the 1.1 GHz grade after the command ended, each in its own
+output folder::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pse-1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` passed on a clean clone of 0c7b549 with an empty HOME, in 31
+minutes beside the 1.1 GHz bars.
 
 Not run
 -------
